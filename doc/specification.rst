@@ -1,0 +1,546 @@
+=====================================
+Midships-SVD tracker specification
+=====================================
+
+1 Design
+========
+
+Midships-SVD tracks, for each of 32 subcarrier groups of a slot, the four
+dominant right singular vectors of the 32 x 8 downlink channel H of one
+100 MHz carrier. The basis V (8 x 4, complex) of every group is refined by
+subspace iteration, V' = orth(H^H H V), and each slot starts from the basis
+that the previous slot left behind (warm start).
+
+The work is spread over eight identical node partitions (``svd_node``), each
+holding the rows of four base-station antennas. Node k computes the partial
+Z_k = H_k^H (H_k V) with its own rows. The partials are summed along a reduce
+chain from node 0 to node 7. The orthonormalizer in the top level
+(``svd_top``) takes the Gram matrix of the sum Z, its Cholesky factor and the
+inverse factor F, and returns Z and F along a broadcast chain from node 7 to
+node 0. Every node then forms V' = Z F and writes it to its own basis store,
+so that all eight nodes hold the same basis.
+
+The block runs on the core clock ``clk`` at 1.125 GHz (889 ps). Its registers
+are read and written over a 32-bit AHB-Lite port on the 500 MHz fabric clock
+``hclk``. Channel rows enter on a 128-bit valid/ready stream and converged
+bases leave on another.
+
+1.1 Levels and parameters
+-------------------------
+
+The names below are used in the RTL, the constraints and the sign-off
+configurations.
+
+=================  ==========================================================
+Item               Value
+=================  ==========================================================
+Top level          ``svd_top`` with ``u_node_0`` to ``u_node_7``
+Partition          ``svd_node``, hardened once and placed eight times in R0
+Core clock         ``clk``, 889 ps
+Fabric clock       ``hclk``, 2.0 ns, asynchronous to ``clk``
+Modes              ``func`` and ``shift`` (every clock at 10 ns)
+Lane count         ``LANES`` = 2 (this implementation accepts 1 and 2)
+Group slot         S = 384 / ``LANES`` cycles (192 cycles with two lanes)
+=================  ==========================================================
+
+2 Number formats
+================
+
+All quantities are two's-complement integers with an implied scale. Complex
+values carry the real part (I) in the lower field and the imaginary part (Q)
+in the upper field. The formats are listed in the following table.
+
+==========================  ============  ====================================
+Quantity                    Width (I, Q)  Scale
+==========================  ============  ====================================
+Channel mantissa m          12, 12        h = m x 2^e
+Row exponent e              4 unsigned    one per antenna row and group
+Reference exponent E        4 unsigned    largest e of the group in the slot
+Basis entry V               16, 16        Q1.15
+Intermediate Y              18, 18        Y = Ym x 2^(e - 2)
+Partial and summed Z        32, 32        Z = Zm x 2^(2E - 2)
+Column exponent s_j         4 unsigned    Zs = Z >>> s_j
+Scaled Z (Zs)               18, 18        integer
+Gram entry g                18, 18        Q0.17 after the shift t
+Factor mantissa f           18, 18        diagonal real, Q = 0
+Write-back shift sh         5 unsigned    V' = (sum Zs f) >>> sh
+==========================  ============  ====================================
+
+Shifts written ``>>>`` are arithmetic and round towards minus infinity.
+``sat(n)`` clamps to the n-bit two's-complement range. ``rnd(x, n)`` is
+``(x + 2^(n-1)) >>> n``, rounding half up. ``bitlen(x)`` is the number of bits
+of a non-negative x (``bitlen(0) = 0``).
+
+3 Arithmetic
+============
+
+Every figure in this section is exact. The reference model in ``model/`` and
+the RTL compute the same bits, and the testbench compares them bit for bit.
+
+3.1 Phase A
+-----------
+
+For each local row i (0 to 3) and column j (0 to 3) of the group,
+
+    Yacc_ij = sum over u = 0..7 of m_iu x V_uj      (complex, exact)
+
+    Ym_ij = sat18(rnd(Yacc_ij, 13))
+
+where m_iu is the channel mantissa of row i and user antenna u, and V_uj the
+basis entry. The exponent of row i is carried by Y implicitly.
+
+3.2 Phase B and exponent alignment
+----------------------------------
+
+Each term of phase B scales with twice its row's exponent. It is aligned to
+the group's reference exponent E, sent in the start command, before it is
+added.
+
+    P_iuj = conj(m_iu) x Ym_ij                      (complex, exact)
+
+    Zk_uj = sat32(sum over i = 0..3 of (P_iuj >>> 2 (E - e_i)))
+
+A shift of 31 or more leaves only the sign. The two fraction bits of Ym act
+as guard bits. Channel mantissas with an RMS of up to 2^10 leave about three
+bits of headroom in Z. Full-scale rank-one channels can saturate Z.
+
+3.3 Reduce chain
+----------------
+
+Each node adds its partial to the one arriving from upstream, per component,
+with saturation: Z_out = sat32(Z_in + Zk). Node 0 adds to zero.
+
+3.4 Orthonormalizer
+-------------------
+
+The orthonormalizer receives the summed Z (32 entries) of a group and
+computes the factor in the following steps. All products are of 18-bit
+operands.
+
+1. Column exponents. For each column j, M_j is the largest of ``|x|`` over
+   the I and Q parts of the eight entries Z_uj, where ``|x|`` is x for x >= 0
+   and -x-1 otherwise. Then s_j = max(0, bitlen(M_j) - 17) and
+   Zs_uj = Z_uj >>> s_j, which fits in 18 bits.
+
+2. Gram matrix. For i <= j, G_ij = sum over u of conj(Zs_ui) x Zs_uj, exact.
+   The diagonal is real.
+
+3. Gram shift. Let b = bitlen(max_j G_jj). Then t = max(17, b - 17), raised
+   by one where it is even, so t is odd. Each entry is g_ij = G_ij >>> t, read
+   as Q0.17.
+
+4. Cholesky with pivot test. For j = 0 to 3, in Q0.34,
+
+       d_j = g_jj x 2^17 - sum over k < j of |l_jk|^2
+
+   If d_j < 2^22 the column is deficient, and r_j = 0. Otherwise
+   k_j = floor((34 - bitlen(d_j)) / 2), dm_j = (d_j << 2 k_j) >>> 17, which
+   lies in [2^15, 2^17), and rm_j = rsqrt(dm_j) (section 3.5). Then, for
+   i > j,
+
+       n_ij = sat18(rnd(g_ij x 2^17 - sum over k < j of l_ik x conj(l_jk), 17))
+
+       l_ij = sat18(rnd(n_ij x rm_j, 15 - k_j))
+
+   and l_ij = 0 where column j is deficient. The entries l are Q0.17.
+
+5. Shared factor exponent. K is the largest k_j of the columns that are not
+   deficient, and 0 where all are.
+
+6. Inverse factor. The diagonal is f_jj = rm_j >>> (K - k_j), and 0 for a
+   deficient column. For each column j and i = j-1 down to 0,
+
+       a_ij = sat18(rnd(sum over m = i+1..j of conj(l_mi) x f_mj, 17))
+
+       f_ij = sat18(-rnd(a_ij x rm_i, 15 - k_i))
+
+   and f_ij = 0 where row i is deficient. Entries below the diagonal are 0.
+
+7. Write-back shift. sh = (t + 17) / 2 - K.
+
+The result is sent as the factor of the group: the ten entries f_ij with
+i <= j, the four column exponents s_j, the shift sh and the deficient mask.
+
+A column is deficient when the group's channel has no energy in it after the
+earlier columns are removed, for example a zero channel or one of rank below
+four. The factor then ignores that column, and every node writes the unit
+vector e_j (section 3.6) into it. The next iteration starts that column again
+from e_j, so tracking resumes as soon as the channel returns.
+
+3.5 Reciprocal square root
+--------------------------
+
+``rsqrt`` takes dm in [2^15, 2^17), which stands for x = dm / 2^17, and gives
+rm close to 2^15 / sqrt(x), in (2^15, 2^16]. All values are unsigned.
+
+    y0 = T[dm >> 10]
+
+    a  = (y0 x y0) >> 15
+
+    b  = (dm x a) >> 17
+
+    c  = 3 x 2^15 - b
+
+    rm = (y0 x c) >> 16
+
+The table holds T[n] = floor(2^15 / sqrt((n + 0.5) / 128) + 0.5) for n = 32
+to 127. One Newton step takes the table's error of about 2^-8 to below
+2^-14.
+
+3.6 Phase C and basis write-back
+--------------------------------
+
+Each node computes, for the group whose factor it holds,
+
+    Zs_ui = Z_ui >>> s_i
+
+    Cacc_uj = sum over i = 0..3 of Zs_ui x f_ij      (complex, exact)
+
+    V'_uj = (Cacc_uj >>> sh) [15:0]                  (truncation)
+
+The truncation keeps the low 16 bits of each part, so a value at or above
+1.0 wraps. For a deficient column j, V'_uj is 0x7FFF (I) and 0 (Q) where
+u = j, and 0 elsewhere.
+
+The initial basis of a cold start is the same unit matrix: V_uj is 0x7FFF
+where u = j and 0 elsewhere.
+
+4 Chains and beats
+==================
+
+4.1 Reduce chain
+----------------
+
+The reduce chain carries ``reduce_*_valid``, ``reduce_*_kind`` and 128 bits of
+data. A partial beat (kind 0) holds two entries of Z in row order, entry
+n = 4u + j. Beat b (0 to 15) holds entries 2b (bits 63:0) and 2b+1
+(bits 127:64), each with I in the lower 32 bits. A basis beat (kind 1) is sent
+only by node 7 and holds one row of the basis (section 4.5).
+
+4.2 Broadcast chain
+-------------------
+
+The broadcast chain carries ``bcast_*_valid``, ``bcast_*_kind[1:0]`` and
+128 bits of data. Its beat kinds are listed in the following table. Bits not
+named are zero.
+
+====  ==========  ============================================================
+Kind  Beat        Fields
+====  ==========  ============================================================
+0     command     section 4.3
+1     summed Z    [31:0] I, [63:32] Q, [68:64] entry n, [73:69] group
+2     factor      beat index [127:126], group [125:121], fields below
+3     channel     the channel beat as received (section 4.4)
+====  ==========  ============================================================
+
+The three factor beats carry the fields below. Complex fields hold I in the
+lower 18 bits.
+
+====  ========================================================================
+Beat  Fields
+====  ========================================================================
+0     f00 [17:0], f11 [35:18], f22 [53:36], f33 [71:54], f01 [107:72],
+      deficient mask [111:108], sh [116:112]
+1     f02 [35:0], f03 [71:36], f12 [107:72], s_0 [111:108], s_1 [115:112]
+2     f13 [35:0], f23 [71:36], s_2 [75:72], s_3 [79:76]
+====  ========================================================================
+
+A group's 32 Z beats are sent in entry order, and its factor beats follow
+them. Beats of different groups never interleave.
+
+4.3 Command beat
+----------------
+
+A command beat is decoded as in the following table.
+
+============  ==========  ====================================================
+Field         Bits        Meaning
+============  ==========  ====================================================
+ab_valid      [0]         run phases A and B for ab_group
+ab_group      [5:1]       group of phases A and B
+ab_exponent   [9:6]       reference exponent E of ab_group
+ab_cold       [10]        phase A uses the initial basis
+c_valid       [11]        run phase C for c_group
+c_group       [16:12]     group of phase C, the oldest factor held
+swap          [17]        swap channel banks before phase A
+read_valid    [18]        node 7 sends the basis of read_group
+read_group    [23:19]     group whose basis is read out
+============  ==========  ====================================================
+
+A command with only c_valid is a drain command, and one with only read_valid
+is a readout command.
+
+4.4 Channel beat
+----------------
+
+A channel row covers the eight user antennas of one base-station antenna and
+one group, and travels in two beats. The beat format at ``chan_data`` is given
+in the following table.
+
+============  ==========  ====================================================
+Field         Bits        Meaning
+============  ==========  ====================================================
+entry 0..3    [95:0]      entry p at [24p+23:24p], I in [11:0], Q in [23:12]
+exponent      [99:96]     row exponent e
+antenna       [104:100]   base-station antenna, 0 to 31
+group         [109:105]   subcarrier group, 0 to 31
+half          [110]       0 for user antennas 0 to 3, 1 for 4 to 7
+reserved      [127:111]   zero
+============  ==========  ====================================================
+
+Node k stores the beats with antenna[4:2] = k. A slot consists of exactly
+2,048 beats, one for each antenna, group and half, in any order. Both beats of
+a row carry the same exponent. The node uses the exponent of the beat with
+half 0, and the top's per-group maximum takes both.
+
+4.5 Basis beat
+--------------
+
+A basis leaves as eight beats, one row u of V per beat in the order u = 0 to
+7. Bits [32j+31:32j] hold V_uj with I in the lower 16 bits. ``basis_first``
+is high on the first beat and ``basis_group`` names the group on every beat.
+
+5 Node
+======
+
+5.1 Ports and stages
+--------------------
+
+Every node port is registered on entry and on exit, so a beat spends exactly
+two cycles in a node. The reduce input register, the partial adder and the
+reduce output register form the reduce path. The broadcast input register
+feeds the broadcast output register directly, and the node's own use of a
+broadcast beat starts from the input register.
+
+5.2 Command timing
+------------------
+
+Node k applies each command 4k cycles after its broadcast input register
+holds it. Node k receives a command 2 (7 - k) cycles after node 7, so node k
+applies it 2k cycles after node 0, and its partial reaches node k exactly
+when the upstream partial does. Commands follow each other at least S cycles
+apart.
+
+From the cycle in which it is applied, a command occupies the lanes for one
+group slot in three windows of S / 3 cycles: phase C, then phase A, then
+phase B. A window whose phase is not requested stays idle, so phase A and B
+always keep the same offsets.
+
+5.3 Lane order
+--------------
+
+Every lane is busy in every cycle of a requested phase. A chain is one output
+entry with its terms. The lanes take L chains side by side, lane l the chain
+with column index q L + l, and step through the terms together. The order is
+given in the following table.
+
+=====  ===================  ===============  =================================
+Phase  Chains, outer first  Terms (inner)    Shared operand
+=====  ===================  ===============  =================================
+C      row u, column group  i = 0..3         Zs_ui from the result buffer
+A      row i, column group  u = 0..7         m_iu
+B      row u, column group  i = 0..3         conj(m_iu) and e_i
+=====  ===================  ===============  =================================
+
+Phase B therefore finishes the entries of Z in entry order, and one partial
+beat leaves every 4 cycles with two lanes (8 with one).
+
+5.4 Stores
+----------
+
+The node holds its data in seven SRAMs, each behind a wrapper, as listed in
+the following table.
+
+====================  =========  =============================================
+Store                 Macros     Map
+====================  =========  =============================================
+Channel bank 0 and 1  4 x 256x64 bank b is SRAMs 2b and 2b+1; address
+                                 8 group + 2 row + half; SRAM 2b holds entries
+                                 0 and 1 of the beat, SRAM 2b+1 entries 2 and
+                                 3, each [47:0], with the exponent in [51:48]
+Basis                 2 x 256x64 SRAM p holds columns 2p and 2p+1 of row u at
+                                 address 8 group + u, I and Q of column 2p in
+                                 [31:0] and of column 2p+1 in [63:32]
+Summed results        1 x 128x64 address 32 slot + n, one entry of Z a word
+====================  =========  =============================================
+
+Channel beats are written into the idle bank as they pass. The active bank is
+read only in the phase-C window, when the rows of the A/B group are loaded
+into operand registers. The basis rows of the A/B group are loaded in the same
+window, before the write-back of phase C begins, and a cold start loads the
+initial basis in their place. Where c_group equals ab_group, the basis
+registers take the rows from the write-back of phase C instead, so that phase
+A uses the new basis.
+
+5.5 Summed results and factors
+------------------------------
+
+The summed-result buffer and the factor registers hold four groups in
+arrival order. A group's Z beats and factor beats fill the slot at the write
+pointer, which advances after the third factor beat. Phase C reads the slot
+at the read pointer, which advances at the end of the phase. The sequencer
+issues phase C in the order in which factors were sent, and keeps at most
+four groups between phase B and phase C.
+
+5.6 Basis readout
+-----------------
+
+Node 7 serves read_valid. It reads the basis rows of read_group from both
+basis SRAMs during the phase-A window, starting 16 cycles into it, after any
+write-back of the same command has ended. The eight rows leave on its reduce
+output as basis beats. The reduce chain is idle at node 7 in that window.
+Other nodes ignore read_valid.
+
+6 Sequencer
+===========
+
+6.1 Work
+--------
+
+The configuration gives the number of active groups (groups 0 to
+``GROUPS - 1``) and the number of iterations per slot (``ITERS``). For each
+slot the tracker runs ``ITERS`` iterations of every active group in passes:
+pass 0 of every group in group order, then pass 1, and so on. After the C
+phase of a group's last pass, its basis is read out. The first slot after a
+configuration load starts every group cold.
+
+6.2 Commands
+------------
+
+The sequencer issues a command when S cycles have passed since the previous
+one and there is work for it. A command carries at most one A/B group, one
+C group and one readout.
+
+- Phase C is requested for the oldest group whose factor beats have been
+  sent, unless a readout of that group is still pending.
+- Phases A and B are requested for the next group-iteration in pass order
+  when the active slot is loaded, the group has no iteration between phase B
+  and phase C other than the one this command completes, fewer than four
+  groups would then be held between phase B and phase C, and the tracker is
+  enabled.
+- A readout is requested for the oldest group whose last C phase has been
+  issued, in an earlier command or in this one, when the output FIFO has room
+  for eight more beats. The eight places are reserved when the command is
+  issued.
+- A bank swap is requested with the first A/B group of a slot, once every A/B
+  phase of the previous slot has been issued and the next slot is loaded.
+
+A readout never waits for phase A or B, so a held ``basis_ready`` delays only
+readouts and the C phases of the groups concerned.
+
+6.3 Channel input
+-----------------
+
+The channel slice registers each beat, counts the beats of the slot that is
+loading and records the largest exponent of each group. After 2,048 beats it
+stops taking beats until the swap that makes that slot active has been sent,
+and for a further 32 cycles. Node 7 applies a swap 28 cycles after it
+receives it, so no beat of the next slot can reach a bank that is still being
+read. The input FIFO holds four beats.
+
+6.4 Enable, drain and idle
+--------------------------
+
+When the tracker is disabled, no phase A or B is started. The groups between
+phase B and phase C get their C phases, and pending readouts are sent when
+the output FIFO allows. The tracker is idle when it is disabled, no command is
+under way and no group or readout is outstanding. Enabling it again resumes
+the active slot where it stopped.
+
+7 Orthonormalizer
+=================
+
+The orthonormalizer holds the 32 entries of one group as they arrive on the
+reduce chain and echoes each entry onto the broadcast chain as a Z beat. After
+the last entry it finds the column exponents, accumulates the Gram matrix on
+two complex multiply-accumulate units, and computes the factor on the same
+units with one shared reciprocal square root. Its budget is 120 cycles from
+the last Z entry to the first factor beat. It accepts the next group's
+entries while it computes the factor, and keeps up with one group per slot.
+
+The broadcast register serves, in order of priority, commands, Z beats,
+factor beats and channel beats.
+
+8 Registers
+===========
+
+The register map, access rules and the outcome of accesses that meet on one
+resource are given in the interface description (Midships-SVD interface,
+section 3).
+
+9 Clocks, resets and modes
+==========================
+
+9.1 Clocks
+----------
+
+``clk`` drives every node and the top's datapath. ``hclk`` drives only the
+AHB-Lite slave and its registers. The configuration crosses from ``hclk`` to
+``clk`` as held data under a request and acknowledge handshake. Status bits
+cross back through two-stage synchronizers. Every register has a synchronous
+reset or none. Only the reset synchronizer uses asynchronous flops.
+
+9.2 Resets
+----------
+
+The two resets are described in the following table.
+
+==========  ==================================================  ==============
+Reset       Effect                                              Minimum length
+==========  ==================================================  ==============
+``rst_n``   clears the core (sequencer, nodes, orthonormalizer,  2 ``clk``
+            FIFOs, configuration shadow); ``chan_ready`` and     cycles
+            ``basis_valid`` fall at once
+``hresetn`` clears the AHB-Lite slave and its registers, which  2 ``hclk``
+            disables the tracker, and clears the configuration  cycles
+            shadow in the core through its synchronized level
+==========  ==================================================  ==============
+
+``rst_n`` is asserted asynchronously and released through a two-stage
+synchronizer. Its output is registered once and fanned out to every node, so
+all nodes leave reset in the same cycle. ``hresetn`` is released on an
+``hclk`` edge and is the slave's synchronous reset, so an access in the first
+cycle after it ends is served. A reset of one domain alone leaves the other
+domain's registers as they were. The minimum lengths cover the two
+synchronizer stages of the other domain at the slower clock.
+
+After ``rst_n`` alone, the core holds no configuration. It reports this in
+the status register, and until a configuration load completes, an AHB-Lite
+write that needs the core gets an ERROR response (interface, section 3).
+
+9.3 Modes
+---------
+
+In mode ``func`` both clocks run at their full rate with ``scan_en`` and
+``test_mode`` low. In mode ``shift`` every clock runs at 10 ns, ``scan_en``
+and ``test_mode`` are high, and the SRAM wrappers hold their enables low.
+``test_mode`` bypasses the reset synchronizer. Each node has two scan chains
+on its ``scan_in`` and ``scan_out`` ports, and the top adds three chains on
+``clk`` and one on ``hclk``, 20 in all.
+
+10 Latency and throughput
+=========================
+
+The budgets follow from the two-cycle rule and one cycle per hop, as the
+following table shows.
+
+=============================================  ============  =====  =========
+Path                                           Stages        Limit  Design
+=============================================  ============  =====  =========
+Node 0 reduce input to orthonormalizer input   8 x 2 + 1     17     17
+Top broadcast register to node 0 SRAM write    1 + 14 + 1    18     18
+                                               + 1 + 1
+Group round trip, one group in flight          see below     400    365
+=============================================  ============  =====  =========
+
+The round trip with two lanes is the orthonormalizer's 120 cycles, 8 for the
+factor, 16 of transit, 2 for the command, S = 192, 10 to fill the lanes and 17
+on the reduce chain. With one lane S is 384 and the limit 600. The block
+sustains one group-iteration every S cycles when four or more groups are
+active.
+
+11 Implementation limits
+========================
+
+This implementation accepts ``LANES`` of 1 and 2. Three lanes need lanes that
+cross phase boundaries within a command, which is not built.
