@@ -101,8 +101,10 @@ added.
     Zk_uj = sat32(sum over i = 0..3 of (P_iuj >>> 2 (E - e_i)))
 
 A shift of 31 or more leaves only the sign. The two fraction bits of Ym act
-as guard bits. Channel mantissas with an RMS of up to 2^10 leave about three
-bits of headroom in Z. Full-scale rank-one channels can saturate Z.
+as guard bits. With 12-bit mantissas and a 16-bit basis, neither sat18 of Ym
+nor sat32 of a node's own partial can be reached, and they stand only to
+bound the widths. Only the reduce adder of section 3.3 saturates, on
+full-scale channels of rank one.
 
 3.3 Reduce chain
 ----------------
@@ -126,8 +128,9 @@ operands.
    The diagonal is real.
 
 3. Gram shift. Let b = bitlen(max_j G_jj). Then t = max(17, b - 17), raised
-   by one where it is even, so t is odd. Each entry is g_ij = G_ij >>> t, read
-   as Q0.17.
+   by one where it is even, so t is odd. Each entry with i <= j is
+   g_ij = G_ij >>> t, read as Q0.17, and g_ji = conj(g_ij). Its Q part can
+   reach 2^17 and takes 19 bits.
 
 4. Cholesky with pivot test. For j = 0 to 3, in Q0.34,
 
@@ -167,11 +170,23 @@ four. The factor then ignores that column, and every node writes the unit
 vector e_j (section 3.6) into it. The next iteration starts that column again
 from e_j, so tracking resumes as soon as the channel returns.
 
+The pivot test has a limit. After one iteration from a unit vector, the part
+of a column that is not explained by the stronger columns has an energy of
+about (sigma_j / sigma_1)^4 of the column's. Where the singular values of a
+group differ by more than a factor of about 8, that part falls below the
+threshold, and the column stays at its unit vector after a cold start or a
+restart. The stronger columns are tracked as usual. Where the basis is
+already converged, the columns of Z are orthogonal and the limit does not
+apply. For the same reason a badly conditioned Z after a cold start can
+saturate factor entries, so that the first slot's basis is far from
+orthonormal, and later iterations recover. The reference model reproduces
+both behaviours exactly.
+
 3.5 Reciprocal square root
 --------------------------
 
 ``rsqrt`` takes dm in [2^15, 2^17), which stands for x = dm / 2^17, and gives
-rm close to 2^15 / sqrt(x), in (2^15, 2^16]. All values are unsigned.
+rm close to 2^15 / sqrt(x), in [2^15, 2^16]. All values are unsigned.
 
     y0 = T[dm >> 10]
 
@@ -185,7 +200,7 @@ rm close to 2^15 / sqrt(x), in (2^15, 2^16]. All values are unsigned.
 
 The table holds T[n] = floor(2^15 / sqrt((n + 0.5) / 128) + 0.5) for n = 32
 to 127. One Newton step takes the table's error of about 2^-8 to below
-2^-14.
+2^-13 (the model's self-test finds 2^-13.3 at worst).
 
 3.6 Phase C and basis write-back
 --------------------------------
@@ -240,7 +255,7 @@ lower 18 bits.
 Beat  Fields
 ====  ========================================================================
 0     f00 [17:0], f11 [35:18], f22 [53:36], f33 [71:54], f01 [107:72],
-      deficient mask [111:108], sh [116:112]
+      deficient mask [111:108] (bit j for column j), sh [116:112]
 1     f02 [35:0], f03 [71:36], f12 [107:72], s_0 [111:108], s_1 [115:112]
 2     f13 [35:0], f23 [71:36], s_2 [75:72], s_3 [79:76]
 ====  ========================================================================

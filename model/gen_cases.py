@@ -1,0 +1,285 @@
+# -----------------------------------------------------------------------------
+# gen_cases.py : writes tracker test cases into tests/cases
+# -----------------------------------------------------------------------------
+
+import os
+import sys
+
+import numpy
+
+import float_reference
+import svd_model
+
+CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+MANTISSA_RMS_LOG2 = 10
+
+
+# -----------------------------------------------------------------------------
+# Channel generation
+# -----------------------------------------------------------------------------
+
+def steering(count, sine):
+    return numpy.exp(1j * numpy.pi * numpy.arange(count) * sine)
+
+
+class MultipathGroup:
+    """Slowly varying multipath channel of one subcarrier group."""
+
+    def __init__(self, generator, powers, noise_power, level_log2, antenna_spread_log2):
+        self.generator = generator
+        self.powers = numpy.array(powers)
+        self.noise_power = noise_power
+        paths = len(powers)
+
+        # Arrival directions on distinct beams of the user array, which has only eight antennas
+        beams = numpy.arange(-0.875, 1.0, 0.25)
+        self.departure = generator.uniform(-0.9, 0.9, paths)
+        self.arrival = generator.permutation(beams)[:paths] + generator.uniform(-0.05, 0.05, paths)
+
+        # Rician gains with a strong steady part
+        self.steady = numpy.exp(2j * numpy.pi * generator.uniform(0.0, 1.0, paths))
+        self.scatter = self.complex_normal(paths)
+        self.antenna_gain = 2.0 ** generator.uniform(0.0, antenna_spread_log2, svd_model.ANTENNA_COUNT)
+        self.level = 2.0 ** level_log2
+
+    def complex_normal(self, *shape):
+        return (self.generator.standard_normal(shape) + 1j * self.generator.standard_normal(shape)) / numpy.sqrt(2)
+
+    def advance(self, correlation=0.97, drift=0.005):
+        paths = len(self.powers)
+        self.scatter = correlation * self.scatter + numpy.sqrt(1 - correlation ** 2) * self.complex_normal(paths)
+        self.steady *= numpy.exp(1j * self.generator.normal(0.0, 0.2, paths))
+        self.departure += self.generator.normal(0.0, drift, paths)
+        self.arrival += self.generator.normal(0.0, drift, paths)
+
+    def matrix(self, rician_factor=5.0):
+        gains = (numpy.sqrt(rician_factor) * self.steady + self.scatter) / numpy.sqrt(rician_factor + 1)
+        h = numpy.zeros((svd_model.ANTENNA_COUNT, svd_model.USER_COUNT), dtype=complex)
+        for path, power in enumerate(self.powers):
+            bs = steering(svd_model.ANTENNA_COUNT, self.departure[path])
+            ue = steering(svd_model.USER_COUNT, self.arrival[path])
+            h += numpy.sqrt(power) * gains[path] * numpy.outer(bs, ue.conj())
+        if self.noise_power > 0:
+            h += numpy.sqrt(self.noise_power) * self.complex_normal(*h.shape)
+        return h * self.antenna_gain[:, None] * self.level / numpy.sqrt(self.powers.sum())
+
+
+def quantize_row(row, exponent=None):
+    """Block floating point with a mantissa RMS near 2^10, the exponent raised where a part clips."""
+    rms = numpy.sqrt(numpy.mean(numpy.abs(row) ** 2))
+    if exponent is None:
+        exponent = 0 if rms == 0 else int(numpy.clip(numpy.round(numpy.log2(rms) - MANTISSA_RMS_LOG2), 0, 15))
+        while exponent < 15 and numpy.max(numpy.abs(numpy.concatenate([row.real, row.imag]))) / 2.0 ** exponent > 2047.5:
+            exponent += 1
+    exponent = int(exponent)
+    scaled = row / 2.0 ** exponent
+    real = numpy.clip(numpy.rint(scaled.real), -2048, 2047).astype(int)
+    imag = numpy.clip(numpy.rint(scaled.imag), -2048, 2047).astype(int)
+    return exponent, [(int(i), int(q)) for i, q in zip(real, imag)]
+
+
+def quantize_matrix(h, exponents=None):
+    rows = []
+    for antenna in range(svd_model.ANTENNA_COUNT):
+        forced = None if exponents is None else exponents[antenna]
+        rows.append(quantize_row(h[antenna], forced))
+    return rows
+
+
+def rows_with_exponents(h, exponents):
+    """Each row scaled to a mantissa RMS of 2^10 under its given exponent."""
+    scaled = numpy.empty_like(h)
+    for antenna in range(svd_model.ANTENNA_COUNT):
+        rms = numpy.sqrt(numpy.mean(numpy.abs(h[antenna]) ** 2))
+        scaled[antenna] = h[antenna] / rms * 2.0 ** (MANTISSA_RMS_LOG2 + exponents[antenna])
+    return quantize_matrix(scaled, exponents)
+
+
+def zero_rows():
+    return [(0, [(0, 0)] * svd_model.USER_COUNT) for _ in range(svd_model.ANTENNA_COUNT)]
+
+
+def workload_group(generator):
+    return MultipathGroup(generator, powers=[1.0, 0.6, 0.4, 0.25, 0.02, 0.01], noise_power=1e-3,
+                          level_log2=generator.uniform(11.0, 17.0), antenna_spread_log2=3.0)
+
+
+# -----------------------------------------------------------------------------
+# Slot beats and orders
+# -----------------------------------------------------------------------------
+
+def slot_beats(slot_rows):
+    """Beats of one slot in group, antenna and half order from (exponent, row) pairs."""
+    beats = []
+    for group in range(svd_model.GROUP_COUNT):
+        for antenna in range(svd_model.ANTENNA_COUNT):
+            exponent, row = slot_rows[group][antenna]
+            beats.extend(svd_model.channel_beats(group, antenna, exponent, row))
+    return beats
+
+
+def shuffled(beats, generator):
+    return [beats[index] for index in generator.permutation(len(beats))]
+
+
+def descending_antenna(beats):
+    key = lambda beat: (-svd_model.field(beat, 100, 5), svd_model.field(beat, 105, 5), svd_model.field(beat, 110, 1))
+    return sorted(beats, key=key)
+
+
+# -----------------------------------------------------------------------------
+# Case writer
+# -----------------------------------------------------------------------------
+
+def write_lines(path, lines):
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_case(name, groups, iterations, slots):
+    """Runs the model on the ordered slots, writes the case and prints subspace errors."""
+    folder = os.path.join(CASE_ROOT, name)
+    os.makedirs(folder, exist_ok=True)
+    result = svd_model.run_tracker(groups, iterations, slots)
+    write_lines(os.path.join(folder, "chan.hex"), ["%032x" % beat for slot in slots for beat in slot])
+    write_lines(os.path.join(folder, "expect.hex"), [svd_model.expected_line(g, b) for g, b in result.beats])
+    write_lines(os.path.join(folder, "config.hex"), ["%x" % groups, "%x" % iterations, "%x" % len(slots)])
+
+    statistics = result.statistics
+    print("%-16s GROUPS %2d ITERS %d slots %d: %d channel beats, %d basis beats, "
+          "deficient columns %d, Ym at limit %d, Z at limit %d, f at limit %d, basis wraps %d"
+          % (name, groups, iterations, len(slots), len(slots) * svd_model.SLOT_BEATS, len(result.beats),
+             statistics.get("deficient_columns", 0), statistics.get("ym_saturated", 0),
+             statistics.get("z_saturated", 0), statistics.get("f_saturated", 0),
+             statistics.get("basis_wraps", 0)))
+    for slot, channel in enumerate(result.channels):
+        subspace = []
+        orthonormality = []
+        deficient_groups = []
+        for group in range(groups):
+            basis = result.bases[slot][group]
+            deficient = result.factors[slot][group].deficient
+            if deficient:
+                deficient_groups.append("%d:%x" % (group, deficient))
+            h = float_reference.channel_array(channel, group)
+            subspace.append(float_reference.subspace_error(basis, h, deficient))
+            orthonormality.append(float_reference.orthonormality_error(basis, deficient))
+        if groups <= 4:
+            shown = ", ".join("%.4f" % value for value in subspace)
+        else:
+            shown = "median %.4f max %.4f" % (numpy.nanmedian(subspace), numpy.nanmax(subspace))
+        print("    slot %d subspace error %s, orthonormality worst %.1f LSB, deficient masks %s"
+              % (slot, shown, max(orthonormality), " ".join(deficient_groups) or "none"))
+    return result
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def background_rows(generator):
+    """Realistic rows for every group, used where a case leaves a group inactive."""
+    return [quantize_matrix(workload_group(generator).matrix()) for _ in range(svd_model.GROUP_COUNT)]
+
+
+def case_workload():
+    generator = numpy.random.default_rng(1001)
+    channels = [workload_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    slots = []
+    for _ in range(3):
+        slot_rows = [quantize_matrix(channel.matrix()) for channel in channels]
+        slots.append(shuffled(slot_beats(slot_rows), generator))
+        for channel in channels:
+            channel.advance()
+    write_case("workload", 32, 2, slots)
+
+
+def case_one_group():
+    for iterations in (1, 2):
+        generator = numpy.random.default_rng(1002)
+        slot_rows = background_rows(generator)
+        slots = [shuffled(slot_beats(slot_rows), generator)]
+        write_case("one_group_%d" % iterations, 1, iterations, slots)
+
+
+def case_exponent_spread():
+    generator = numpy.random.default_rng(1003)
+    channels = [workload_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    antennas = numpy.arange(svd_model.ANTENNA_COUNT)
+    exponents = [
+        antennas % 16,
+        generator.integers(0, 16, svd_model.ANTENNA_COUNT),
+        15 - antennas % 16,
+        generator.integers(6, 10, svd_model.ANTENNA_COUNT),
+    ]
+    slots = []
+    for _ in range(2):
+        slot_rows = [quantize_matrix(channel.matrix()) for channel in channels]
+        for group, group_exponents in enumerate(exponents):
+            slot_rows[group] = rows_with_exponents(channels[group].matrix(), group_exponents)
+        slots.append(shuffled(slot_beats(slot_rows), generator))
+        for channel in channels:
+            channel.advance()
+    write_case("exponent_spread", 4, 2, slots)
+
+
+def case_deficient():
+    generator = numpy.random.default_rng(1004)
+    channels = [workload_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    for group, rank in ((2, 2), (3, 1)):
+        channels[group] = MultipathGroup(generator, powers=[1.0, 0.6][:rank], noise_power=0.0,
+                                         level_log2=14.0, antenna_spread_log2=2.0)
+    slots = []
+    for slot in range(3):
+        slot_rows = [quantize_matrix(channel.matrix()) for channel in channels]
+        if slot == 1:
+            slot_rows[1] = zero_rows()
+        slots.append(shuffled(slot_beats(slot_rows), generator))
+        for channel in channels:
+            channel.advance()
+    write_case("deficient", 4, 2, slots)
+
+
+def case_short():
+    generator = numpy.random.default_rng(1005)
+    channels = [workload_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    slots = []
+    for _ in range(2):
+        slot_rows = [quantize_matrix(channel.matrix()) for channel in channels]
+        slots.append(shuffled(slot_beats(slot_rows), generator))
+        for channel in channels:
+            channel.advance()
+    write_case("short", 2, 1, slots)
+
+
+def case_descending():
+    generator = numpy.random.default_rng(1006)
+    channels = [workload_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    slots = []
+    for _ in range(3):
+        slot_rows = [quantize_matrix(channel.matrix()) for channel in channels]
+        slots.append(descending_antenna(slot_beats(slot_rows)))
+        for channel in channels:
+            channel.advance(correlation=0.9)
+    write_case("descending", 4, 1, slots)
+
+
+CASES = {
+    "workload": case_workload,
+    "one_group": case_one_group,
+    "exponent_spread": case_exponent_spread,
+    "deficient": case_deficient,
+    "short": case_short,
+    "descending": case_descending,
+}
+
+
+def main(names):
+    for name in names or CASES:
+        if name not in CASES:
+            sys.exit("unknown case %s, known: %s" % (name, " ".join(CASES)))
+        CASES[name]()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])

@@ -1,0 +1,233 @@
+# -----------------------------------------------------------------------------
+# test_model.py : self-test of the reference model and cases
+# -----------------------------------------------------------------------------
+
+import math
+import os
+import sys
+
+import numpy
+
+import float_reference
+import gen_cases
+import svd_model
+import unit_vectors
+
+TRACKER_CASES = ("workload", "one_group_1", "one_group_2", "exponent_spread", "deficient", "short", "descending")
+RSQRT_ERROR_LIMIT = 2.0 ** -13
+ORTHONORMALITY_LIMIT_LSB = 12.0
+SUBSPACE_LIMIT = 1e-3
+CONVERGENCE_ITERATIONS = 15
+
+failures = []
+
+
+def check(condition, message):
+    print("%s  %s" % ("pass" if condition else "FAIL", message))
+    if not condition:
+        failures.append(message)
+
+
+# -----------------------------------------------------------------------------
+# Known tiny cases
+# -----------------------------------------------------------------------------
+
+def test_beats():
+    # Channel beat assembled by hand from the field table
+    beat = svd_model.format_channel_beat(1, 2, 1, 3, [(1, -1), (0, 0), (0, 0), (0, 0)])
+    check("%032x" % beat == "00004223000000000000000000fff001", "channel beat fields %032x" % beat)
+    fields = svd_model.parse_channel_beat(beat)
+    check((fields["group"], fields["antenna"], fields["half"], fields["exponent"], fields["entries"][0])
+          == (1, 2, 1, 3, (1, -1)), "channel beat parse")
+
+    # Command, Z, partial, factor and basis beats round trip on random values
+    generator = numpy.random.default_rng(3001)
+    command = dict(ab_valid=1, ab_group=17, ab_exponent=9, ab_cold=1, c_valid=1, c_group=30, swap=1,
+                   read_valid=1, read_group=5)
+    check(svd_model.parse_command_beat(svd_model.format_command_beat(**command)) == command, "command beat round trip")
+    check(svd_model.format_command_beat(ab_valid=1, ab_group=3, ab_exponent=15) == 0x3C7, "command beat fields")
+    z = [[(int(generator.integers(-2 ** 31, 2 ** 31)), int(generator.integers(-2 ** 31, 2 ** 31)))
+          for _ in range(4)] for _ in range(8)]
+    check(svd_model.parse_partial_beats(svd_model.format_partial_beats(z)) == z, "partial beat round trip")
+    check(svd_model.parse_z_beats(svd_model.format_z_beats(6, z)) == z, "Z beat round trip")
+    check(svd_model.format_z_beat(3, 5, (-1, 2)) == (3 << 69) | (5 << 64) | (2 << 32) | 0xFFFFFFFF, "Z beat fields")
+    factor = svd_model.orthonormalize(z)
+    parsed = svd_model.parse_factor_beats(svd_model.format_factor_beats(21, factor))
+    check(parsed == factor and parsed.detail["group"] == 21 and parsed.detail["beat_index"] == [0, 1, 2],
+          "factor beat round trip")
+    basis = [[(int(generator.integers(-2 ** 15, 2 ** 15)), int(generator.integers(-2 ** 15, 2 ** 15)))
+              for _ in range(4)] for _ in range(8)]
+    check(svd_model.parse_basis_beats(svd_model.format_basis_beats(basis)) == basis, "basis beat round trip")
+    check(svd_model.format_basis_beats(svd_model.cold_basis())[1] == 0x7FFF << 32, "cold basis row 1")
+
+
+def test_node_tiny():
+    # Row 0 holds 1 at user 0, so Yacc_00 = 0x7FFF and Ym_00 = (32767 + 4096) >> 13 = 4
+    rows = [[(1, 0)] + [(0, 0)] * 7, [(-1, 0)] + [(0, 0)] * 7, [(0, 0)] * 8, [(0, 0)] * 8]
+    ym = svd_model.phase_a(rows, svd_model.cold_basis())
+    check(ym[0] == [(4, 0), (0, 0), (0, 0), (0, 0)] and ym[1][0] == (-4, 0), "phase A unit row gives Ym 4")
+
+    # conj(1) x 4 + conj(-1) x -4 = 8 at equal exponents, and 1 + 4 with row 0 shifted by 2
+    check(svd_model.phase_b(rows, ym, [5, 5, 0, 0], 5)[0][0] == (8, 0), "phase B aligned sum")
+    check(svd_model.phase_b(rows, ym, [4, 5, 0, 0], 5)[0][0] == (5, 0), "phase B shift by 2")
+    # Four terms of -4 shifted by 4, 0, 0 and 2 give -1 - 4 - 4 - 1
+    negative = [[(-1, 0)] + [(0, 0)] * 7] * 4
+    ym_four = [[(4, 0)] * 4] * 4
+    check(svd_model.phase_b(negative, ym_four, [3, 5, 5, 4], 5)[0][0] == (-10, 0), "phase B negative shifts")
+    upstream = [[((1 << 31) - 1, -(1 << 31))] * 4 for _ in range(8)]
+    partial = [[(1, -1)] * 4 for _ in range(8)]
+    check(svd_model.reduce_add(upstream, partial)[0][0] == ((1 << 31) - 1, -(1 << 31)), "reduce saturation")
+
+
+def test_ortho_tiny():
+    # Zero Z: every column deficient, shift (17 + 17) / 2, unit basis
+    factor = svd_model.orthonormalize(svd_model.zero_matrix(8, 4))
+    check(factor.deficient == 0xF and factor.shift == 17 and factor.exponents == [0] * 4
+          and all(entry == (0, 0) for row in factor.f for entry in row), "zero Z is deficient")
+    check(svd_model.phase_c(svd_model.zero_matrix(8, 4), factor) == svd_model.cold_basis(), "zero Z gives unit basis")
+
+    # Z_jj = 2^20: s 4, t 17, d 2^32, k 0, dm 2^15, rm 65531, sh 17, V'_jj = 2^16 x 65531 >> 17 = 32765
+    z = svd_model.zero_matrix(8, 4)
+    for j in range(4):
+        z[j][j] = (1 << 20, 0)
+    factor = svd_model.orthonormalize(z)
+    check(factor.exponents == [4] * 4 and factor.detail["gram_shift"] == 17 and factor.shift == 17
+          and factor.deficient == 0, "diagonal Z exponents and shifts")
+    check([factor.f[j][j] for j in range(4)] == [(65531, 0)] * 4, "diagonal Z factor 65531")
+    basis = svd_model.phase_c(z, factor)
+    check(all(basis[u][j] == ((32765, 0) if u == j else (0, 0)) for u in range(8) for j in range(4)),
+          "diagonal Z basis 32765")
+
+    # Only column 0 carries energy, and -2^25 needs 26 bits, so s_0 is 8 and Zs is -2^17
+    z = svd_model.zero_matrix(8, 4)
+    z[2][0] = (0, -(1 << 25))
+    factor = svd_model.orthonormalize(z)
+    check(factor.deficient == 0xE and factor.exponents == [8, 0, 0, 0], "single column keeps column 0")
+
+
+# -----------------------------------------------------------------------------
+# Reciprocal square root
+# -----------------------------------------------------------------------------
+
+def test_rsqrt():
+    # y0 = 65030, a = 129055, b = 32263, c = 66041, rm = 65531
+    check(svd_model.RSQRT_TABLE[32] == 65030 and svd_model.rsqrt(1 << 15) == 65531, "rsqrt of 2^15 by hand")
+    table_matches = all(svd_model.RSQRT_TABLE[n] == math.floor(2 ** 15 / math.sqrt((n + 0.5) / 128) + 0.5)
+                        for n in range(32, 128))
+    check(table_matches, "rsqrt table equals its floating-point definition")
+    worst = 0.0
+    worst_input = 0
+    worst_lsb = 0.0
+    low = 1 << 20
+    high = 0
+    for dm in range(1 << 15, 1 << 17):
+        rm = svd_model.rsqrt(dm)
+        exact = 2 ** 15 / math.sqrt(dm / 2 ** 17)
+        error = abs(rm - exact) / exact
+        worst_lsb = max(worst_lsb, abs(rm - exact))
+        if error > worst:
+            worst = error
+            worst_input = dm
+        low = min(low, rm)
+        high = max(high, rm)
+    check(worst < RSQRT_ERROR_LIMIT, "rsqrt worst relative error %.3g (2^%.2f, %.1f LSB) at dm %d"
+          % (worst, math.log2(worst), worst_lsb, worst_input))
+    check((1 << 15) <= low and high <= (1 << 16), "rsqrt output range %d to %d" % (low, high))
+
+
+# -----------------------------------------------------------------------------
+# Floating-point convergence
+# -----------------------------------------------------------------------------
+
+def test_convergence():
+    generator = numpy.random.default_rng(3002)
+    channels = [gen_cases.workload_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    slot_rows = [gen_cases.quantize_matrix(channel.matrix()) for channel in channels]
+    result = svd_model.run_tracker(8, CONVERGENCE_ITERATIONS, [gen_cases.slot_beats(slot_rows)])
+    channel = result.channels[0]
+    orthonormality = []
+    subspace = []
+    for group in range(8):
+        factor = result.factors[0][group]
+        check(factor.deficient == 0, "group %d converged without a deficient column" % group)
+        basis = result.bases[0][group]
+        orthonormality.append(float_reference.orthonormality_error(basis))
+        h = float_reference.channel_array(channel, group)
+        subspace.append(float_reference.subspace_error(basis, h))
+        _, singular = float_reference.dominant_subspace(h)
+        print("      group %d  s4/s1 %.3f  s5/s4 %.3f  subspace error %.2e  orthonormality %.1f LSB"
+              % (group, singular[3] / singular[0], singular[4] / singular[3], subspace[-1], orthonormality[-1]))
+    check(max(orthonormality) < ORTHONORMALITY_LIMIT_LSB, "orthonormal within %.1f LSB after %d iterations"
+          % (max(orthonormality), CONVERGENCE_ITERATIONS))
+    check(max(subspace) < SUBSPACE_LIMIT, "dominant subspace error %.2e after %d iterations"
+          % (max(subspace), CONVERGENCE_ITERATIONS))
+
+
+# -----------------------------------------------------------------------------
+# Stored cases
+# -----------------------------------------------------------------------------
+
+def check_case(folder):
+    name = os.path.basename(os.path.normpath(folder))
+    try:
+        config = [int(line, 16) for line in unit_vectors.read_lines(os.path.join(folder, "config.hex"))]
+        chan = unit_vectors.read_lines(os.path.join(folder, "chan.hex"))
+        expect = unit_vectors.read_lines(os.path.join(folder, "expect.hex"))
+    except (OSError, ValueError) as error:
+        check(False, "case %s unreadable: %s" % (name, error))
+        return
+    groups, iterations, slot_count = config
+    widths_ok = all(len(line) == 32 for line in chan) and all(len(line) == 34 for line in expect)
+    check(len(chan) == slot_count * svd_model.SLOT_BEATS and widths_ok, "case %s line counts and widths" % name)
+    beats = [int(line, 16) for line in chan]
+    slots = [beats[index:index + svd_model.SLOT_BEATS] for index in range(0, len(beats), svd_model.SLOT_BEATS)]
+    try:
+        result = svd_model.run_tracker(groups, iterations, slots)
+    except ValueError as error:
+        check(False, "case %s rejected by the model: %s" % (name, error))
+        return
+    computed = [svd_model.expected_line(group, beat) for group, beat in result.beats]
+    mismatches = [index for index in range(max(len(computed), len(expect)))
+                  if index >= len(computed) or index >= len(expect) or computed[index] != expect[index]]
+    detail = ""
+    if mismatches:
+        first = mismatches[0]
+        detail = ", first at line %d: file %s model %s" % (
+            first + 1, expect[first] if first < len(expect) else "none",
+            computed[first] if first < len(computed) else "none")
+    check(not mismatches, "case %s: %d expected beats, %d differ%s" % (name, len(expect), len(mismatches), detail))
+
+
+def test_cases(folders):
+    for folder in folders:
+        check_case(folder)
+
+
+def test_unit_vectors():
+    count, errors = unit_vectors.check_ortho()
+    check(count > 0 and not errors, "ortho vectors: %d groups, %s" % (count, errors[:3] or "all match"))
+    count, errors = unit_vectors.check_node()
+    check(count > 0 and not errors, "node vectors: %d groups, %s" % (count, errors[:3] or "all match"))
+
+
+def main(arguments):
+    if arguments[:1] == ["--cases"]:
+        if len(arguments) < 2:
+            sys.exit("usage: test_model.py [--cases FOLDER ...]")
+        test_cases(arguments[1:])
+    elif arguments:
+        sys.exit("usage: test_model.py [--cases FOLDER ...]")
+    else:
+        test_beats()
+        test_node_tiny()
+        test_ortho_tiny()
+        test_rsqrt()
+        test_convergence()
+        test_cases([os.path.join(gen_cases.CASE_ROOT, name) for name in TRACKER_CASES])
+        test_unit_vectors()
+    print("%d failures" % len(failures))
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
