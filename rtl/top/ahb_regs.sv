@@ -1,0 +1,187 @@
+// -----------------------------------------------------------------------------
+// ahb_regs.sv : AHB-Lite slave and register file
+// -----------------------------------------------------------------------------
+module ahb_regs #(
+  parameter int LANES = 2
+) (
+  input  logic        hclk,
+  input  logic        hresetn,
+
+  // AHB-Lite
+  input  logic        hsel,
+  input  logic [11:0] haddr,
+  input  logic [1:0]  htrans,
+  input  logic        hwrite,
+  input  logic [2:0]  hsize,
+  input  logic [2:0]  hburst,
+  input  logic [3:0]  hprot,
+  input  logic [31:0] hwdata,
+  input  logic        hready,
+  output logic        hreadyout,
+  output logic        hresp,
+  output logic [31:0] hrdata,
+
+  // Core status, already synchronized
+  input  logic        status_idle,
+  input  logic        status_running,
+  input  logic        status_configured,
+  input  logic        status_apply_pending,
+  input  logic        status_core_alive,
+  input  logic        status_deficient,
+  input  logic        load_ack,
+
+  // Towards the core
+  output logic        enable,
+  output logic        load_request,
+  output logic [5:0]  load_groups,
+  output logic [3:0]  load_iters
+);
+
+  localparam logic [2:0]  ADDRESS_ID     = 3'd0;
+  localparam logic [2:0]  ADDRESS_CTRL   = 3'd1;
+  localparam logic [2:0]  ADDRESS_CONFIG = 3'd2;
+  localparam logic [2:0]  ADDRESS_LOAD   = 3'd3;
+  localparam logic [2:0]  ADDRESS_STATUS = 3'd4;
+  localparam logic [2:0]  ADDRESS_PARAM  = 3'd5;
+  localparam logic [31:0] ID_VALUE       = 32'h5356_4431;
+  localparam logic [2:0]  SIZE_WORD      = 3'b010;
+
+  logic       data_valid;
+  logic       data_write;
+  logic       data_listed;
+  logic [2:0] data_address;
+  logic       data_word;
+  logic       error_second;
+  logic       write_phase;
+  logic       is_ctrl;
+  logic       is_config;
+  logic       is_load;
+  logic       load_busy;
+  logic       config_invalid;
+  logic       refuse;
+  logic       error_first;
+  logic       commit;
+  logic [5:0] config_groups;
+  logic [3:0] config_iters;
+  logic [31:0] read_word;
+  logic       unused_inputs;
+
+  assign unused_inputs = ^{hburst, hprot, htrans[0], haddr[1:0], hwdata[31:12], hwdata[7:6]};
+
+  // Address phase
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      data_valid   <= 1'b0;
+      data_write   <= 1'b0;
+      data_listed  <= 1'b0;
+      data_address <= '0;
+      data_word    <= 1'b0;
+    end else if (hready) begin
+      data_valid   <= hsel & htrans[1];
+      data_write   <= hwrite;
+      data_listed  <= (haddr[11:2] <= 10'(ADDRESS_PARAM));
+      data_address <= haddr[4:2];
+      data_word    <= hsize == SIZE_WORD;
+    end
+  end
+
+  // Write checks
+  // The value checks need hwdata, which arrives in the data phase, so hresp
+  // and hreadyout depend on it within the same cycle.
+  assign write_phase    = data_valid & data_write & ~error_second;
+  assign is_ctrl        = data_listed && data_address == ADDRESS_CTRL;
+  assign is_config      = data_listed && data_address == ADDRESS_CONFIG;
+  assign is_load        = data_listed && data_address == ADDRESS_LOAD;
+  assign load_busy      = load_request | load_ack;
+  assign config_invalid = hwdata[5:0] == '0 || hwdata[5:0] > 6'd32 || hwdata[11:8] == '0;
+
+  assign refuse = ~data_word
+                | (is_config & config_invalid)
+                | ((is_config | is_load) & load_busy)
+                | (is_load & ~status_core_alive)
+                | (is_ctrl & hwdata[0] & ~status_configured);
+
+  assign error_first = write_phase & refuse;
+  assign commit      = write_phase & ~refuse;
+
+  // Two-cycle ERROR response
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      error_second <= 1'b0;
+    end else begin
+      error_second <= error_first;
+    end
+  end
+
+  assign hreadyout = ~error_first;
+  assign hresp     = error_first | error_second;
+
+  // Control and configuration
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      enable        <= 1'b0;
+      config_groups <= 6'd32;
+      config_iters  <= 4'd2;
+    end else if (commit) begin
+      if (is_ctrl) begin
+        enable <= hwdata[0];
+      end
+      if (is_config) begin
+        config_groups <= hwdata[5:0];
+        config_iters  <= hwdata[11:8];
+      end
+    end
+  end
+
+  // Load request, held until the core acknowledges
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      load_request <= 1'b0;
+    end else if (commit && is_load && hwdata[0]) begin
+      load_request <= 1'b1;
+    end else if (load_ack) begin
+      load_request <= 1'b0;
+    end
+  end
+
+  // Held data has no reset, so a fabric reset during a load cannot change it
+  always_ff @(posedge hclk) begin
+    if (commit && is_load && hwdata[0]) begin
+      load_groups <= config_groups;
+      load_iters  <= config_iters;
+    end
+  end
+
+  // Read data
+  always_comb begin
+    read_word = '0;
+    if (data_listed) begin
+      case (data_address)
+        ADDRESS_ID: begin
+          read_word = ID_VALUE;
+        end
+        ADDRESS_CTRL: begin
+          read_word[0] = enable;
+        end
+        ADDRESS_CONFIG: begin
+          read_word[5:0]  = config_groups;
+          read_word[11:8] = config_iters;
+        end
+        ADDRESS_STATUS: begin
+          read_word[6:0] = {status_deficient, status_core_alive, load_busy,
+                            status_apply_pending, status_configured,
+                            status_running, status_idle};
+        end
+        ADDRESS_PARAM: begin
+          read_word[1:0] = 2'(LANES);
+        end
+        default: begin
+          read_word = '0;
+        end
+      endcase
+    end
+  end
+
+  assign hrdata = (data_valid & ~data_write) ? read_word : 32'd0;
+
+endmodule
