@@ -136,9 +136,12 @@ DEFICIENT      a column was deficient since the last applied configuration
 3.1 Transfers
 -------------
 
-The slave answers every transfer with no wait state and an OKAY response,
-except where section 3.2 gives an ERROR response. An ERROR takes two cycles,
-the first with ``hreadyout`` low, as AHB-Lite requires. A transfer is taken in
+The slave answers every read with no wait state and an OKAY response. Every
+write takes one wait state, in which its data is checked, and then ends with
+an OKAY response or with the ERROR response that section 3.2 gives. An ERROR
+takes two cycles, the first with ``hreadyout`` low, as AHB-Lite requires.
+The wait state keeps ``hwdata`` out of the paths to ``hresp`` and
+``hreadyout``. A transfer is taken in
 a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high. Reads of any size
 return the whole word. Writes to read-only or unlisted addresses are ignored
 with an OKAY response.
@@ -173,7 +176,10 @@ Write to CONFIG while a captured load waits            changes only the next
                                                        their reset values, the
                                                        tracker drains and
                                                        idles, a load not yet
-                                                       applied is dropped
+                                                       applied is dropped, the
+                                                       applied configuration
+                                                       stays and CONFIGURED
+                                                       reads 1
 ``rst_n`` alone                                        the core loses its
                                                        configuration and its
                                                        work, CONFIGURED reads
@@ -185,7 +191,9 @@ Both resets together                                   every register takes
 =====================================================  =======================
 
 A load is captured by the core within eight ``clk`` cycles of the write to
-LOAD, after which LOAD_BUSY falls. An applied configuration restarts the
+LOAD, and LOAD_BUSY falls within eight ``hclk`` cycles of it, once the
+handshake has returned to rest. A load that arrives while the core holds no
+applied configuration, for example after a core reset, is applied at once. An applied configuration restarts the
 active slot from its first pass with a cold start, so groups of that slot
 that were read out before are read out again. DEFICIENT is cleared when a
 configuration is applied.

@@ -39,8 +39,8 @@ Partition          ``svd_node``, hardened once and placed eight times in R0
 Core clock         ``clk``, 889 ps
 Fabric clock       ``hclk``, 2.0 ns, asynchronous to ``clk``
 Modes              ``func`` and ``shift`` (every clock at 10 ns)
-Lane count         ``LANES`` = 2 (this implementation accepts 1 and 2)
-Group slot         S = 384 / ``LANES`` cycles (192 cycles with two lanes)
+Lane count         ``LANES`` = 1 (this implementation accepts 1 and 2)
+Group slot         S = 384 / ``LANES`` cycles (384 cycles with one lane)
 =================  ==========================================================
 
 2 Number formats
@@ -554,7 +554,31 @@ on the reduce chain. With one lane S is 384 and the limit 600. The block
 sustains one group-iteration every S cycles when four or more groups are
 active.
 
-11 Implementation limits
+11 Lane count and size
+======================
+
+The lane count is the one whose node comes nearest to the planned 25,000
+cells at the first synthesis. The counts of that synthesis (Yosys mapped to
+the ASAP7 RVT cells, clock gates and wrappers included) are given in the
+following table.
+
+=========  ============  ==============================================
+``LANES``  Node cells    Largest units
+=========  ============  ==============================================
+1          24,884        multiplier 7,013, operand registers 8,186
+2          33,598        multipliers 14,026, operand registers 7,936
+=========  ============  ==============================================
+
+One lane is therefore built. A group-iteration then takes S = 384 cycles,
+which meets the throughput target of 384 lane cycles per group-iteration,
+and the round-trip limit is 600 cycles.
+
+The top's own logic is larger than its planned 17,000 cells, because the
+orthonormalizer's two complex multiply-accumulate units and its entry buffer
+alone come to about as much. The planned size of the top is corrected from
+the flow's synthesis in the run records.
+
+12 Implementation limits
 ========================
 
 This implementation accepts ``LANES`` of 1 and 2. Three lanes need lanes that

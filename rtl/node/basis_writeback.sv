@@ -2,7 +2,7 @@
 // basis_writeback.sv : phase C results to basis words
 // -----------------------------------------------------------------------------
 module basis_writeback #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -2,7 +2,7 @@
 // node_basis_store.sv : basis SRAMs with phase C write-back
 // -----------------------------------------------------------------------------
 module node_basis_store #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -2,7 +2,7 @@
 // node_lane_sequencer.sv : phase windows, store reads and lane control
 // -----------------------------------------------------------------------------
 module node_lane_sequencer #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,

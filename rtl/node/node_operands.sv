@@ -2,7 +2,7 @@
 // node_operands.sv : operand registers and lane operand selection
 // -----------------------------------------------------------------------------
 module node_operands #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                  clk,
   input  logic                  scan_en,

@@ -2,7 +2,7 @@
 // ahb_regs.sv : AHB-Lite slave and register file
 // -----------------------------------------------------------------------------
 module ahb_regs #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        hclk,
   input  logic        hresetn,
@@ -60,6 +60,10 @@ module ahb_regs #(
   logic       config_invalid;
   logic       refuse;
   logic       error_first;
+  logic       write_wait;
+  logic       write_checked;
+  logic       write_refused;
+  logic [11:0] write_data;
   logic       commit;
   logic [5:0] config_groups;
   logic [3:0] config_iters;
@@ -86,9 +90,10 @@ module ahb_regs #(
   end
 
   // Write checks
-  // The value checks need hwdata, which arrives in the data phase, so hresp
-  // and hreadyout depend on it within the same cycle.
+  // Every write takes one wait state, in which hwdata is checked and
+  // registered. hresp and hreadyout then come from registers only.
   assign write_phase    = data_valid & data_write & ~error_second;
+  assign write_wait     = write_phase & ~write_checked;
   assign is_ctrl        = data_listed && data_address == ADDRESS_CTRL;
   assign is_config      = data_listed && data_address == ADDRESS_CONFIG;
   assign is_load        = data_listed && data_address == ADDRESS_LOAD;
@@ -101,8 +106,23 @@ module ahb_regs #(
                 | (is_load & ~status_core_alive)
                 | (is_ctrl & hwdata[0] & ~status_configured);
 
-  assign error_first = write_phase & refuse;
-  assign commit      = write_phase & ~refuse;
+  always_ff @(posedge hclk) begin
+    if (!hresetn) begin
+      write_checked <= 1'b0;
+    end else begin
+      write_checked <= write_wait;
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    if (write_wait) begin
+      write_refused <= refuse;
+      write_data    <= hwdata[11:0];
+    end
+  end
+
+  assign error_first = write_phase & write_checked & write_refused;
+  assign commit      = write_phase & write_checked & ~write_refused;
 
   // Two-cycle ERROR response
   always_ff @(posedge hclk) begin
@@ -113,7 +133,7 @@ module ahb_regs #(
     end
   end
 
-  assign hreadyout = ~error_first;
+  assign hreadyout = ~(write_wait | error_first);
   assign hresp     = error_first | error_second;
 
   // Control and configuration
@@ -124,11 +144,11 @@ module ahb_regs #(
       config_iters  <= 4'd2;
     end else if (commit) begin
       if (is_ctrl) begin
-        enable <= hwdata[0];
+        enable <= write_data[0];
       end
       if (is_config) begin
-        config_groups <= hwdata[5:0];
-        config_iters  <= hwdata[11:8];
+        config_groups <= write_data[5:0];
+        config_iters  <= write_data[11:8];
       end
     end
   end
@@ -137,7 +157,7 @@ module ahb_regs #(
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       load_request <= 1'b0;
-    end else if (commit && is_load && hwdata[0]) begin
+    end else if (commit && is_load && write_data[0]) begin
       load_request <= 1'b1;
     end else if (load_ack) begin
       load_request <= 1'b0;
@@ -146,7 +166,7 @@ module ahb_regs #(
 
   // Held data has no reset, so a fabric reset during a load cannot change it
   always_ff @(posedge hclk) begin
-    if (commit && is_load && hwdata[0]) begin
+    if (commit && is_load && write_data[0]) begin
       load_groups <= config_groups;
       load_iters  <= config_iters;
     end

@@ -2,7 +2,7 @@
 // svd_top.sv : subspace-iteration SVD tracker
 // -----------------------------------------------------------------------------
 module svd_top #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -2,7 +2,7 @@
 // top_sequencer.sv : group-iteration command scheduler
 // -----------------------------------------------------------------------------
 module top_sequencer #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
