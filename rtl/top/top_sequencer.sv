@@ -99,8 +99,8 @@ module top_sequencer #(
   logic [4:0]  candidate_read_group;
 
   logic        issue;
-  logic [4:0]  group_after;
-  logic [4:0]  read_after;
+  logic [5:0]  group_after;
+  logic [5:0]  read_after;
   logic [31:0] pending_set;
   logic [31:0] pending_clear;
 
@@ -234,7 +234,7 @@ module top_sequencer #(
   end
 
   // Pass position
-  assign group_after = candidate_ab_group + 5'd1;
+  assign group_after = {1'b0, candidate_ab_group} + 6'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,11 +249,11 @@ module top_sequencer #(
       cold_active <= 1'b1;
       cold_next   <= ~has_active;
     end else if (ab_issue) begin
-      if ({1'b0, group_after} == groups) begin
+      if (group_after == groups) begin
         next_group <= '0;
         next_pass  <= (candidate_swap ? 4'd0 : next_pass) + 4'd1;
       end else begin
-        next_group <= group_after;
+        next_group <= group_after[4:0];
         next_pass  <= candidate_swap ? 4'd0 : next_pass;
       end
       if (candidate_swap) begin
@@ -265,7 +265,7 @@ module top_sequencer #(
   end
 
   // Readout bookkeeping
-  assign read_after = read_next + 5'd1;
+  assign read_after = {1'b0, read_next} + 6'd1;
 
   always_comb begin
     pending_set   = '0;
@@ -289,7 +289,7 @@ module top_sequencer #(
       if (apply) begin
         read_next <= '0;
       end else if (read_issue) begin
-        read_next <= ({1'b0, read_after} == groups) ? 5'd0 : read_after;
+        read_next <= (read_after == groups) ? 5'd0 : read_after[4:0];
       end
       fifo_committed <= fifo_committed + (read_issue ? 5'(BASIS_BEATS) : 5'd0) - {4'd0, basis_pop};
       read_in_flight <= read_in_flight + (read_issue ? 5'(BASIS_BEATS) : 5'd0) - {4'd0, basis_push};
