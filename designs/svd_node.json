@@ -1,6 +1,7 @@
 {
   "top": "svd_node",
   "files": [
+    "rtl/common/svd_config_pkg.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/regfile_128x64.sv",
     "rtl/common/clock_gate.sv",

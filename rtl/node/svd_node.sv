@@ -2,7 +2,7 @@
 // svd_node.sv : node partition of the subspace tracker
 // -----------------------------------------------------------------------------
 module svd_node #(
-  parameter int LANES = 1
+  parameter int LANES = svd_config_pkg::LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,

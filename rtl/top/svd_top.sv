@@ -1,9 +1,9 @@
 // -----------------------------------------------------------------------------
 // svd_top.sv : subspace-iteration SVD tracker
 // -----------------------------------------------------------------------------
-module svd_top #(
-  parameter int LANES = 1
-) (
+module svd_top
+  import svd_config_pkg::LANES;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -133,9 +133,7 @@ module svd_top #(
   // Nodes
   // Each hop is one node's output register straight into the next node's
   // input register, with nothing between them.
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_0 (
+  svd_node u_node_0 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd0),
@@ -157,9 +155,7 @@ module svd_top #(
     .scan_out         (scan_out[1:0])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_1 (
+  svd_node u_node_1 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd1),
@@ -181,9 +177,7 @@ module svd_top #(
     .scan_out         (scan_out[3:2])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_2 (
+  svd_node u_node_2 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd2),
@@ -205,9 +199,7 @@ module svd_top #(
     .scan_out         (scan_out[5:4])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_3 (
+  svd_node u_node_3 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd3),
@@ -229,9 +221,7 @@ module svd_top #(
     .scan_out         (scan_out[7:6])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_4 (
+  svd_node u_node_4 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd4),
@@ -253,9 +243,7 @@ module svd_top #(
     .scan_out         (scan_out[9:8])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_5 (
+  svd_node u_node_5 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd5),
@@ -277,9 +265,7 @@ module svd_top #(
     .scan_out         (scan_out[11:10])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_6 (
+  svd_node u_node_6 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd6),
@@ -301,9 +287,7 @@ module svd_top #(
     .scan_out         (scan_out[13:12])
   );
 
-  svd_node #(
-    .LANES (LANES)
-  ) u_node_7 (
+  svd_node u_node_7 (
     .clk              (clk),
     .rst_n            (core_rst_n),
     .node_index       (3'd7),
