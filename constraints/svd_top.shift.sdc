@@ -1,0 +1,117 @@
+# -----------------------------------------------------------------------------
+# svd_top.shift.sdc : top level, scan shift mode
+# -----------------------------------------------------------------------------
+# Times in ps, loads in fF.
+
+# Scan shift runs every clock at 100 MHz
+set core_period   10000
+set fabric_period 10000
+
+# =============================================================================
+# Clocks
+# =============================================================================
+create_clock -name clk  -period $core_period   [get_ports clk]
+create_clock -name hclk -period $fabric_period [get_ports hclk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# =============================================================================
+# Mode
+# =============================================================================
+# Scan shift holds the scan enable and test mode active
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports test_mode]
+
+# Test mode routes rst_n past the synchronizer to every register, and shift
+# runs with the reset released
+set_case_analysis 1 [get_ports rst_n]
+
+# =============================================================================
+# Derates
+# =============================================================================
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM views are typical only, so they carry twice the cell derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
+
+# =============================================================================
+# Drivers and loads
+# =============================================================================
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk hclk}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# =============================================================================
+# Core clock interfaces
+# =============================================================================
+set core_outside [at_mean_arrival clk]
+
+# Channel input from the distant estimator
+set channel_inputs  [get_ports {chan_valid chan_data[*]}]
+set channel_outputs [get_ports chan_ready]
+set_input_delay  {*}$core_outside -max 400 $channel_inputs
+set_input_delay  {*}$core_outside -min 0   $channel_inputs
+set_output_delay {*}$core_outside -max 400 $channel_outputs
+set_output_delay {*}$core_outside -min 0   $channel_outputs
+
+# Basis output to the adjacent precoder
+set basis_inputs  [get_ports basis_ready]
+set basis_outputs [get_ports {basis_valid basis_data[*] basis_first basis_group[*]}]
+set_input_delay  {*}$core_outside -max 360 $basis_inputs
+set_input_delay  {*}$core_outside -min 0   $basis_inputs
+set_output_delay {*}$core_outside -max 360 $basis_outputs
+set_output_delay {*}$core_outside -min 0   $basis_outputs
+
+# Test inputs and scan chains of the core clock: chains 0 to 15 run through
+# the nodes, 16 to 18 through the top's own core registers
+set core_scan_in  {}
+set core_scan_out {}
+for {set chain 0} {$chain < 19} {incr chain} {
+  lappend core_scan_in  "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set core_test_inputs  [get_ports [concat scan_en test_mode $core_scan_in]]
+set core_test_outputs [get_ports $core_scan_out]
+set_input_delay  {*}$core_outside -max 400 $core_test_inputs
+set_input_delay  {*}$core_outside -min 0   $core_test_inputs
+set_output_delay {*}$core_outside -max 400 $core_test_outputs
+set_output_delay {*}$core_outside -min 0   $core_test_outputs
+
+# =============================================================================
+# Fabric clock interfaces
+# =============================================================================
+set fabric_outside [at_mean_arrival hclk]
+
+# AHB-Lite, hresetn included: the slave takes it as a synchronous reset
+set bus_inputs  [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hwdata[*] hready}]
+set bus_outputs [get_ports {hreadyout hresp hrdata[*]}]
+set_input_delay  {*}$fabric_outside -max 1000 $bus_inputs
+set_input_delay  {*}$fabric_outside -min 0    $bus_inputs
+set_output_delay {*}$fabric_outside -max 1000 $bus_outputs
+set_output_delay {*}$fabric_outside -min 0    $bus_outputs
+
+# Scan chain of the fabric clock
+set_input_delay  {*}$fabric_outside -max 1000 [get_ports {scan_in[19]}]
+set_input_delay  {*}$fabric_outside -min 0    [get_ports {scan_in[19]}]
+set_output_delay {*}$fabric_outside -max 1000 [get_ports {scan_out[19]}]
+set_output_delay {*}$fabric_outside -min 0    [get_ports {scan_out[19]}]
+
+# =============================================================================
+# Crossings between clk and hclk
+# =============================================================================
+# The clocks are asynchronous. Configuration crosses as held data behind a
+# synchronized request, status through synchronizers, so each crossing must
+# settle within one shift period and has no hold relation.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# The acknowledge and status bits back to the fabric side take the same
+# bound, the shorter of the two periods
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

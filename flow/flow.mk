@@ -1,0 +1,103 @@
+# -----------------------------------------------------------------------------
+# flow.mk : staged implementation runs of the node and the top
+# -----------------------------------------------------------------------------
+# Each stage reruns only when the content of its inputs changes, which its
+# stamp holds as a hash.  A stage's hash includes the one before it.
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+FLOW_HOME    ?= /opt/orfs/flow
+WORK_HOME    ?= $(PROJECT_ROOT)/build/flow
+FLOW_VARIANT ?= base
+STAMPS        = $(WORK_HOME)/stamps/$(FLOW_VARIANT)
+
+# Pinned thread count, so that runs repeat
+NUM_CORES := 8
+
+# The platform's list plus DFFHQx4, which has no scan twin
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+SHELL := /bin/bash
+
+ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+         DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
+         WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
+         PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES) \
+         'DONT_USE_CELLS=$(DONT_USE)' $(ORFS_ARGS)
+
+# Lines of one titled section of a level's config.mk
+section = awk -v title='$(subst %, ,$(2))' 'previous ~ /^\# ====/ && /^\# [A-Z]/ { on = ($$0 == "\# " title) } { previous = $$0 } on' $(PROJECT_ROOT)/flow/$(1)/config.mk
+
+# =============================================================================
+# Stage rule
+# =============================================================================
+# $(1) level, $(2) stage, $(3) previous stage, $(4) config sections,
+# $(5) input files, $(6) ORFS targets
+define stage
+.PHONY: $(1)-$(2)
+$(1)-$(2): $(if $(3),$(1)-$(3))
+	@mkdir -p $(STAMPS)
+	@hash=$$$$( { $(if $(3),cat $(STAMPS)/$(1)-$(3).hash;) \
+	             $(foreach title,$(4),$$(call section,$(1),$(title));) \
+	             cat $(5); echo '$(ORFS_ARGS)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$$$hash" = "$$$$(cat $(STAMPS)/$(1)-$(2).hash 2>/dev/null)" ]; then \
+	  echo "$(1)-$(2): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1)-$(2).hash && \
+	  $$(call ORFS,$(1)) $(6) && \
+	  echo $$$$hash > $(STAMPS)/$(1)-$(2).hash; \
+	fi
+endef
+
+# =============================================================================
+# Node partition
+# =============================================================================
+NODE_FLOW   = $(PROJECT_ROOT)/flow/node
+COMMON_FLOW = $(PROJECT_ROOT)/flow/common
+NODE_JSON   = $(PROJECT_ROOT)/designs/svd_node.json
+NODE_RTL    = $(if $(NODE_VERILOG),$(NODE_VERILOG),$(addprefix $(PROJECT_ROOT)/,$(shell python3 $(COMMON_FLOW)/design_files.py $(NODE_JSON))))
+
+NODE_SYNTH_INPUTS = $(sort $(NODE_RTL)) $(NODE_FLOW)/flow.sdc $(PROJECT_ROOT)/constraints/svd_node.func.sdc
+NODE_FLOOR_INPUTS = $(NODE_FLOW)/pins.tcl $(NODE_FLOW)/macros.tcl $(NODE_FLOW)/writeback_region.tcl $(NODE_FLOW)/pdn.tcl \
+                    $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl
+NODE_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl
+NODE_CTS_INPUTS   = $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
+
+$(eval $(call stage,node,synth,,Design Libraries%and%corners Synthesis,$(NODE_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,node,floorplan,synth,Floorplan,$(NODE_FLOOR_INPUTS),do-floorplan))
+$(eval $(call stage,node,place,floorplan,Placement,$(NODE_PLACE_INPUTS),do-place))
+$(eval $(call stage,node,cts,place,Clock%tree%and%repair,$(NODE_CTS_INPUTS),do-cts))
+$(eval $(call stage,node,route,cts,Routing%and%abstract,/dev/null,do-route))
+$(eval $(call stage,node,final,route,,/dev/null,do-finish do-gds))
+
+# Views of the node, one corner a session: with both loaded, the fast view
+# gets the slow clock-to-output. NODE_ABSTRACT_SOURCE = 3_place or 4_cts lets
+# the top start before the node is routed.
+NODE_ABSTRACT_SOURCE ?= 6_final
+NODE_ABSTRACT_AFTER   = $(if $(filter 3_place,$(NODE_ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(NODE_ABSTRACT_SOURCE)),cts,final))
+NODE_ABSTRACT_RUN     = do-generate_abstract ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) CORNERS=slow && \
+                        $(call ORFS,node) do-generate_abstract ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) CORNERS=fast
+
+$(eval $(call stage,node,abstract,$(NODE_ABSTRACT_AFTER),,/dev/null,$(NODE_ABSTRACT_RUN)))
+
+# =============================================================================
+# Top level
+# =============================================================================
+TOP_FLOW  = $(PROJECT_ROOT)/flow/top
+TOP_JSON  = $(PROJECT_ROOT)/design.json
+TOP_RTL   = $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(COMMON_FLOW)/design_files.py $(TOP_JSON)))
+NODE_VIEW = $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)
+
+TOP_SYNTH_INPUTS = $(sort $(TOP_RTL)) $(TOP_FLOW)/flow.sdc $(PROJECT_ROOT)/constraints/svd_top.func.sdc \
+                   $(NODE_VIEW)/svd_node.lef $(NODE_VIEW)/svd_node_slow.lib $(NODE_VIEW)/svd_node_fast.lib
+TOP_FLOOR_INPUTS = $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl \
+                   $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl
+TOP_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl
+TOP_CTS_INPUTS   = $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
+
+top-synth: node-abstract
+$(eval $(call stage,top,synth,,Design Libraries%and%corners Synthesis,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,top,floorplan,synth,Floorplan,$(TOP_FLOOR_INPUTS),do-floorplan))
+$(eval $(call stage,top,place,floorplan,Placement,$(TOP_PLACE_INPUTS),do-place))
+$(eval $(call stage,top,cts,place,Clock%tree%and%repair,$(TOP_CTS_INPUTS),do-cts))
+$(eval $(call stage,top,route,cts,Routing%and%abstract,/dev/null,do-route))
+$(eval $(call stage,top,final,route,,/dev/null,do-finish do-gds))

@@ -1,0 +1,110 @@
+# -----------------------------------------------------------------------------
+# config.mk : ORFS settings of the top level
+# -----------------------------------------------------------------------------
+
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))../..)
+TOP_FLOW     := $(PROJECT_ROOT)/flow/top
+COMMON_FLOW  := $(PROJECT_ROOT)/flow/common
+export PROJECT_ROOT
+
+# =============================================================================
+# Design
+# =============================================================================
+export PLATFORM        = asap7
+export DESIGN_NAME     = svd_top
+export DESIGN_NICKNAME = svd_top
+
+# The node's RTL stays in the list; its Liberty view makes it a black box
+TOP_DESIGN_JSON ?= $(PROJECT_ROOT)/design.json
+TOP_VERILOG     ?= $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(COMMON_FLOW)/design_files.py $(TOP_DESIGN_JSON)))
+export VERILOG_FILES      = $(TOP_VERILOG)
+export SYNTH_HDL_FRONTEND = slang
+
+# The flow's own copy of the SDC is gone by the clock tree stage
+export SDC_FILE = $(TOP_FLOW)/flow.sdc
+export FLOW_SDC = $(TOP_FLOW)/flow.sdc
+
+# =============================================================================
+# Libraries and corners
+# =============================================================================
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# Views of the hardened node, one corner a file. The RAM views make the
+# node's SRAM wrappers elaborate as black boxes too.
+NODE_VARIANT ?= base
+NODE_VIEWS   ?= $(WORK_HOME)/results/asap7/svd_node/$(NODE_VARIANT)
+RAM_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+RAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS = $(RAM_LEFS) $(NODE_VIEWS)/svd_node.lef
+export ADDITIONAL_LIBS = $(RAM_LIBS)
+
+# The top passes LANES to the node, which its Liberty view cannot take, so
+# synthesis keeps the node's RTL interface as a black box
+export SYNTH_BLACKBOXES       = svd_node
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/canonicalize.tcl
+
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(NODE_VIEWS)/svd_node_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(NODE_VIEWS)/svd_node_fast.lib
+
+export GDS_ALLOW_EMPTY = fake.*
+export ADDITIONAL_GDS  = $(NODE_VIEWS)/6_final.gds
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+# DONT_USE_CELLS is given on make's command line, since the platform
+# overwrites it: it adds DFFHQx4, which has no scan twin.
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD  = 1
+
+# The reciprocal square root table (128 x 33, 4,224 bits) is a constant array
+export SYNTH_MEMORY_MAX_BITS   = 8192
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+# Outline derived in the floorplan document: eight nodes at a pitch of
+# 68.160 um from x 10.08, the top's column east of them
+export DIE_AREA  = 0 0 708.000 354.000
+export CORE_AREA = 1.080 1.080 706.920 352.920
+
+export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
+export MACRO_PLACE_HALO     = 1 1
+export MACRO_ROWS_HALO_X    = 1.0
+export MACRO_ROWS_HALO_Y    = 1.0
+export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL   = $(COMMON_FLOW)/scan_insert.tcl
+export SCAN_CHAINS          = clk {16 17 18} hclk {19}
+export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+export PLACE_DENSITY         = 0.60
+export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+
+# =============================================================================
+# Clock tree and repair
+# =============================================================================
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL            = $(COMMON_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+export TNS_END_PERCENT        = 100
+
+# =============================================================================
+# Routing and abstract
+# =============================================================================
+export SKIP_REPORT_METRICS = 0

@@ -1,0 +1,135 @@
+# -----------------------------------------------------------------------------
+# svd_top.toml : sign-off configuration of the top level
+# -----------------------------------------------------------------------------
+include = "signoff/svd_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/flow/results/asap7/svd_top/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/svd_top/base/6_final.odb"
+gds   = "build/flow/results/asap7/svd_top/base/6_final.gds"
+
+# =============================================================================
+# Modes
+# =============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/svd_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/svd_top.shift.sdc"]
+
+# =============================================================================
+# Macros
+# =============================================================================
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "svd_node"
+lef  = "build/flow/results/asap7/svd_node/base/svd_node.lef"
+gds  = "build/flow/results/asap7/svd_node/base/6_final.gds"
+lib  = { slow = "build/flow/results/asap7/svd_node/base/svd_node_slow.lib", fast = "build/flow/results/asap7/svd_node/base/svd_node_fast.lib" }
+
+# =============================================================================
+# Port budgets beyond the specification's
+# =============================================================================
+# basis_first and basis_group share the basis budget, hresetn is timed as an
+# AHB-Lite input, and shift mode keeps the functional budgets
+[[timing.port]]
+name      = ["basis_first", "basis_group"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = ["basis_valid", "basis_data"]
+modes     = ["shift"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name     = ["basis_ready"]
+modes    = ["shift"]
+input_ns = [0.0, 0.360]
+
+[[timing.port]]
+name      = ["chan_valid", "chan_data"]
+modes     = ["shift"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["chan_ready"]
+modes     = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name     = ["hresetn", "hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hwdata", "hready", "scan_in[19]"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 1.000]
+
+[[timing.port]]
+name      = ["hreadyout", "hresp", "hrdata", "scan_out[19]"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 1.000]
+
+[[timing.port]]
+name     = ["scan_en", "test_mode", "scan_in"]
+modes    = ["func", "shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = ["scan_out"]
+modes     = ["func", "shift"]
+output_ns = [0.0, 0.400]
+
+# =============================================================================
+# Scan
+# =============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and the top's chains are stitched by location after placement"
+
+# =============================================================================
+# Crossings
+# =============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test mode routes the core reset past its synchronizer, and shift holds it released"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["hresetn"]
+reason = "the fabric reset reaches the core as its own synchronized level, which disables the tracker"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ahb_regs.*"]
+to     = ["u_config_cdc.u_request_sync*", "u_config_cdc.u_enable_sync*", "u_config_cdc.u_fabric_sync*"]
+reason = "load request and enable cross from hclk to clk through two-stage synchronizers"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_config_cdc.*", "u_sequencer.*"]
+to     = ["u_config_cdc.u_ack_sync*", "u_config_cdc.u_idle_sync*", "u_config_cdc.u_running_sync*", "u_config_cdc.u_configured_sync*", "u_config_cdc.u_apply_pending_sync*", "u_config_cdc.u_core_alive_sync*", "u_config_cdc.u_deficient_sync*"]
+reason = "acknowledge and status bits cross from clk to hclk through two-stage synchronizers"
+
+[[crossing]]
+scheme   = "qualified"
+from     = ["u_ahb_regs.*"]
+to       = ["u_config_cdc.shadow_groups*", "u_config_cdc.shadow_iters*"]
+gated_by = ["u_config_cdc.u_request_sync*"]
+reason   = "configuration is held on the fabric side while a load is in flight and captured when the synchronized request arrives"
