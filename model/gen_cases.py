@@ -195,7 +195,7 @@ def case_workload():
 
 
 def case_one_group():
-    for iterations in (1, 2):
+    for iterations in (1, 2, 5):
         generator = numpy.random.default_rng(1002)
         slot_rows = background_rows(generator)
         slots = [shuffled(slot_beats(slot_rows), generator)]
@@ -264,6 +264,28 @@ def case_descending():
     write_case("descending", 4, 1, slots)
 
 
+def full_scale_rows(steps, exponent):
+    """Rank-one rows at full scale, user u and antenna a rotated by a quarter turn per step."""
+    rows = []
+    for antenna in range(svd_model.ANTENNA_COUNT):
+        row = []
+        for user in range(svd_model.USER_COUNT):
+            value = (1 + 1j) * 1j ** ((steps[user] + antenna) % 4)
+            row.append((2047 * int(round(value.real)), 2047 * int(round(value.imag))))
+        rows.append((exponent, row))
+    return rows
+
+
+def case_full_scale():
+    # The second iteration saturates the reduce adder, in group 1 at both limits of I and Q
+    generator = numpy.random.default_rng(1007)
+    slot_rows = background_rows(generator)
+    slot_rows[0] = full_scale_rows([0] * svd_model.USER_COUNT, 9)
+    slot_rows[1] = full_scale_rows([0, 1, 2, 3, 0, 1, 2, 3], 4)
+    slots = [shuffled(slot_beats(slot_rows), generator)]
+    write_case("full_scale", 2, 2, slots)
+
+
 CASES = {
     "workload": case_workload,
     "one_group": case_one_group,
@@ -271,6 +293,7 @@ CASES = {
     "deficient": case_deficient,
     "short": case_short,
     "descending": case_descending,
+    "full_scale": case_full_scale,
 }
 
 

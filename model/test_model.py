@@ -13,7 +13,8 @@ import gen_cases
 import svd_model
 import unit_vectors
 
-TRACKER_CASES = ("workload", "one_group_1", "one_group_2", "exponent_spread", "deficient", "short", "descending")
+TRACKER_CASES = ("workload", "one_group_1", "one_group_2", "one_group_5", "exponent_spread", "deficient", "short",
+                 "descending", "full_scale")
 RSQRT_ERROR_LIMIT = 2.0 ** -13
 ORTHONORMALITY_LIMIT_LSB = 12.0
 SUBSPACE_LIMIT = 1e-3

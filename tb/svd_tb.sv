@@ -90,6 +90,7 @@ module svd_tb;
   logic         hresp;
   logic [31:0]  hrdata;
   logic [19:0]  scan_out;
+  logic         test_mode;
 
   // Single slave, so the bus ready is the slave's own
   assign hready = hreadyout;
@@ -120,7 +121,7 @@ module svd_tb;
     .hresp       (hresp),
     .hrdata      (hrdata),
     .scan_en     (1'b0),
-    .test_mode   (1'b0),
+    .test_mode   (test_mode),
     .scan_in     (20'd0),
     .scan_out    (scan_out)
   );
@@ -1099,19 +1100,25 @@ module svd_tb;
     end
   endtask
 
-  // Round trip: enable to output of one group, ITERS 1 and then 2
+  // Round trip: enable to output of one group, ITERS 1, 2 and 5
   task automatic test_round_trip();
-    longint      latency [2];
+    longint      latency [3];
     logic [31:0] param;
+    int          limit;
+    real         round_trip;
+    real         mean_round_trip;
 
     load_case(0, "one_group_1");
     load_case(1, "one_group_2");
+    load_case(2, "one_group_5");
     watchdog_cycles = 60000;
     power_on_reset();
-    for (int i = 0; i < SLOT_BEATS; i++) begin
-      if (chan_store[case_chan_base[0] + i] !== chan_store[case_chan_base[1] + i]) begin
-        fail("one_group_1 and one_group_2 differ in their channel");
-        finish_run();
+    for (int index = 1; index < 3; index++) begin
+      for (int i = 0; i < SLOT_BEATS; i++) begin
+        if (chan_store[case_chan_base[0] + i] !== chan_store[case_chan_base[index] + i]) begin
+          fail({"one_group_1 and ", case_name[index], " differ in their channel"});
+          finish_run();
+        end
       end
     end
 
@@ -1130,21 +1137,35 @@ module svd_tb;
     expect_quiet(500);
 
     // A configuration applied at idle restarts the active slot cold
-    set_enable(1'b0, 1'b0, "disable");
-    wait_idle(2000, "idle after one_group_1");
-    load_configuration(1, 2, "ITERS 2 configuration");
-    check_stream(1, 0);
-    output_seen = 1'b0;
-    set_enable(1'b1, 1'b0, "enable with ITERS 2");
-    wait_stream_done(4000, "one_group_2");
-    latency[1] = first_output_cycle - enable_clk_cycle;
-    expect_quiet(500);
+    for (int index = 1; index < 3; index++) begin
+      set_enable(1'b0, 1'b0, "disable");
+      wait_idle(2000, {"idle before ", case_name[index]});
+      load_configuration(1, case_iters[index], $sformatf("ITERS %0d configuration", case_iters[index]));
+      check_stream(index, 0);
+      output_seen = 1'b0;
+      set_enable(1'b1, 1'b0, $sformatf("enable with ITERS %0d", case_iters[index]));
+      wait_stream_done(8000, case_name[index]);
+      latency[index] = first_output_cycle - enable_clk_cycle;
+      expect_quiet(500);
+    end
 
-    note($sformatf("enable to output: %0d cycles with ITERS 1, %0d with ITERS 2", latency[0], latency[1]));
+    note($sformatf("enable to output: %0d cycles with ITERS 1, %0d with ITERS 2, %0d with ITERS 5", latency[0],
+                   latency[1], latency[2]));
     $display("FIGURE round_trip_cycles %0d", latency[1] - latency[0]);
     read_register(ADDRESS_PARAM, param, "PARAM");
-    if (latency[1] - latency[0] > (param[1:0] == 2'd1 ? 600 : 400)) begin
+    limit = param[1:0] == 2'd1 ? 600 : 400;
+    if (latency[1] - latency[0] > limit) begin
       fail($sformatf("round trip of %0d cycles over the limit", latency[1] - latency[0]));
+    end
+
+    // With one group in flight every iteration takes the same round trip, so
+    // a start issued early gives a wrong basis and one issued late shows here
+    round_trip      = real'(latency[1] - latency[0]);
+    mean_round_trip = real'(latency[2] - latency[1]) / 3.0;
+    note($sformatf("mean round trip over iterations 3 to 5: %0.2f cycles", mean_round_trip));
+    if (mean_round_trip > real'(limit) || mean_round_trip > round_trip + 4.0 || mean_round_trip < round_trip - 4.0) begin
+      fail($sformatf("mean round trip of %0.2f cycles over iterations 3 to 5, against %0.0f for iteration 2",
+                     mean_round_trip, round_trip));
     end
   endtask
 
@@ -1184,6 +1205,48 @@ module svd_tb;
     finish_case(case_cycle_bound(0), name);
   endtask
 
+  // Exponent spread, then full-scale rank-one rows that saturate the reduce
+  // adder at both limits. rst_n alone between them discards the loaded slot.
+  task automatic test_exponents();
+    load_case(0, "exponent_spread");
+    load_case(1, "full_scale");
+    watchdog_cycles = case_cycle_bound(0) + case_cycle_bound(1) + 20000;
+    power_on_reset();
+    run_case(0, GAP_NONE, READY_ALWAYS, "exponent_spread");
+    finish_case(case_cycle_bound(0), "exponent_spread");
+
+    random_clk_phase();
+    pulse_core_reset();
+    wait_core_alive("core out of reset before full_scale");
+    set_enable(1'b0, 1'b0, "clearing ENABLE before full_scale");
+    run_case(1, GAP_NONE, READY_ALWAYS, "full_scale");
+    finish_case(case_cycle_bound(1), "full_scale");
+  endtask
+
+  // Antenna-descending slots with basis_ready held low from the first basis
+  // until the last slot is loaded and its first groups have had time to
+  // reach phase C. With four groups the C phases then wait behind pending
+  // readouts, and every place between phase B and phase C fills.
+  task automatic test_descending();
+    longint hold_start;
+
+    load_case(0, "descending");
+    watchdog_cycles = case_cycle_bound(0) + 20000;
+    power_on_reset();
+    run_case(0, GAP_SHORT, READY_ALWAYS, "descending");
+    wait_stream_beats(8, case_cycle_bound(0), "first basis before the hold");
+
+    // Channel rows keep flowing while readouts wait
+    ready_mode = READY_HOLD;
+    hold_start = clk_cycle;
+    wait_channel_done(case_cycle_bound(0), "channel rows with basis_ready held low");
+    repeat (3000) @(posedge clk);
+    note($sformatf("basis_ready held low for %0d cycles, %0d basis beats before it", clk_cycle - hold_start,
+                   expect_index));
+    ready_mode = READY_ALWAYS;
+    finish_case(case_cycle_bound(0), "descending after the hold");
+  endtask
+
   // Zero and rank-deficient groups, DEFICIENT and its clearing
   task automatic test_deficient();
     test_plain_case("deficient", GAP_SHORT);
@@ -1198,6 +1261,7 @@ module svd_tb;
   task automatic test_core_reset();
     logic [31:0] status;
     logic [31:0] ctrl;
+    int          release_edges [2];
 
     load_case(0, "workload");
     load_case(1, "short");
@@ -1305,6 +1369,35 @@ module svd_tb;
     set_enable(1'b1, 1'b0, "enable after the sweep");
     start_channel(1, GAP_NONE, 1'b0);
     finish_case(case_cycle_bound(1), "case after the rst_n sweep");
+
+    // test_mode bypasses both synchronizer stages, so chan_ready rises two
+    // clk edges sooner after rst_n
+    stop_channel();
+    reset_release_edges(1'b0, release_edges[0]);
+    reset_release_edges(1'b1, release_edges[1]);
+    note($sformatf("chan_ready after the rst_n release edge %0d, with test_mode edge %0d", release_edges[0],
+                   release_edges[1]));
+    if (release_edges[1] != release_edges[0] - 2) begin
+      fail($sformatf("chan_ready after edge %0d with test_mode and edge %0d without, expected two edges sooner",
+                     release_edges[1], release_edges[0]));
+    end
+  endtask
+
+  // Counts clk edges from the rst_n release to chan_ready; test_mode changes
+  // only while the synchronizer agrees with rst_n
+  task automatic reset_release_edges(input bit bypass, output int edges);
+    random_clk_phase();
+    test_mode = bypass;
+    pulse_core_reset(3);
+    edges = 0;
+    do begin
+      @(posedge clk);
+      edges++;
+      #(CLK_DRIVE);
+    end while (!chan_ready && edges < 20);
+    repeat (4) @(posedge clk);
+    #(CLK_DRIVE);
+    test_mode = 1'b0;
   endtask
 
   // hresetn alone in mid-traffic with a load waiting, then over a load
@@ -1752,6 +1845,7 @@ module svd_tb;
     beats_received  = 0;
     rst_n           = 1'b0;
     hresetn         = 1'b0;
+    test_mode       = 1'b0;
     period_ns       = 0.889;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk_period_ps   = int'(period_ns * 1000.0);
@@ -1806,7 +1900,7 @@ module svd_tb;
   initial begin
     wait (run_started);
     if (test_name == "exponents") begin
-      test_plain_case("exponent_spread", GAP_NONE);
+      test_exponents();
       finish_run();
     end
   end
@@ -1822,7 +1916,7 @@ module svd_tb;
   initial begin
     wait (run_started);
     if (test_name == "descending") begin
-      test_plain_case("descending", GAP_SHORT);
+      test_descending();
       finish_run();
     end
   end
