@@ -59,7 +59,7 @@ NODE_RTL    = $(if $(NODE_VERILOG),$(NODE_VERILOG),$(addprefix $(PROJECT_ROOT)/,
 NODE_SYNTH_INPUTS = $(sort $(NODE_RTL)) $(NODE_FLOW)/flow.sdc $(PROJECT_ROOT)/constraints/svd_node.func.sdc
 NODE_FLOOR_INPUTS = $(NODE_FLOW)/pins.tcl $(NODE_FLOW)/macros.tcl $(NODE_FLOW)/writeback_region.tcl $(NODE_FLOW)/pdn.tcl \
                     $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl
-NODE_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl
+NODE_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/supply_connect.tcl
 NODE_CTS_INPUTS   = $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
 
 $(eval $(call stage,node,synth,,Design Libraries%and%corners Synthesis,$(NODE_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
@@ -75,7 +75,8 @@ $(eval $(call stage,node,final,route,,/dev/null,do-finish do-gds))
 NODE_ABSTRACT_SOURCE ?= 6_final
 NODE_ABSTRACT_AFTER   = $(if $(filter 3_place,$(NODE_ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(NODE_ABSTRACT_SOURCE)),cts,final))
 NODE_ABSTRACT_RUN     = do-generate_abstract ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) CORNERS=slow && \
-                        $(call ORFS,node) do-generate_abstract ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) CORNERS=fast
+                        $(call ORFS,node) do-generate_abstract ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) CORNERS=fast && \
+                        $(call ORFS,node) do-generate_abstract ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) CORNERS=typical
 
 $(eval $(call stage,node,abstract,$(NODE_ABSTRACT_AFTER),,/dev/null,$(NODE_ABSTRACT_RUN)))
 
@@ -88,10 +89,10 @@ TOP_RTL   = $(addprefix $(PROJECT_ROOT)/,$(shell python3 $(COMMON_FLOW)/design_f
 NODE_VIEW = $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)
 
 TOP_SYNTH_INPUTS = $(sort $(TOP_RTL)) $(TOP_FLOW)/flow.sdc $(PROJECT_ROOT)/constraints/svd_top.func.sdc \
-                   $(NODE_VIEW)/svd_node.lef $(NODE_VIEW)/svd_node_slow.lib $(NODE_VIEW)/svd_node_fast.lib
+                   $(NODE_VIEW)/svd_node.lef $(NODE_VIEW)/svd_node_slow.lib $(NODE_VIEW)/svd_node_fast.lib $(NODE_VIEW)/svd_node_typical.lib
 TOP_FLOOR_INPUTS = $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl \
                    $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl
-TOP_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl
+TOP_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/supply_connect.tcl
 TOP_CTS_INPUTS   = $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
 
 top-synth: node-abstract

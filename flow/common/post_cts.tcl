@@ -72,6 +72,7 @@ estimate_parasitics -placement
 # =============================================================================
 repair_timing_helper
 detailed_placement
+global_connect
 check_placement -verbose
 estimate_parasitics -placement
 report_worst_slack -max

@@ -39,6 +39,7 @@ export ADDITIONAL_LIBS = $(RAM_LIBS)
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIBS)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(RAM_LIBS)
 
 export GDS_ALLOW_EMPTY = fake.*
 
@@ -79,6 +80,7 @@ export MAX_ROUTING_LAYER     = M5
 # =============================================================================
 export PLACE_DENSITY                 = 0.62
 export POST_GLOBAL_PLACE_TCL         = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 
 # =============================================================================
 # Clock tree and repair

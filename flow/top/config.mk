@@ -92,6 +92,7 @@ export MAX_ROUTING_LAYER     = M7
 # =============================================================================
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(COMMON_FLOW)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
 
 # =============================================================================
 # Clock tree and repair
