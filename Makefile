@@ -6,7 +6,7 @@ PYTHON    ?= python3
 SIGNOFF   ?= signoff
 JOBS      ?= 8
 
-.PHONY: all ci lint model cases bench bench-node mutants early signoff clean
+.PHONY: all ci lint model cases bench bench-node check-floorplan early signoff clean
 
 all: node-place top-place
 
@@ -21,27 +21,39 @@ lint:
 model:
 	$(PYTHON) model/test_model.py
 
+# Generated cases must equal the committed ones
 cases:
 	rm -rf build/cases
-	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r build/cases tests/cases
+	mkdir -p build/cases
+	SVD_CASE_ROOT=build/cases $(PYTHON) model/gen_cases.py
+	SVD_CASE_ROOT=build/cases $(PYTHON) model/unit_vectors.py
+	diff -r -x README.rst build/cases tests/cases
 
 # -----------------------------------------------------------------------------
 # Function sign-off groups
 # -----------------------------------------------------------------------------
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+
 bench:
-	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) --only lock,design,bench --out build/signoff/svd_top.bench
+	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/svd_top.function
 
 bench-node:
-	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) --only lock,design,bench --out build/signoff/svd_node.bench
-
-mutants:
-	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) --only mutants --out build/signoff/svd_top.mutants
+	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) --only $(FUNCTION_CHECKS) --out build/signoff/svd_node.function
 
 # -----------------------------------------------------------------------------
 # Implementation
 # -----------------------------------------------------------------------------
 include flow/flow.mk
+
+NODE_RESULTS    = build/flow/results/asap7/svd_node/base
+TOP_RESULTS     = build/flow/results/asap7/svd_top/base
+NODE_PLACED_ODB = $(NODE_RESULTS)/3_place.odb
+TOP_EARLY_INPUT = $(TOP_RESULTS)/1_2_yosys.v
+
+check-floorplan: node-place
+	CHECK_LEVEL=svd_node CHECK_ODB=$(NODE_PLACED_ODB) CHECK_CONFIG=flow/node/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
+	CHECK_ODB=$(NODE_PLACED_ODB) openroad -exit -no_init scripts/check_placed.tcl
 
 early: node-place top-synth
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) --early $(NODE_PLACED_ODB) --out build/signoff/svd_node.early
@@ -50,7 +62,10 @@ early: node-place top-synth
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off
 # -----------------------------------------------------------------------------
-ci: model cases bench bench-node mutants node-place check-floorplan early
+# The top in CI is synthesized against the placed node's views.
+ci:
+	$(MAKE) model cases bench bench-node
+	$(MAKE) check-floorplan early NODE_ABSTRACT_SOURCE=3_place
 
 signoff: node-final top-final
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) --out build/signoff/svd_node

@@ -10,7 +10,7 @@ import numpy
 import float_reference
 import svd_model
 
-CASE_ROOT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases")
+CASE_ROOT = os.environ.get("SVD_CASE_ROOT", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
 MANTISSA_RMS_LOG2 = 10
 
 
