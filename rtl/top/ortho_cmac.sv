@@ -19,7 +19,8 @@ module ortho_cmac
   input  logic [35:0]          issue_b,
 
   // Start value and result shift, looked up one stage ahead of the accumulate
-  output logic [TAG_WIDTH-1:0] start_tag,
+  output logic [2:0]           start_kind,
+  output logic [1:0]           start_index,
   input  logic [40:0]          start_real,
   input  logic [40:0]          start_imag,
   input  logic [4:0]           start_shift,
@@ -28,7 +29,7 @@ module ortho_cmac
   output logic [40:0]          sum_real,
   output logic [40:0]          sum_imag,
   output logic                 result_valid,
-  output logic [TAG_WIDTH-1:0] result_tag,
+  output logic [7:0]           result_tag,
   output logic [35:0]          result
 );
 
@@ -66,7 +67,7 @@ module ortho_cmac
   logic signed [36:0]   product_imag;
   logic                 product_first;
   logic                 product_last;
-  logic [TAG_WIDTH-1:0] product_tag;
+  logic [7:0]           product_tag;
   logic [40:0]          product_start_real;
   logic [40:0]          product_start_imag;
   logic [4:0]           product_shift;
@@ -152,14 +153,15 @@ module ortho_cmac
   assign sum_real_next = term_high[0] + term_low[0] + term_high[1] + term_low[1] + {34'd0, carry_real};
   assign sum_imag_next = term_high[2] + term_low[2] + term_high[3] + term_low[3] + {34'd0, carry_imag};
 
-  assign start_tag = partial_tag;
+  assign start_kind  = partial_tag[10:8];
+  assign start_index = partial_tag[7:6];
 
   always_ff @(posedge clk) begin
     product_real       <= sum_real_next;
     product_imag       <= sum_imag_next;
     product_first      <= partial_first;
     product_last       <= partial_last;
-    product_tag        <= partial_tag;
+    product_tag        <= partial_tag[7:0];
     product_start_real <= start_real;
     product_start_imag <= start_imag;
     product_shift      <= start_shift;

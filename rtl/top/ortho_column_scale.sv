@@ -4,11 +4,12 @@
 module ortho_column_scale (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Arriving beats
   input  logic             in_valid,
   input  logic [127:0]     in_data,
-  output logic [3:0]       beat,
+  output logic             odd_beat,
   output logic             last_beat,
 
   // Column exponents of the last complete group
@@ -19,6 +20,7 @@ module ortho_column_scale (
   output logic [3:0][35:0] scaled
 );
 
+  logic [3:0]       beat;
   logic [1:0][30:0] magnitude;
   logic [3:0][30:0] largest;
   logic             capture;
@@ -34,6 +36,7 @@ module ortho_column_scale (
     end
   end
 
+  assign odd_beat  = beat[0];
   assign last_beat = in_valid && beat == 4'd15;
 
   // Magnitude code of each entry, -x-1 for negative parts
@@ -47,16 +50,28 @@ module ortho_column_scale (
   end
 
   // Running maxima kept as the OR of the codes, which has the same bit length
-  always_ff @(posedge clk) begin
-    if (in_valid) begin
+  for (genvar half = 0; half < 2; half++) begin : g_largest
+    logic             half_clk;
+    logic [1:0][30:0] half_largest;
+
+    clock_gate u_gate (
+      .clk       (clk),
+      .enable    (in_valid && beat[0] == 1'(half)),
+      .scan_en   (scan_en),
+      .gated_clk (half_clk)
+    );
+
+    always_ff @(posedge half_clk) begin
       for (int entry = 0; entry < 2; entry++) begin
         if (beat[3:1] == 3'd0) begin
-          largest[2*beat[0]+entry] <= magnitude[entry];
+          half_largest[entry] <= magnitude[entry];
         end else begin
-          largest[2*beat[0]+entry] <= largest[2*beat[0]+entry] | magnitude[entry];
+          half_largest[entry] <= half_largest[entry] | magnitude[entry];
         end
       end
     end
+
+    assign largest[2*half+1:2*half] = half_largest;
   end
 
   // Column exponents

@@ -7,61 +7,39 @@ module ortho_entry_buffer (
 
   // Beat write
   input  logic         write,
-  input  logic [3:0]   write_beat,
+  input  logic         write_odd,
   input  logic [127:0] write_data,
-  input  logic [4:0]   write_group,
 
   // Row read for the Gram passes
   input  logic         row_read,
-  input  logic [2:0]   row_index,
-  output logic [255:0] row,
-
-  // Entry read for the echo
-  input  logic [4:0]   echo_entry,
-  output logic [63:0]  echo_data,
-  output logic [4:0]   echo_group
+  output logic [255:0] row
 );
 
-  logic [127:0] beats [16];
-  logic [4:0]   groups [16];
-  logic         row_clk;
+  // Even and odd beats fill two chains of eight slots, so slot 0 of the two
+  // chains holds buffer row 0 after the last beat. A row read rotates both
+  // chains by one slot, and every Gram pass reads all eight rows, which brings
+  // row 0 back to slot 0. The next group's first beat comes after the last
+  // pass, so a write never meets a rotation.
+  for (genvar chain = 0; chain < 2; chain++) begin : g_chain
+    logic              chain_write;
+    logic              chain_clk;
+    logic [7:0][127:0] slots;
 
-  // Beat slots
-  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
-    logic         slot_clk;
-    logic [127:0] slot_data;
-    logic [4:0]   slot_group;
+    assign chain_write = write && write_odd == 1'(chain);
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write && write_beat == 4'(slot)),
+      .enable    (chain_write || row_read),
       .scan_en   (scan_en),
-      .gated_clk (slot_clk)
+      .gated_clk (chain_clk)
     );
 
-    always_ff @(posedge slot_clk) begin
-      slot_data  <= write_data;
-      slot_group <= write_group;
+    always_ff @(posedge chain_clk) begin
+      slots[6:0] <= slots[7:1];
+      slots[7]   <= chain_write ? write_data : slots[0];
     end
 
-    assign beats[slot]  = slot_data;
-    assign groups[slot] = slot_group;
+    assign row[128*chain+127:128*chain] = slots[0];
   end
-
-  // Row register
-  clock_gate u_row_gate (
-    .clk       (clk),
-    .enable    (row_read),
-    .scan_en   (scan_en),
-    .gated_clk (row_clk)
-  );
-
-  always_ff @(posedge row_clk) begin
-    row <= {beats[{row_index, 1'b1}], beats[{row_index, 1'b0}]};
-  end
-
-  // Echo entry, registered by the user
-  assign echo_data  = echo_entry[0] ? beats[echo_entry[4:1]][127:64] : beats[echo_entry[4:1]][63:0];
-  assign echo_group = groups[echo_entry[4:1]];
 
 endmodule

@@ -4,6 +4,7 @@
 module ortho_factor_output (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // Factor complete and Z beats sent
   input  logic             done,
@@ -31,6 +32,7 @@ module ortho_factor_output (
   logic         taken;
   logic [1:0]   next_index;
   logic [127:0] beat [3];
+  logic         beat_clk;
 
   // Beat fields
   assign beat[0] = {2'd0, group, 4'd0, write_shift, deficient, inverse[0], 2'd0, diagonal[3], 2'd0, diagonal[2], 2'd0, diagonal[1], 2'd0, diagonal[0]};
@@ -57,10 +59,15 @@ module ortho_factor_output (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start || taken) begin
-      factor_data <= beat[next_index];
-    end
+  clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (start || taken),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    factor_data <= beat[next_index];
   end
 
 endmodule

@@ -1,22 +1,17 @@
 // -----------------------------------------------------------------------------
-// ortho_operand_select.sv : operand multiplexers of one CMAC
+// ortho_operand_select.sv : operand multiplexers of the CMAC
 // -----------------------------------------------------------------------------
 module ortho_operand_select
   import ortho_pkg::*;
-#(
-  // Register numbers that the schedule gives this unit as operands
-  parameter logic [35:0] USED_A = '1,
-  parameter logic [35:0] USED_B = '1
-) (
+(
   input  logic [5:0]       select_a,
   input  logic [5:0]       select_b,
   input  logic             clip_a,
   input  logic [3:0][35:0] scaled,
   input  logic [5:0][35:0] gram,
   input  logic [5:0][35:0] lower,
-  input  logic [2:0][35:0] temporary,
-  input  logic [5:0][35:0] inverse,
-  input  logic [3:0][15:0] root,
+  input  logic [5:3][35:0] inverse,
+  input  logic [2:0][15:0] root,
   input  logic [3:1][15:0] diagonal,
   output logic [35:0]      operand_a,
   output logic [35:0]      operand_b
@@ -24,28 +19,24 @@ module ortho_operand_select
 
   logic [35:0] selected_a;
 
-  // Operand a
+  // Operand a, only the sources that the schedule uses
   always_comb begin
     case (select_a)
-      REG_ZS0:  selected_a = USED_A[REG_ZS0] ? scaled[0] : 36'd0;
-      REG_ZS1:  selected_a = USED_A[REG_ZS1] ? scaled[1] : 36'd0;
-      REG_ZS2:  selected_a = USED_A[REG_ZS2] ? scaled[2] : 36'd0;
-      REG_ZS3:  selected_a = USED_A[REG_ZS3] ? scaled[3] : 36'd0;
-      REG_GO10: selected_a = USED_A[REG_GO10] ? gram[0] : 36'd0;
-      REG_GO20: selected_a = USED_A[REG_GO20] ? gram[1] : 36'd0;
-      REG_GO30: selected_a = USED_A[REG_GO30] ? gram[2] : 36'd0;
-      REG_GO21: selected_a = USED_A[REG_GO21] ? gram[3] : 36'd0;
-      REG_GO31: selected_a = USED_A[REG_GO31] ? gram[4] : 36'd0;
-      REG_GO32: selected_a = USED_A[REG_GO32] ? gram[5] : 36'd0;
-      REG_L10:  selected_a = USED_A[REG_L10] ? lower[0] : 36'd0;
-      REG_L20:  selected_a = USED_A[REG_L20] ? lower[1] : 36'd0;
-      REG_L30:  selected_a = USED_A[REG_L30] ? lower[2] : 36'd0;
-      REG_L21:  selected_a = USED_A[REG_L21] ? lower[3] : 36'd0;
-      REG_L31:  selected_a = USED_A[REG_L31] ? lower[4] : 36'd0;
-      REG_L32:  selected_a = USED_A[REG_L32] ? lower[5] : 36'd0;
-      REG_TMP1: selected_a = USED_A[REG_TMP1] ? temporary[0] : 36'd0;
-      REG_TMP2: selected_a = USED_A[REG_TMP2] ? temporary[1] : 36'd0;
-      REG_TMP3: selected_a = USED_A[REG_TMP3] ? temporary[2] : 36'd0;
+      REG_ZS0:  selected_a = scaled[0];
+      REG_ZS1:  selected_a = scaled[1];
+      REG_ZS2:  selected_a = scaled[2];
+      REG_GO10: selected_a = gram[0];
+      REG_GO20: selected_a = gram[1];
+      REG_GO30: selected_a = gram[2];
+      REG_GO21: selected_a = gram[3];
+      REG_GO31: selected_a = gram[4];
+      REG_GO32: selected_a = gram[5];
+      REG_L10:  selected_a = lower[0];
+      REG_L20:  selected_a = lower[1];
+      REG_L30:  selected_a = lower[2];
+      REG_L21:  selected_a = lower[3];
+      REG_L31:  selected_a = lower[4];
+      REG_L32:  selected_a = lower[5];
       default:  selected_a = 36'd0;
     endcase
   end
@@ -62,29 +53,24 @@ module ortho_operand_select
   // Operand b
   always_comb begin
     case (select_b)
-      REG_ZS0:  operand_b = USED_B[REG_ZS0] ? scaled[0] : 36'd0;
-      REG_ZS1:  operand_b = USED_B[REG_ZS1] ? scaled[1] : 36'd0;
-      REG_ZS2:  operand_b = USED_B[REG_ZS2] ? scaled[2] : 36'd0;
-      REG_ZS3:  operand_b = USED_B[REG_ZS3] ? scaled[3] : 36'd0;
-      REG_L10:  operand_b = USED_B[REG_L10] ? lower[0] : 36'd0;
-      REG_L20:  operand_b = USED_B[REG_L20] ? lower[1] : 36'd0;
-      REG_L30:  operand_b = USED_B[REG_L30] ? lower[2] : 36'd0;
-      REG_L21:  operand_b = USED_B[REG_L21] ? lower[3] : 36'd0;
-      REG_L31:  operand_b = USED_B[REG_L31] ? lower[4] : 36'd0;
-      REG_L32:  operand_b = USED_B[REG_L32] ? lower[5] : 36'd0;
-      REG_FO01: operand_b = USED_B[REG_FO01] ? inverse[0] : 36'd0;
-      REG_FO02: operand_b = USED_B[REG_FO02] ? inverse[1] : 36'd0;
-      REG_FO03: operand_b = USED_B[REG_FO03] ? inverse[2] : 36'd0;
-      REG_FO12: operand_b = USED_B[REG_FO12] ? inverse[3] : 36'd0;
-      REG_FO13: operand_b = USED_B[REG_FO13] ? inverse[4] : 36'd0;
-      REG_FO23: operand_b = USED_B[REG_FO23] ? inverse[5] : 36'd0;
-      REG_RM0:  operand_b = USED_B[REG_RM0] ? {20'd0, root[0]} : 36'd0;
-      REG_RM1:  operand_b = USED_B[REG_RM1] ? {20'd0, root[1]} : 36'd0;
-      REG_RM2:  operand_b = USED_B[REG_RM2] ? {20'd0, root[2]} : 36'd0;
-      REG_RM3:  operand_b = USED_B[REG_RM3] ? {20'd0, root[3]} : 36'd0;
-      REG_FD1:  operand_b = USED_B[REG_FD1] ? {20'd0, diagonal[1]} : 36'd0;
-      REG_FD2:  operand_b = USED_B[REG_FD2] ? {20'd0, diagonal[2]} : 36'd0;
-      REG_FD3:  operand_b = USED_B[REG_FD3] ? {20'd0, diagonal[3]} : 36'd0;
+      REG_ZS1:  operand_b = scaled[1];
+      REG_ZS2:  operand_b = scaled[2];
+      REG_ZS3:  operand_b = scaled[3];
+      REG_L10:  operand_b = lower[0];
+      REG_L20:  operand_b = lower[1];
+      REG_L30:  operand_b = lower[2];
+      REG_L21:  operand_b = lower[3];
+      REG_L31:  operand_b = lower[4];
+      REG_L32:  operand_b = lower[5];
+      REG_FO12: operand_b = inverse[3];
+      REG_FO13: operand_b = inverse[4];
+      REG_FO23: operand_b = inverse[5];
+      REG_RM0:  operand_b = {20'd0, root[0]};
+      REG_RM1:  operand_b = {20'd0, root[1]};
+      REG_RM2:  operand_b = {20'd0, root[2]};
+      REG_FD1:  operand_b = {20'd0, diagonal[1]};
+      REG_FD2:  operand_b = {20'd0, diagonal[2]};
+      REG_FD3:  operand_b = {20'd0, diagonal[3]};
       default:  operand_b = 36'd0;
     endcase
   end

@@ -20,25 +20,27 @@ package ortho_pkg;
   localparam logic [5:0] REG_L21    = 6'd14;
   localparam logic [5:0] REG_L31    = 6'd15;
   localparam logic [5:0] REG_L32    = 6'd16;
-  localparam logic [5:0] REG_TMP1   = 6'd17;
-  localparam logic [5:0] REG_TMP2   = 6'd18;
-  localparam logic [5:0] REG_TMP3   = 6'd19;
-  localparam logic [5:0] REG_FO01   = 6'd20;
-  localparam logic [5:0] REG_FO02   = 6'd21;
-  localparam logic [5:0] REG_FO03   = 6'd22;
-  localparam logic [5:0] REG_FO12   = 6'd23;
-  localparam logic [5:0] REG_FO13   = 6'd24;
-  localparam logic [5:0] REG_FO23   = 6'd25;
-  localparam logic [5:0] REG_RM0    = 6'd26;
-  localparam logic [5:0] REG_RM1    = 6'd27;
-  localparam logic [5:0] REG_RM2    = 6'd28;
-  localparam logic [5:0] REG_RM3    = 6'd29;
-  localparam logic [5:0] REG_FD1    = 6'd30;
-  localparam logic [5:0] REG_FD2    = 6'd31;
-  localparam logic [5:0] REG_FD3    = 6'd32;
-  localparam logic [5:0] REG_DIAG01 = 6'd33;
-  localparam logic [5:0] REG_DIAG23 = 6'd34;
-  localparam logic [5:0] REG_PIVOT  = 6'd35;
+  localparam logic [5:0] REG_FO01   = 6'd17;
+  localparam logic [5:0] REG_FO02   = 6'd18;
+  localparam logic [5:0] REG_FO03   = 6'd19;
+  localparam logic [5:0] REG_FO12   = 6'd20;
+  localparam logic [5:0] REG_FO13   = 6'd21;
+  localparam logic [5:0] REG_FO23   = 6'd22;
+  localparam logic [5:0] REG_RM0    = 6'd23;
+  localparam logic [5:0] REG_RM1    = 6'd24;
+  localparam logic [5:0] REG_RM2    = 6'd25;
+  localparam logic [5:0] REG_FD1    = 6'd26;
+  localparam logic [5:0] REG_FD2    = 6'd27;
+  localparam logic [5:0] REG_FD3    = 6'd28;
+  localparam logic [5:0] REG_DIAG01 = 6'd29;
+  localparam logic [5:0] REG_DIAG23 = 6'd30;
+  localparam logic [5:0] REG_PIVOT  = 6'd31;
+
+  // The inverse sums reuse the column 0 Gram entries, which the schedule
+  // reads for the last time before the first sum is written
+  localparam logic [5:0] REG_TMP1   = REG_GO10;
+  localparam logic [5:0] REG_TMP2   = REG_GO20;
+  localparam logic [5:0] REG_TMP3   = REG_GO30;
 
   // Accumulator start values
   localparam logic [2:0] START_ZERO      = 3'd0;

@@ -8,11 +8,11 @@ module ortho_register_file
   input  logic             scan_en,
 
   // CMAC results
-  input  logic [1:0]       result_valid,
-  input  logic [1:0][5:0]  result_destination,
-  input  logic [1:0][35:0] result,
-  input  logic [1:0][40:0] sum_real,
-  input  logic [1:0][40:0] sum_imag,
+  input  logic             result_valid,
+  input  logic [5:0]       result_destination,
+  input  logic [35:0]      result,
+  input  logic [38:0]      sum_real,
+  input  logic [38:0]      sum_imag,
 
   // Pivot test and roots
   input  logic             classify_valid,
@@ -26,9 +26,8 @@ module ortho_register_file
   // Registers
   output logic [5:0][35:0] gram,
   output logic [5:0][35:0] lower,
-  output logic [2:0][35:0] temporary,
   output logic [5:0][35:0] inverse,
-  output logic [3:0][15:0] root,
+  output logic [2:0][15:0] root,
   output logic [3:0][16:0] gram_diagonal,
   output logic [3:0][2:0]  pivot_shift,
   output logic [3:0]       deficient,
@@ -39,8 +38,9 @@ module ortho_register_file
   output logic [4:0]       write_shift
 );
 
-  localparam int WORD_COUNT = 21;
+  localparam int WORD_COUNT = 18;
 
+  logic [3:0][15:0]            roots;
   logic [WORD_COUNT-1:0][35:0] words;
   logic [1:0][38:0]            diagonal_pair [2];
   logic [4:0]                  diagonal_bits;
@@ -51,23 +51,18 @@ module ortho_register_file
   for (genvar word = 0; word < WORD_COUNT; word++) begin : g_word
     localparam logic [5:0] NUMBER = REG_GO10 + 6'(word);
 
-    logic        write_first;
-    logic        write_second;
     logic        word_clk;
     logic [35:0] word_data;
 
-    assign write_first  = result_valid[0] && result_destination[0] == NUMBER;
-    assign write_second = result_valid[1] && result_destination[1] == NUMBER;
-
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_first | write_second),
+      .enable    (result_valid && result_destination == NUMBER),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      word_data <= write_first ? result[0] : result[1];
+      word_data <= result;
     end
 
     assign words[word] = word_data;
@@ -75,32 +70,26 @@ module ortho_register_file
 
   assign gram      = words[5:0];
   assign lower     = words[11:6];
-  assign temporary = words[14:12];
-  assign inverse   = words[20:15];
+  assign inverse   = words[17:12];
 
   // Raw Gram diagonal, two entries from each squaring pass
   for (genvar pair = 0; pair < 2; pair++) begin : g_pair
     localparam logic [5:0] NUMBER = pair == 0 ? REG_DIAG01 : REG_DIAG23;
 
-    logic        write_first;
-    logic        write_second;
     logic        pair_clk;
     logic [38:0] pair_real;
     logic [38:0] pair_imag;
 
-    assign write_first  = result_valid[0] && result_destination[0] == NUMBER;
-    assign write_second = result_valid[1] && result_destination[1] == NUMBER;
-
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_first | write_second),
+      .enable    (result_valid && result_destination == NUMBER),
       .scan_en   (scan_en),
       .gated_clk (pair_clk)
     );
 
     always_ff @(posedge pair_clk) begin
-      pair_real <= write_first ? sum_real[0][38:0] : sum_real[1][38:0];
-      pair_imag <= write_first ? sum_imag[0][38:0] : sum_imag[1][38:0];
+      pair_real <= sum_real;
+      pair_imag <= sum_imag;
     end
 
     assign diagonal_pair[pair] = {pair_imag, pair_real};
@@ -122,8 +111,10 @@ module ortho_register_file
       root_data <= root_value;
     end
 
-    assign root[column] = root_data;
+    assign roots[column] = root_data;
   end
+
+  assign root = roots[2:0];
 
   // Pivot shifts and deficient columns
   always_ff @(posedge clk) begin
@@ -182,7 +173,7 @@ module ortho_register_file
   // Factor diagonal
   for (genvar column = 0; column < 4; column++) begin : g_factor_diagonal
     always_ff @(posedge clk) begin
-      diagonal[column] <= root[column] >> (shared_shift - pivot_shift[column]);
+      diagonal[column] <= roots[column] >> (shared_shift - pivot_shift[column]);
     end
   end
 

@@ -14,10 +14,9 @@ module ortho_sequencer
 
   // Buffer rows for the Gram passes
   output logic       row_read,
-  output logic [2:0] row_index,
 
-  // CMAC operations
-  output operation_t operation [2],
+  // CMAC operation
+  output operation_t operation,
 
   // Pivot of column 0 from the Gram diagonal
   output logic       pivot_start,
@@ -26,29 +25,33 @@ module ortho_sequencer
   output logic       done
 );
 
-  localparam logic [6:0] LAST_STEP = 7'd103;
+  // The schedule reads a result five steps after the issue of its last term,
+  // a root ten steps after its pivot term and a factor diagonal one step after
+  // the last root. The Gram diagonal is complete for the column 0 pivot at
+  // step 24.
+  localparam logic [7:0] PIVOT_STEP = 8'd24;
+  localparam logic [7:0] LAST_STEP  = 8'd136;
+
+  // First step of each Gram pass
+  localparam logic [7:0] PASS_START [8] = '{8'd2, 8'd10, 8'd18, 8'd26, 8'd34, 8'd43, 8'd52, 8'd63};
 
   logic       active;
-  logic [6:0] step;
+  logic [7:0] ahead;
   logic       next_active;
-  logic [6:0] next_step;
-  logic [4:0] gram_step;
-  logic [1:0] gram_pass;
-  logic       gram_first;
-  logic       gram_last;
-  operation_t next_operation [2];
+  operation_t next_operation;
+  logic       next_row_read;
 
-  // Step counter
-  assign next_active = trigger || (active && step != LAST_STEP);
-  assign next_step   = trigger ? 7'd0 : step + 7'd1;
+  // Step counter, one step ahead of the operation register, so that the
+  // tables decode a register and the step of a trigger is idle in all of them
+  assign next_active = trigger || (active && ahead != LAST_STEP + 8'd1);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active <= 1'b0;
-      step   <= 7'd0;
+      ahead  <= 8'd1;
     end else begin
       active <= next_active;
-      step   <= next_step;
+      ahead  <= trigger ? 8'd1 : ahead + 8'd1;
     end
   end
 
@@ -58,63 +61,47 @@ module ortho_sequencer
     end
   end
 
-  // Gram passes, eight rows each, the last two on the second unit alone
-  assign gram_step  = next_step >= 7'd28 ? 5'(next_step - 7'd28) : 5'(next_step - 7'd2);
-  assign gram_pass  = next_step >= 7'd28 ? {1'b1, gram_step[3]} : gram_step[4:3];
-  assign gram_first = gram_step[2:0] == 3'd0;
-  assign gram_last  = gram_step[2:0] == 3'd7;
-
-  // Operation table
+  // Gram passes and their row reads one step ahead
   always_comb begin
-    next_operation[0] = '0;
-    next_operation[1] = '0;
-    if (next_active && next_step >= 7'd2 && next_step <= 7'd25) begin
-      case (gram_pass)
-        2'd0: begin
-          next_operation[0] = gram_square(REG_ZS0, REG_ZS1, REG_DIAG01, gram_first, gram_last);
-          next_operation[1] = gram_square(REG_ZS2, REG_ZS3, REG_DIAG23, gram_first, gram_last);
-        end
-        2'd1: begin
-          next_operation[0] = gram_entry(REG_ZS0, REG_ZS1, REG_GO10, gram_first, gram_last);
-          next_operation[1] = gram_entry(REG_ZS0, REG_ZS2, REG_GO20, gram_first, gram_last);
-        end
-        default: begin
-          next_operation[0] = gram_entry(REG_ZS0, REG_ZS3, REG_GO30, gram_first, gram_last);
-          next_operation[1] = gram_entry(REG_ZS1, REG_ZS2, REG_GO21, gram_first, gram_last);
-        end
-      endcase
-    end else if (next_active && next_step >= 7'd28 && next_step <= 7'd43) begin
-      if (gram_pass == 2'd2) begin
-        next_operation[1] = gram_entry(REG_ZS1, REG_ZS3, REG_GO31, gram_first, gram_last);
-      end else begin
-        next_operation[1] = gram_entry(REG_ZS2, REG_ZS3, REG_GO32, gram_first, gram_last);
+    next_operation = factor_step(ahead);
+    next_row_read  = 1'b0;
+    for (int pass = 0; pass < 8; pass++) begin
+      if (ahead >= PASS_START[pass] && ahead <= PASS_START[pass] + 8'd7) begin
+        next_operation = gram_step(3'(pass), ahead == PASS_START[pass], ahead == PASS_START[pass] + 8'd7);
       end
-      next_operation[0] = cholesky_first(next_step);
-    end else if (next_active) begin
-      next_operation[0] = cholesky_first(next_step);
-      next_operation[1] = cholesky_second(next_step);
+      if (ahead + 8'd1 >= PASS_START[pass] && ahead <= PASS_START[pass] + 8'd6) begin
+        next_row_read = 1'b1;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      operation[0] <= '0;
-      operation[1] <= '0;
-      row_read     <= 1'b0;
-      pivot_start  <= 1'b0;
-      done         <= 1'b0;
+      operation   <= '0;
+      row_read    <= 1'b0;
+      pivot_start <= 1'b0;
+      done        <= 1'b0;
     end else begin
-      operation[0] <= next_operation[0];
-      operation[1] <= next_operation[1];
-      row_read     <= next_active && (next_step <= 7'd23 || (next_step >= 7'd26 && next_step <= 7'd41));
-      pivot_start  <= next_active && next_step == 7'd16;
-      done         <= next_active && next_step == LAST_STEP;
+      operation   <= active && !trigger ? next_operation : '0;
+      row_read    <= active && !trigger && next_row_read;
+      pivot_start <= active && !trigger && ahead == PIVOT_STEP;
+      done        <= active && !trigger && ahead == LAST_STEP;
     end
   end
 
-  always_ff @(posedge clk) begin
-    row_index <= next_step >= 7'd26 ? 3'(next_step - 7'd26) : next_step[2:0];
-  end
+  // Gram pass operations
+  function automatic operation_t gram_step(input logic [2:0] pass, input logic first, input logic last);
+    case (pass)
+      3'd0:    return gram_square(REG_ZS2, REG_ZS3, REG_DIAG23, first, last);
+      3'd1:    return gram_square(REG_ZS0, REG_ZS1, REG_DIAG01, first, last);
+      3'd2:    return gram_entry(REG_ZS0, REG_ZS1, REG_GO10, first, last);
+      3'd3:    return gram_entry(REG_ZS0, REG_ZS2, REG_GO20, first, last);
+      3'd4:    return gram_entry(REG_ZS1, REG_ZS2, REG_GO21, first, last);
+      3'd5:    return gram_entry(REG_ZS0, REG_ZS3, REG_GO30, first, last);
+      3'd6:    return gram_entry(REG_ZS1, REG_ZS3, REG_GO31, first, last);
+      default: return gram_entry(REG_ZS2, REG_ZS3, REG_GO32, first, last);
+    endcase
+  endfunction
 
   // Squares of two columns, a x conj(a) and b x conj(b)
   function automatic operation_t gram_square(input logic [5:0] a, input logic [5:0] b, input logic [5:0] destination, input logic first, input logic last);
@@ -229,48 +216,41 @@ module ortho_sequencer
     return result;
   endfunction
 
-  // Cholesky and inverse on the first unit
-  function automatic operation_t cholesky_first(input logic [6:0] at);
+  // Cholesky and inverse between and after the Gram passes
+  function automatic operation_t factor_step(input logic [7:0] at);
     case (at)
-      7'd26:   return lower_entry(REG_GO10, 2'd0, REG_L10);
-      7'd30:   return lower_entry(REG_GO30, 2'd0, REG_L30);
-      7'd31:   return pivot_term(REG_L10, 2'd1, 1'b1, 1'b1);
-      7'd32:   return numerator_term(REG_L20, REG_L10, 2'd0, REG_GO21, 1'b1, 1'b1);
-      7'd40:   return numerator_term(REG_L30, REG_L10, 2'd1, REG_GO31, 1'b1, 1'b1);
-      7'd41:   return lower_entry(REG_GO21, 2'd1, REG_L21);
-      7'd45:   return lower_entry(REG_GO31, 2'd1, REG_L31);
-      7'd46:   return pivot_term(REG_L20, 2'd2, 1'b1, 1'b0);
-      7'd47:   return pivot_term(REG_L21, 2'd2, 1'b0, 1'b1);
-      7'd57:   return lower_entry(REG_GO32, 2'd2, REG_L32);
-      7'd60:   return pivot_term(REG_L30, 2'd3, 1'b1, 1'b0);
-      7'd61:   return pivot_term(REG_L31, 2'd3, 1'b0, 1'b0);
-      7'd62:   return pivot_term(REG_L32, 2'd3, 1'b0, 1'b1);
-      7'd73:   return inverse_term(REG_L32, REG_FD3, REG_TMP3, 1'b1, 1'b1);
-      7'd78:   return inverse_entry(REG_TMP3, 2'd2, REG_FO23);
-      7'd82:   return inverse_term(REG_L31, REG_FD3, REG_TMP3, 1'b1, 1'b0);
-      7'd83:   return inverse_term(REG_L21, REG_FO23, REG_TMP3, 1'b0, 1'b1);
-      7'd88:   return inverse_entry(REG_TMP3, 2'd1, REG_FO13);
-      7'd91:   return inverse_term(REG_L30, REG_FD3, REG_TMP3, 1'b1, 1'b0);
-      7'd92:   return inverse_term(REG_L20, REG_FO23, REG_TMP3, 1'b0, 1'b0);
-      7'd93:   return inverse_term(REG_L10, REG_FO13, REG_TMP3, 1'b0, 1'b1);
-      7'd98:   return inverse_entry(REG_TMP3, 2'd0, REG_FO03);
-      default: return '0;
-    endcase
-  endfunction
-
-  // Cholesky and inverse on the second unit
-  function automatic operation_t cholesky_second(input logic [6:0] at);
-    case (at)
-      7'd26:   return lower_entry(REG_GO20, 2'd0, REG_L20);
-      7'd50:   return numerator_term(REG_L30, REG_L20, 2'd2, REG_GO32, 1'b1, 1'b0);
-      7'd51:   return numerator_term(REG_L31, REG_L21, 2'd2, REG_GO32, 1'b0, 1'b1);
-      7'd69:   return inverse_term(REG_L10, REG_FD1, REG_TMP1, 1'b1, 1'b1);
-      7'd70:   return inverse_term(REG_L21, REG_FD2, REG_TMP2, 1'b1, 1'b1);
-      7'd74:   return inverse_entry(REG_TMP1, 2'd0, REG_FO01);
-      7'd75:   return inverse_entry(REG_TMP2, 2'd1, REG_FO12);
-      7'd79:   return inverse_term(REG_L20, REG_FD2, REG_TMP2, 1'b1, 1'b0);
-      7'd80:   return inverse_term(REG_L10, REG_FO12, REG_TMP2, 1'b0, 1'b1);
-      7'd85:   return inverse_entry(REG_TMP2, 2'd0, REG_FO02);
+      8'd42:   return lower_entry(REG_GO20, 2'd0, REG_L20);
+      8'd51:   return lower_entry(REG_GO10, 2'd0, REG_L10);
+      8'd60:   return pivot_term(REG_L10, 2'd1, 1'b1, 1'b1);
+      8'd61:   return numerator_term(REG_L20, REG_L10, 2'd0, REG_GO21, 1'b1, 1'b1);
+      8'd62:   return lower_entry(REG_GO30, 2'd0, REG_L30);
+      8'd71:   return lower_entry(REG_GO21, 2'd1, REG_L21);
+      8'd72:   return numerator_term(REG_L30, REG_L10, 2'd1, REG_GO31, 1'b1, 1'b1);
+      8'd75:   return pivot_term(REG_L20, 2'd2, 1'b1, 1'b0);
+      8'd76:   return pivot_term(REG_L21, 2'd2, 1'b0, 1'b1);
+      8'd77:   return lower_entry(REG_GO31, 2'd1, REG_L31);
+      8'd81:   return numerator_term(REG_L30, REG_L20, 2'd2, REG_GO32, 1'b1, 1'b0);
+      8'd82:   return numerator_term(REG_L31, REG_L21, 2'd2, REG_GO32, 1'b0, 1'b1);
+      8'd87:   return lower_entry(REG_GO32, 2'd2, REG_L32);
+      8'd90:   return pivot_term(REG_L30, 2'd3, 1'b1, 1'b0);
+      8'd91:   return pivot_term(REG_L31, 2'd3, 1'b0, 1'b0);
+      8'd92:   return pivot_term(REG_L32, 2'd3, 1'b0, 1'b1);
+      8'd99:   return inverse_term(REG_L21, REG_FD2, REG_TMP2, 1'b1, 1'b1);
+      8'd100:  return inverse_term(REG_L10, REG_FD1, REG_TMP1, 1'b1, 1'b1);
+      8'd103:  return inverse_term(REG_L32, REG_FD3, REG_TMP3, 1'b1, 1'b1);
+      8'd104:  return inverse_entry(REG_TMP2, 2'd1, REG_FO12);
+      8'd105:  return inverse_entry(REG_TMP1, 2'd0, REG_FO01);
+      8'd108:  return inverse_entry(REG_TMP3, 2'd2, REG_FO23);
+      8'd109:  return inverse_term(REG_L20, REG_FD2, REG_TMP2, 1'b1, 1'b0);
+      8'd110:  return inverse_term(REG_L10, REG_FO12, REG_TMP2, 1'b0, 1'b1);
+      8'd113:  return inverse_term(REG_L31, REG_FD3, REG_TMP3, 1'b1, 1'b0);
+      8'd114:  return inverse_term(REG_L21, REG_FO23, REG_TMP3, 1'b0, 1'b1);
+      8'd115:  return inverse_entry(REG_TMP2, 2'd0, REG_FO02);
+      8'd119:  return inverse_entry(REG_TMP3, 2'd1, REG_FO13);
+      8'd124:  return inverse_term(REG_L30, REG_FD3, REG_TMP3, 1'b1, 1'b0);
+      8'd125:  return inverse_term(REG_L20, REG_FO23, REG_TMP3, 1'b0, 1'b0);
+      8'd126:  return inverse_term(REG_L10, REG_FO13, REG_TMP3, 1'b0, 1'b1);
+      8'd131:  return inverse_entry(REG_TMP3, 2'd0, REG_FO03);
       default: return '0;
     endcase
   endfunction

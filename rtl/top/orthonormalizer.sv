@@ -27,42 +27,34 @@ module orthonormalizer
   output logic         deficient_pulse
 );
 
-  // Operand sources of each unit in the schedule
-  localparam logic [35:0] USED_A_FIRST  = (36'd1 << REG_ZS0) | (36'd1 << REG_ZS1) | (36'd1 << REG_GO10) | (36'd1 << REG_GO30) | (36'd1 << REG_GO21) | (36'd1 << REG_GO31) | (36'd1 << REG_GO32) | (36'd1 << REG_L10) | (36'd1 << REG_L20) | (36'd1 << REG_L21) | (36'd1 << REG_L30) | (36'd1 << REG_L31) | (36'd1 << REG_L32) | (36'd1 << REG_TMP3);
-  localparam logic [35:0] USED_B_FIRST  = (36'd1 << REG_ZS1) | (36'd1 << REG_ZS3) | (36'd1 << REG_RM0) | (36'd1 << REG_RM1) | (36'd1 << REG_RM2) | (36'd1 << REG_L10) | (36'd1 << REG_L20) | (36'd1 << REG_L21) | (36'd1 << REG_L30) | (36'd1 << REG_L31) | (36'd1 << REG_L32) | (36'd1 << REG_FD3) | (36'd1 << REG_FO13) | (36'd1 << REG_FO23);
-  localparam logic [35:0] USED_A_SECOND = (36'd1 << REG_ZS0) | (36'd1 << REG_ZS1) | (36'd1 << REG_ZS2) | (36'd1 << REG_GO20) | (36'd1 << REG_GO31) | (36'd1 << REG_L10) | (36'd1 << REG_L20) | (36'd1 << REG_L21) | (36'd1 << REG_L30) | (36'd1 << REG_L31) | (36'd1 << REG_TMP1) | (36'd1 << REG_TMP2);
-  localparam logic [35:0] USED_B_SECOND = (36'd1 << REG_ZS2) | (36'd1 << REG_ZS3) | (36'd1 << REG_RM0) | (36'd1 << REG_RM1) | (36'd1 << REG_L10) | (36'd1 << REG_L20) | (36'd1 << REG_L21) | (36'd1 << REG_FD1) | (36'd1 << REG_FD2) | (36'd1 << REG_FO12);
-
-  logic [3:0]             beat;
+  logic                   odd_beat;
   logic                   last_beat;
   logic [3:0][3:0]        exponent;
   logic [255:0]           row;
   logic [3:0][35:0]       scaled;
-  logic [4:0]             echo_entry;
-  logic [63:0]            echo_data;
-  logic [4:0]             echo_group;
   logic                   z_complete;
   logic                   factor_sent;
 
   logic [4:0]             group;
   logic                   row_read;
-  logic [2:0]             row_index;
-  operation_t             operation [2];
+  operation_t             operation;
   logic                   pivot_start;
   logic                   done;
 
-  logic [1:0][35:0]       operand_a;
-  logic [1:0][35:0]       operand_b;
-  logic [1:0][TAG_WIDTH-1:0] start_tag;
-  logic [1:0][40:0]       start_real;
-  logic [1:0][40:0]       start_imag;
-  logic [1:0][4:0]        start_shift;
-  logic [1:0][40:0]       sum_real;
-  logic [1:0][40:0]       sum_imag;
-  logic [1:0]             result_valid;
-  logic [1:0][TAG_WIDTH-1:0] result_tag;
-  logic [1:0][5:0]        result_destination;
-  logic [1:0][35:0]       result;
+  logic [35:0]            operand_a;
+  logic [35:0]            operand_b;
+  logic [2:0]             start_kind;
+  logic [1:0]             start_index;
+  logic [40:0]            start_real;
+  logic [40:0]            start_imag;
+  logic [4:0]             start_shift;
+  logic [40:0]            sum_real;
+  logic [40:0]            sum_imag;
+  logic                   unused_sum;
+  logic                   result_valid;
+  logic [7:0]             result_tag;
+  logic [5:0]             result_destination;
+  logic [35:0]            result;
 
   logic                   rsqrt_start;
   logic [1:0]             rsqrt_column;
@@ -77,9 +69,8 @@ module orthonormalizer
 
   logic [5:0][35:0]       gram;
   logic [5:0][35:0]       lower;
-  logic [2:0][35:0]       temporary;
   logic [5:0][35:0]       inverse;
-  logic [3:0][15:0]       root;
+  logic [2:0][15:0]       root;
   logic [3:0][16:0]       gram_diagonal;
   logic [3:0][2:0]        pivot_shift;
   logic [3:0]             deficient;
@@ -91,9 +82,10 @@ module orthonormalizer
   ortho_column_scale u_column_scale (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .in_valid  (in_valid),
     .in_data   (in_data),
-    .beat      (beat),
+    .odd_beat  (odd_beat),
     .last_beat (last_beat),
     .exponent  (exponent),
     .row       (row),
@@ -104,24 +96,19 @@ module orthonormalizer
     .clk         (clk),
     .scan_en     (scan_en),
     .write       (in_valid),
-    .write_beat  (beat),
+    .write_odd   (odd_beat),
     .write_data  (in_data),
-    .write_group (in_group),
     .row_read    (row_read),
-    .row_index   (row_index),
-    .row         (row),
-    .echo_entry  (echo_entry),
-    .echo_data   (echo_data),
-    .echo_group  (echo_group)
+    .row         (row)
   );
 
   ortho_echo u_echo (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .in_valid    (in_valid),
-    .echo_entry  (echo_entry),
-    .echo_data   (echo_data),
-    .echo_group  (echo_group),
+    .in_data     (in_data),
+    .in_group    (in_group),
     .z_valid     (z_valid),
     .z_data      (z_data),
     .z_ready     (z_ready),
@@ -137,74 +124,69 @@ module orthonormalizer
     .trigger_group (in_group),
     .group         (group),
     .row_read      (row_read),
-    .row_index     (row_index),
     .operation     (operation),
     .pivot_start   (pivot_start),
     .done          (done)
   );
 
-  // Two CMACs
-  for (genvar unit = 0; unit < 2; unit++) begin : g_unit
-    ortho_operand_select #(
-      .USED_A (unit == 0 ? USED_A_FIRST : USED_A_SECOND),
-      .USED_B (unit == 0 ? USED_B_FIRST : USED_B_SECOND)
-    ) u_operand_select (
-      .select_a  (operation[unit].select_a),
-      .select_b  (operation[unit].select_b),
-      .clip_a    (operation[unit].clip),
-      .scaled    (scaled),
-      .gram      (gram),
-      .lower     (lower),
-      .temporary (temporary),
-      .inverse   (inverse),
-      .root      (root),
-      .diagonal  (diagonal[3:1]),
-      .operand_a (operand_a[unit]),
-      .operand_b (operand_b[unit])
-    );
+  // CMAC
+  ortho_operand_select u_operand_select (
+    .select_a  (operation.select_a),
+    .select_b  (operation.select_b),
+    .clip_a    (operation.clip),
+    .scaled    (scaled),
+    .gram      (gram),
+    .lower     (lower),
+    .inverse   (inverse[5:3]),
+    .root      (root),
+    .diagonal  (diagonal[3:1]),
+    .operand_a (operand_a),
+    .operand_b (operand_b)
+  );
 
-    ortho_start_select u_start_select (
-      .kind          (start_tag[unit][10:8]),
-      .index         (start_tag[unit][7:6]),
-      .gram_diagonal (gram_diagonal),
-      .gram_upper    (gram[5:3]),
-      .pivot_shift   (pivot_shift),
-      .gram_shift    (gram_shift),
-      .start_real    (start_real[unit]),
-      .start_imag    (start_imag[unit]),
-      .start_shift   (start_shift[unit])
-    );
+  ortho_start_select u_start_select (
+    .kind          (start_kind),
+    .index         (start_index),
+    .gram_diagonal (gram_diagonal),
+    .gram_upper    (gram[5:3]),
+    .pivot_shift   (pivot_shift),
+    .gram_shift    (gram_shift),
+    .start_real    (start_real),
+    .start_imag    (start_imag),
+    .start_shift   (start_shift)
+  );
 
-    ortho_cmac u_cmac (
-      .clk          (clk),
-      .rst_n        (rst_n),
-      .scan_en      (scan_en),
-      .issue_valid  (operation[unit].valid),
-      .issue_mode   (operation[unit].mode),
-      .issue_negate (operation[unit].negate),
-      .issue_first  (operation[unit].first),
-      .issue_last   (operation[unit].last),
-      .issue_tag    ({operation[unit].start, operation[unit].index, operation[unit].destination}),
-      .issue_a      (operand_a[unit]),
-      .issue_b      (operand_b[unit]),
-      .start_tag    (start_tag[unit]),
-      .start_real   (start_real[unit]),
-      .start_imag   (start_imag[unit]),
-      .start_shift  (start_shift[unit]),
-      .sum_real     (sum_real[unit]),
-      .sum_imag     (sum_imag[unit]),
-      .result_valid (result_valid[unit]),
-      .result_tag   (result_tag[unit]),
-      .result       (result[unit])
-    );
+  ortho_cmac u_cmac (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .scan_en      (scan_en),
+    .issue_valid  (operation.valid),
+    .issue_mode   (operation.mode),
+    .issue_negate (operation.negate),
+    .issue_first  (operation.first),
+    .issue_last   (operation.last),
+    .issue_tag    ({operation.start, operation.index, operation.destination}),
+    .issue_a      (operand_a),
+    .issue_b      (operand_b),
+    .start_kind   (start_kind),
+    .start_index  (start_index),
+    .start_real   (start_real),
+    .start_imag   (start_imag),
+    .start_shift  (start_shift),
+    .sum_real     (sum_real),
+    .sum_imag     (sum_imag),
+    .result_valid (result_valid),
+    .result_tag   (result_tag),
+    .result       (result)
+  );
 
-    assign result_destination[unit] = result_tag[unit][5:0];
-  end
+  assign result_destination = result_tag[5:0];
+  assign unused_sum         = ^sum_imag[40:39];
 
-  // Pivots from the Gram diagonal for column 0, else from the first CMAC
-  assign rsqrt_start  = pivot_start || (result_valid[0] && result_destination[0] == REG_PIVOT);
-  assign rsqrt_column = pivot_start ? 2'd0 : result_tag[0][7:6];
-  assign rsqrt_pivot  = pivot_start ? {7'd0, gram_diagonal[0], 10'd0} : sum_real[0][40:7];
+  // Pivots from the Gram diagonal for column 0, else from the CMAC
+  assign rsqrt_start  = pivot_start || (result_valid && result_destination == REG_PIVOT);
+  assign rsqrt_column = pivot_start ? 2'd0 : result_tag[7:6];
+  assign rsqrt_pivot  = pivot_start ? {7'd0, gram_diagonal[0], 10'd0} : sum_real[40:7];
 
   rsqrt u_rsqrt (
     .clk                (clk),
@@ -228,8 +210,8 @@ module orthonormalizer
     .result_valid       (result_valid),
     .result_destination (result_destination),
     .result             (result),
-    .sum_real           (sum_real),
-    .sum_imag           (sum_imag),
+    .sum_real           (sum_real[38:0]),
+    .sum_imag           (sum_imag[38:0]),
     .classify_valid     (classify_valid),
     .classify_column    (classify_column),
     .classify_deficient (classify_deficient),
@@ -239,7 +221,6 @@ module orthonormalizer
     .root_value         (root_value),
     .gram               (gram),
     .lower              (lower),
-    .temporary          (temporary),
     .inverse            (inverse),
     .root               (root),
     .gram_diagonal      (gram_diagonal),
@@ -254,6 +235,7 @@ module orthonormalizer
   ortho_factor_output u_factor_output (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (scan_en),
     .done            (done),
     .z_complete      (z_complete),
     .factor_sent     (factor_sent),
