@@ -468,10 +468,13 @@ the active slot where it stopped.
 The orthonormalizer holds the 32 entries of one group as they arrive on the
 reduce chain and echoes each entry onto the broadcast chain as a Z beat. After
 the last entry it finds the column exponents, accumulates the Gram matrix on
-two complex multiply-accumulate units, and computes the factor on the same
-units with one shared reciprocal square root. Its budget is 120 cycles from
-the last Z entry to the first factor beat. It accepts the next group's
-entries while it computes the factor, and keeps up with one group per slot.
+one complex multiply-accumulate unit, and computes the factor on the same
+unit with one shared reciprocal square root, in a fixed schedule of 136
+steps. The first factor beat leaves 139 cycles after the last Z entry. The
+plan's budget of 120 cycles assumed two units, and the round trip with one
+lane stays within its limit (section 10). The unit accepts the next group's
+entries while it computes the factor, and keeps up with one group per slot of
+384 cycles.
 
 The broadcast register serves, in order of priority, commands, Z beats,
 factor beats and channel beats.
@@ -545,14 +548,15 @@ Path                                           Stages        Limit  Design
 Node 0 reduce input to orthonormalizer input   8 x 2 + 1     17     17
 Top broadcast register to node 0 SRAM write    1 + 14 + 1    18     18
                                                + 1 + 1
-Group round trip, one group in flight          see below     400    365
+Group round trip, one group in flight          see below     600    568
 =============================================  ============  =====  =========
 
-The round trip with two lanes is the orthonormalizer's 120 cycles, 8 for the
-factor, 16 of transit, 2 for the command, S = 192, 10 to fill the lanes and 17
-on the reduce chain. With one lane S is 384 and the limit 600. The block
-sustains one group-iteration every S cycles when four or more groups are
-active.
+With one lane the limit of the round trip is 600 cycles. The testbench
+measures 568 (``test=round_trip``). The orthonormalizer takes 139 cycles to
+its first factor beat and 5 more to its last, the factor crosses the
+broadcast chain, the command is applied and S = 384 cycles of phases follow,
+and the last partial beat crosses the reduce chain. The block sustains one
+group-iteration every S cycles with all 32 groups active (``test=workload``).
 
 11 Lane count and size
 ======================
@@ -573,10 +577,16 @@ One lane is therefore built. A group-iteration then takes S = 384 cycles,
 which meets the throughput target of 384 lane cycles per group-iteration,
 and the round-trip limit is 600 cycles.
 
-The top's own logic is larger than its planned 17,000 cells, because the
-orthonormalizer's two complex multiply-accumulate units and its entry buffer
-alone come to about as much. The planned size of the top is corrected from
-the flow's synthesis in the run records.
+The flow's synthesis (scan flops and repair not yet counted) gives the
+sizes in the following table, which correct the planned estimates.
+
+=========  ============  ==============================================
+Level      Planned       Flow synthesis
+=========  ============  ==============================================
+Node       25,000        35,405 (operand registers 11,574, multiplier
+                         10,627)
+Top        17,000        40,044 (orthonormalizer 29,581)
+=========  ============  ==============================================
 
 12 Implementation limits
 ========================
