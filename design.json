@@ -97,7 +97,8 @@
   "model": "model/svd_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "svd_node"
   ],
   "platform": "asap7",
   "flow": {
