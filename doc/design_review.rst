@@ -47,9 +47,9 @@ by their plusargs.
 11  A 2.0% top share of static drop failed over     med.  Split 0.5% node and 2.5% top,   ``signoff`` ir at
     the channel SRAM band                                 bumps modelled along the        both levels
                                                           straps under each pad
-12  The top's own units used about 15,800 cells     med.  Cholesky and inverse share the  cell counts at first
-    before the Cholesky and inverse                       Gram multipliers, 16-beat       synthesis in runs/
-                                                          output FIFO
+12  The top's own units used about 15,800 cells     med.  Cholesky and inverse share the  cell counts in
+    before the Cholesky and inverse                       Gram multiplier (one unit with  runs/runs.csv
+                                                          one lane), 16-beat output FIFO  (top-synth runs)
 13  The readout waited for a B phase that the       high  Readout rides any command,      ``test=stalls``,
     sequencer could not start, so a held                  including a command with no     ``test=deficient``
     ``basis_ready`` deadlocked the block                  other work, and node 7 reads
