@@ -9,7 +9,6 @@ module cmul18 (
   input  logic        partial_enable,
   input  logic        sum_enable,
   input  logic        combine_enable,
-  input  logic        combine_conj,
   output logic [73:0] product
 );
 
@@ -51,49 +50,56 @@ module cmul18 (
     .gated_clk (combine_clk)
   );
 
-  // Partial products of each 9-bit half of y
-  logic signed [26:0] partial_high [4];
-  logic signed [26:0] partial_low  [4];
+  // Partial products of four slices of y. Slices of five bits keep each
+  // product tree at six rows, and the sum of the slices takes the next stage.
+  localparam int SLICES      = 4;
+  localparam int SLICE_WIDTH = 5;
+  localparam int TOP_WIDTH   = 18 - SLICE_WIDTH * (SLICES - 1);
+
   logic signed [35:0] real_product [4];
 
   for (genvar p = 0; p < 4; p++) begin : g_product
-    logic signed [8:0] y_high;
-    logic signed [9:0] y_low;
-    logic signed [26:0] high_next;
-    logic signed [26:0] low_next;
+    logic signed [35:0] weighted [SLICES];
     logic signed [35:0] sum_next;
 
-    assign y_high    = y_part[p][17:9];
-    assign y_low     = {1'b0, y_part[p][8:0]};
-    assign high_next = x_part[p] * y_high;
-    assign low_next  = x_part[p] * y_low;
+    for (genvar s = 0; s < SLICES; s++) begin : g_slice
+      localparam int WIDTH = (s < SLICES - 1) ? 18 + SLICE_WIDTH : 18 + TOP_WIDTH;
 
-    always_ff @(posedge partial_clk) begin
-      partial_high[p] <= high_next;
-      partial_low[p]  <= low_next;
+      logic signed [SLICE_WIDTH:0] y_slice;
+      logic signed [WIDTH-1:0]     partial_next;
+      logic signed [WIDTH-1:0]     partial;
+
+      // Lower slices are unsigned, the top slice carries the sign of y
+      if (s < SLICES - 1) begin : g_lower
+        assign y_slice = {1'b0, y_part[p][SLICE_WIDTH*s +: SLICE_WIDTH]};
+      end else begin : g_top
+        assign y_slice = {{(SLICE_WIDTH + 1 - TOP_WIDTH){y_part[p][17]}}, y_part[p][17 -: TOP_WIDTH]};
+      end
+
+      assign partial_next = WIDTH'(x_part[p] * y_slice);
+
+      always_ff @(posedge partial_clk) begin
+        partial <= partial_next;
+      end
+
+      assign weighted[s] = 36'(partial) <<< (SLICE_WIDTH * s);
     end
 
-    // Sum of the halves
-    assign sum_next = {partial_high[p], 9'd0} + 36'(partial_low[p]);
+    // Sum of the slices
+    assign sum_next = weighted[0] + weighted[1] + weighted[2] + weighted[3];
 
     always_ff @(posedge sum_clk) begin
       real_product[p] <= sum_next;
     end
   end
 
-  // Complex combination, with x conjugated on request
+  // Complex combination. Phase B delivers x already conjugated, so the
+  // combination is fixed and needs no select.
   logic signed [36:0] real_part;
   logic signed [36:0] imag_part;
 
-  always_comb begin
-    if (combine_conj) begin
-      real_part = 37'(real_product[0]) + 37'(real_product[1]);
-      imag_part = 37'(real_product[2]) - 37'(real_product[3]);
-    end else begin
-      real_part = 37'(real_product[0]) - 37'(real_product[1]);
-      imag_part = 37'(real_product[2]) + 37'(real_product[3]);
-    end
-  end
+  assign real_part = 37'(real_product[0]) - 37'(real_product[1]);
+  assign imag_part = 37'(real_product[2]) + 37'(real_product[3]);
 
   always_ff @(posedge combine_clk) begin
     product <= {imag_part, real_part};

@@ -7,7 +7,6 @@ module node_lane (
   input  logic [35:0] x_operand,
   input  logic [35:0] y_operand,
   input  logic [5:1]  stage_valid,
-  input  logic        combine_conj,
   input  logic [4:0]  term_shift,
   input  logic        accumulate_first,
   output logic [79:0] accumulator,
@@ -25,7 +24,6 @@ module node_lane (
     .partial_enable (stage_valid[1]),
     .sum_enable     (stage_valid[2]),
     .combine_enable (stage_valid[3]),
-    .combine_conj   (combine_conj),
     .product        (product)
   );
 

@@ -41,7 +41,6 @@ module node_lane_sequencer #(
 
   // Lane stages
   output logic [5:1]  stage_valid,
-  output logic        combine_conj,
   output logic [4:0]  term_shift,
   output logic        accumulate_first,
 
@@ -234,7 +233,6 @@ module node_lane_sequencer #(
     end
   end
 
-  assign combine_conj     = (stage_phase[3] == PHASE_B);
   assign term_shift       = stage_shift[4];
   assign accumulate_first = stage_first[5];
 

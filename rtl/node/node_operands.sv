@@ -64,6 +64,7 @@ module node_operands #(
 
   localparam logic [1:0] PHASE_C = 2'd0;
   localparam logic [1:0] PHASE_A = 2'd1;
+  localparam logic [1:0] PHASE_B = 2'd2;
 
   // Channel entries m_iu, loaded a row half at a time
   logic [23:0] channel_entry [4][8];
@@ -211,6 +212,8 @@ module node_operands #(
   logic [17:0]        z_scaled_real;
   logic [17:0]        z_scaled_imag;
   logic [23:0]        channel_pick;
+  logic signed [17:0] channel_real;
+  logic signed [17:0] channel_imag;
   logic [35:0]        x_next;
 
   assign z_shift       = column_exponents[4*issue_i +: 4];
@@ -219,12 +222,18 @@ module node_operands #(
   assign z_scaled_real = 18'(z_real >>> z_shift);
   assign z_scaled_imag = 18'(z_imag >>> z_shift);
   assign channel_pick  = channel_entry[issue_i][issue_u];
+  assign channel_real  = 18'(signed'(channel_pick[11:0]));
+  assign channel_imag  = 18'(signed'(channel_pick[23:12]));
 
+  // Phase B multiplies by the conjugate, so the lanes combine products in
+  // one fixed way. The 12-bit mantissa cannot overflow when negated.
   always_comb begin
     if (issue_phase == PHASE_C) begin
       x_next = {z_scaled_imag, z_scaled_real};
+    end else if (issue_phase == PHASE_B) begin
+      x_next = {-channel_imag, channel_real};
     end else begin
-      x_next = {{6{channel_pick[23]}}, channel_pick[23:12], {6{channel_pick[11]}}, channel_pick[11:0]};
+      x_next = {channel_imag, channel_real};
     end
   end
 

@@ -36,6 +36,13 @@ module svd_node #(
   localparam logic [1:0] PHASE_A = 2'd1;
   localparam logic [1:0] PHASE_B = 2'd2;
 
+  // Strap entry register
+  logic [2:0] index;
+
+  always_ff @(posedge clk) begin
+    index <= node_index;
+  end
+
   // Chain ports
   logic         beat_valid;
   logic [1:0]   beat_kind;
@@ -82,7 +89,7 @@ module svd_node #(
   node_command u_command (
     .clk           (clk),
     .rst_n         (rst_n),
-    .node_index    (node_index),
+    .node_index    (index),
     .beat_valid    (beat_valid),
     .beat_kind     (beat_kind),
     .beat_command  (beat_data[23:0]),
@@ -117,7 +124,6 @@ module svd_node #(
   logic        factor_latch;
   logic        result_advance;
   logic [5:1]  stage_valid;
-  logic        combine_conj;
   logic [4:0]  term_shift;
   logic        accumulate_first;
   logic        chain_valid;
@@ -157,7 +163,6 @@ module svd_node #(
     .factor_latch     (factor_latch),
     .result_advance   (result_advance),
     .stage_valid      (stage_valid),
-    .combine_conj     (combine_conj),
     .term_shift       (term_shift),
     .accumulate_first (accumulate_first),
     .chain_valid      (chain_valid),
@@ -176,7 +181,7 @@ module svd_node #(
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .node_index   (node_index),
+    .node_index   (index),
     .beat_valid   (beat_valid),
     .beat_kind    (beat_kind),
     .beat_data    (beat_data[110:0]),
@@ -246,8 +251,7 @@ module svd_node #(
       .x_operand        (x_operand),
       .y_operand        (y_operand[36*lane +: 36]),
       .stage_valid      (stage_valid),
-      .combine_conj     (combine_conj),
-      .term_shift       (term_shift),
+        .term_shift       (term_shift),
       .accumulate_first (accumulate_first),
       .accumulator      (accumulators[80*lane +: 80]),
       .y_value          (y_values[36*lane +: 36]),
