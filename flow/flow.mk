@@ -24,8 +24,9 @@ ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
          PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES) \
          'DONT_USE_CELLS=$(DONT_USE)' $(ORFS_ARGS)
 
-# Lines of one titled section of a level's config.mk
-section = awk -v title='$(subst %, ,$(2))' 'previous ~ /^\# ====/ && /^\# [A-Z]/ { on = ($$0 == "\# " title) } { previous = $$0 } on' $(PROJECT_ROOT)/flow/$(1)/config.mk
+# Lines of one titled section of a level's config.mk, a title being a
+# comment line between two rulers
+section = awk -v title='$(subst %, ,$(2))' '{ line[NR] = $$0 } END { for (i = 1; i <= NR; i++) { if (line[i-1] ~ /^\# =+$$/ && line[i+1] ~ /^\# =+$$/ && line[i] ~ /^\# /) on = (line[i] == "\# " title); if (on) print line[i] } }' $(PROJECT_ROOT)/flow/$(1)/config.mk
 
 # =============================================================================
 # Stage rule

@@ -50,7 +50,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # overwrites it: it adds DFFHQx4, which has no scan twin.
 export ABC_CLOCK_PERIOD_IN_PS  = 889
 export ADDER_MAP_FILE          =
-export SYNTH_ARGS              = -noabc
+export SYNTH_ARGS              = -noabc -booth
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD  = 1
