@@ -32,10 +32,10 @@ module node_lane_sequencer #(
 
   // Operand selection
   output logic        issue_valid,
-  output logic [1:0]  issue_phase,
-  output logic [1:0]  issue_i,
-  output logic [2:0]  issue_u,
-  output logic [1:0]  issue_q,
+  output logic [1:0]  next_phase,
+  output logic [1:0]  next_i,
+  output logic [2:0]  next_u,
+  output logic [1:0]  next_q,
   output logic        factor_latch,
   output logic        result_advance,
 
@@ -50,6 +50,11 @@ module node_lane_sequencer #(
   output logic [2:0]  chain_row,
   output logic [1:0]  chain_q
 );
+
+  logic [1:0] issue_phase;
+  logic [1:0] issue_i;
+  logic [2:0] issue_u;
+  logic [1:0] issue_q;
 
   // Windows of a power-of-two length, so LANES of 3 is not supported
   localparam int WINDOW     = 128 / LANES;
@@ -180,6 +185,11 @@ module node_lane_sequencer #(
     issue_end      <= early_end;
     issue_exponent <= early_exponent;
   end
+
+  assign next_phase = early_phase;
+  assign next_i     = early_i;
+  assign next_u     = early_u;
+  assign next_q     = early_q;
 
   assign factor_latch   = issue_valid & (issue_phase == PHASE_C) & issue_start;
   assign result_advance = issue_valid & (issue_phase == PHASE_C) & issue_end;

@@ -35,10 +35,10 @@ module node_operands #(
 
   // Issue fields
   input  logic                  issue_valid,
-  input  logic [1:0]            issue_phase,
-  input  logic [1:0]            issue_i,
-  input  logic [2:0]            issue_u,
-  input  logic [1:0]            issue_q,
+  input  logic [1:0]            next_phase,
+  input  logic [1:0]            next_i,
+  input  logic [2:0]            next_u,
+  input  logic [1:0]            next_q,
 
   // Factor slot at the read pointer
   input  logic [63:0]           z_word,
@@ -205,8 +205,25 @@ module node_operands #(
     factor[2][3] = f23;
   end
 
+  // Local issue fields
+  // The sequencer's issue registers drive every operand multiplexer, so this
+  // unit keeps its own copies, loaded from the same next values, to cut the
+  // fanout. The Z shift is looked up a cycle early for the same reason.
+  logic [1:0] issue_phase;
+  logic [1:0] issue_i;
+  logic [2:0] issue_u;
+  logic [1:0] issue_q;
+  logic [3:0] z_shift;
+
+  always_ff @(posedge clk) begin
+    issue_phase <= next_phase;
+    issue_i     <= next_i;
+    issue_u     <= next_u;
+    issue_q     <= next_q;
+    z_shift     <= column_exponents[4*next_i +: 4];
+  end
+
   // Shared operand: scaled Z in phase C, channel entry otherwise
-  logic [3:0]         z_shift;
   logic signed [31:0] z_real;
   logic signed [31:0] z_imag;
   logic [17:0]        z_scaled_real;
@@ -216,7 +233,6 @@ module node_operands #(
   logic signed [17:0] channel_imag;
   logic [35:0]        x_next;
 
-  assign z_shift       = column_exponents[4*issue_i +: 4];
   assign z_real        = z_word[31:0];
   assign z_imag        = z_word[63:32];
   assign z_scaled_real = 18'(z_real >>> z_shift);

@@ -117,10 +117,10 @@ module svd_node #(
   logic        result_read;
   logic [4:0]  result_entry;
   logic        issue_valid;
-  logic [1:0]  issue_phase;
-  logic [1:0]  issue_i;
-  logic [2:0]  issue_u;
-  logic [1:0]  issue_q;
+  logic [1:0]  next_phase;
+  logic [1:0]  next_i;
+  logic [2:0]  next_u;
+  logic [1:0]  next_q;
   logic        factor_latch;
   logic        result_advance;
   logic [5:1]  stage_valid;
@@ -156,10 +156,10 @@ module svd_node #(
     .result_read      (result_read),
     .result_entry     (result_entry),
     .issue_valid      (issue_valid),
-    .issue_phase      (issue_phase),
-    .issue_i          (issue_i),
-    .issue_u          (issue_u),
-    .issue_q          (issue_q),
+    .next_phase       (next_phase),
+    .next_i           (next_i),
+    .next_u           (next_u),
+    .next_q           (next_q),
     .factor_latch     (factor_latch),
     .result_advance   (result_advance),
     .stage_valid      (stage_valid),
@@ -325,10 +325,10 @@ module svd_node #(
     .y_q                (chain_q),
     .y_values           (y_values),
     .issue_valid        (issue_valid),
-    .issue_phase        (issue_phase),
-    .issue_i            (issue_i),
-    .issue_u            (issue_u),
-    .issue_q            (issue_q),
+    .next_phase         (next_phase),
+    .next_i             (next_i),
+    .next_u             (next_u),
+    .next_q             (next_q),
     .z_word             (z_word),
     .column_exponents   (column_exponents),
     .f00                (f00),
