@@ -47,3 +47,18 @@ node-place-1    -92.9 ps     -8,115 ps   -53.5 ps    35,405
 node-place-2    -81.9 ps     -4,557 ps   -55.4 ps    35,956
 node-place-3    -78.8 ps     -2,622 ps   -54.7 ps    36,016
 ==============  ===========  ==========  ==========  ======
+
+4 Run node-place-4
+==================
+
+With the operand unit's own issue registers (commit 90c9f00), the node met
+the placement bar of the specification's period less 5%.
+
+.. code-block:: text
+
+   node-place-4   worst slack max -13.9   tns max -44.5   worst slack min -50.7
+   u_operands/y_operand[10] -> g_lane[0].u_lane/u_cmul18/g_product[3].g_slice[2].partial[19]
+
+The node holds 36,840 cells after synthesis, and utilization is 52.0% after
+placement. ``scripts/check_floorplan.tcl`` and ``scripts/check_placed.tcl``
+pass on the placed database.

@@ -1,0 +1,22 @@
+# -----------------------------------------------------------------------------
+# layout_png.py : small layout picture of a level from its DEF
+# -----------------------------------------------------------------------------
+# klayout -zz -r scripts/layout_png.py, with PNG_DEF, PNG_LEFS, PNG_OUT,
+# PNG_WIDTH and PNG_HEIGHT set.
+import os
+import pya
+
+options = pya.LoadLayoutOptions()
+options.lefdef_config.lef_files = os.environ["PNG_LEFS"].split()
+options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.macro_resolution_mode = 1
+
+view = pya.LayoutView()
+view.load_layout(os.environ["PNG_DEF"], options, True)
+view.max_hier()
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+view.zoom_fit()
+view.save_image(os.environ["PNG_OUT"], int(os.environ["PNG_WIDTH"]), int(os.environ["PNG_HEIGHT"]))
