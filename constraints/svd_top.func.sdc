@@ -114,6 +114,11 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks hclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
 
+# hresetn also reaches the fabric-reset synchronizer in clk. Its input delay
+# already spends the AHB-Lite budget of the port, so the bound adds one core
+# period after it.
+set_max_delay -ignore_clock_latency [expr {1000 + $core_period}] -from [get_ports hresetn] -to [get_clocks clk]
+
 # The acknowledge and status bits back to the fabric side take the same
 # bound, the shorter of the two periods
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks clk] -to [get_clocks hclk]

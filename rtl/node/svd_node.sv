@@ -36,11 +36,16 @@ module svd_node #(
   localparam logic [1:0] PHASE_A = 2'd1;
   localparam logic [1:0] PHASE_B = 2'd2;
 
-  // Strap entry register
+  // Strap and reset entry registers
+  // The reset is registered on entry like every other port, so the top's
+  // one-cycle fan-out ends at one flop in each node. All nodes still leave
+  // reset in the same cycle.
   logic [2:0] index;
+  logic       node_rst_n;
 
   always_ff @(posedge clk) begin
-    index <= node_index;
+    index      <= node_index;
+    node_rst_n <= rst_n;
   end
 
   // Chain ports
@@ -53,7 +58,7 @@ module svd_node #(
 
   node_chain_ports u_chain_ports (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (node_rst_n),
     .reduce_in_valid  (reduce_in_valid),
     .reduce_in_kind   (reduce_in_kind),
     .reduce_in_data   (reduce_in_data),
@@ -88,7 +93,7 @@ module svd_node #(
 
   node_command u_command (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (node_rst_n),
     .node_index    (index),
     .beat_valid    (beat_valid),
     .beat_kind     (beat_kind),
@@ -135,7 +140,7 @@ module svd_node #(
     .LANES (LANES)
   ) u_sequencer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (node_rst_n),
     .command_apply    (command_apply),
     .ab_valid         (ab_valid),
     .ab_group         (ab_group),
@@ -179,7 +184,7 @@ module svd_node #(
 
   node_channel_store u_channel_store (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (node_rst_n),
     .scan_en      (scan_en),
     .node_index   (index),
     .beat_valid   (beat_valid),
@@ -212,7 +217,7 @@ module svd_node #(
 
   node_result_store u_result_store (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (node_rst_n),
     .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_kind        (beat_kind),
@@ -275,7 +280,7 @@ module svd_node #(
     .LANES (LANES)
   ) u_basis_store (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (node_rst_n),
     .scan_en          (scan_en),
     .read             (basis_read),
     .read_readout     (basis_readout),
@@ -369,7 +374,7 @@ module svd_node #(
 
   node_reduce_beat u_reduce_beat (
     .clk                (clk),
-    .rst_n              (rst_n),
+    .rst_n              (node_rst_n),
     .scan_en            (scan_en),
     .partial_low_valid  (partial_low_valid),
     .partial_high_valid (partial_high_valid),
