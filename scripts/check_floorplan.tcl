@@ -104,6 +104,7 @@ foreach net [$block getNets] {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
       if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
