@@ -4,3 +4,5 @@ top-synth-1,606fd30,svd_top,1_synth,n/a,n/a,n/a,n/a,n/a,n/a,62074,top's own logi
 node-place-2,adaeb22,svd_node,3_place,-81.9,-4557,-55.4,n/a,n/a,19706,35956,four slice products; registered strap; conjugate loaded once
 node-place-3,b441a8b,svd_node,3_place,-78.8,-2622,-54.7,n/a,n/a,19706,36016,Booth encoding in synthesis; worst path now the issue index fanout
 node-place-4,90c9f00,svd_node,3_place,-13.9,-44.5,-50.7,n/a,n/a,19706,36840,operand unit keeps its own issue registers; within 45 ps of the period
+top-synth-2,c3b7072,svd_top,1_synth,n/a,n/a,n/a,n/a,n/a,n/a,40044,orthonormalizer on one unit
+top-place-1,90c9f00,svd_top,3_place,-1107.9,-62315,-903.7,n/a,n/a,250632,40044,worst paths into node views (scan_in; rst_n -918.9); top's own paths +56.8

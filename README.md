@@ -8,16 +8,18 @@ seven SRAMs each) form a reduce and a broadcast chain, and the top level
 (`svd_top`) holds the orthonormalizer, the sequencer, the stream interfaces and
 an AHB-Lite register port. The target is ASAP7 at 1.125 GHz (889 ps).
 
-![Placed node partition](runs/svd_node_place.png)
+![Placed top level](runs/svd_top_place.png)
 
-The picture shows the placed node (run node-place-1): channel SRAMs at the
-north end, basis SRAMs and the summed-result buffer at the south end, all
-facing the central channel.
+The picture shows the placed top (run top-place-1): the eight nodes in one
+row, node 0 at the west end, and the top's own logic in the column east of
+node 7. `runs/svd_node_place.png` shows the placed node (run node-place-4)
+with its channel SRAMs at the north end and basis SRAMs at the south end.
 
 **Status: not signed off.** The RTL, the reference model and the testbench
-are complete and pass the function checks at both levels. The implementation
-has reached placement of the node; its setup timing and the top's size still
-miss their targets (see below).
+are complete and pass the function checks at both levels. Both levels are
+placed at full size. The node meets the placement bar (within 5% of the
+period at SS), the top's own paths meet it, and the paths into the node's
+timing views do not yet. Clock trees, routing and GDS have not been built.
 
 ## Targets and results
 
@@ -26,15 +28,19 @@ and described in `runs/*.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, commit fda23bc |
-| Mutants caught | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | same |
-| Line and branch coverage | 90%, 90% | 99.2%, 94.7% | `signoff --only coverage`, commit fda23bc |
+| Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, CI dry run of commit 1e5881f |
+| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | same |
+| Mutants caught, node | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | same |
+| Line and branch coverage (top) | 90%, 90% | 99.2%, 94.7% | `signoff --only coverage`, commit fda23bc |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` |
-| Round trip, one group in flight | at most 600 (one lane) | 535 cycles | bench `test=round_trip` |
-| Node cells | planned 25,000 | 35,405 | node-place-1 |
-| Top cells (own logic) | at most 51,000 (1.5 x 34,000) | 62,074 | top-synth-1 |
-| Node setup WNS at SS, placed | within 45 ps of 889 ps | -92.9 ps | node-place-1 |
-| Node utilization | 53% after routing | 52.3% after placement | node-place-1 |
+| Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip`, commit c3b7072 |
+| Node cells | planned 25,000 | 36,840 | node-place-4 |
+| Top cells (own logic) | at most 51,000 (1.5 x 34,000) | 40,044 | top-synth-2 |
+| Node setup WNS at SS, placed | within 45 ps of 889 ps | -13.9 ps (TNS -44.5 ps) | node-place-4 |
+| Top setup WNS at SS, placed | within 45 ps of 889 ps | own paths +56.8 ps, paths into node views -1107.9 ps | top-place-1 |
+| Node utilization | 53% after routing | 52.0% after placement | node-place-4 |
+| Channels between nodes | at most 12 um | 10.0 um | top-place-1 |
+| SLVT share | at most 35% | 19.1% of the node's cells | node-place-1 |
 | Reduce latency | 17 stages | 17 by construction | specification, section 10 |
 | Broadcast latency into node 0's SRAM | 18 stages | 18 by construction | specification, section 10 |
 
