@@ -29,7 +29,7 @@ and described in `runs/*.rst`.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, CI dry run of commit 1e5881f |
-| Mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | same |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | same |
 | Mutants caught, node | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | same |
 | Line and branch coverage (top) | 90%, 90% | 99.2%, 94.7% | `signoff --only coverage`, commit fda23bc |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` |
@@ -90,4 +90,22 @@ sign-off.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. Beyond those rows:
+
+- Mutant survivors of the top (draw of commit 1e5881f): 3 and 16 in the
+  orthonormalizer's schedule and saturation, 25 and 108 in the group fields
+  of broadcast beats that no node reads, 93 (a repeated write of the same
+  word) and 100 (an upstream beat kind that no legal schedule presents). Of
+  the node: 2 and 5 (bits that the truncation and the unreachable sat18
+  discard), 100 and 106 in the lane sequencer. Those not yet shown to be
+  unobservable need better tests.
+- Coverage is measured by hand and not yet in CI. The uncovered branches are
+  mostly multiplexer arms of the orthonormalizer that its fixed schedule
+  never selects, and they need written exclusions.
+- The top's chain 17 does not reach its scan output after stitching, and
+  the floorplan check does not trace chains through the node views.
+- With a cold start, a basis column whose singular value is below about an
+  eighth of the largest stays at its unit vector (specification, section
+  3.4).
+- `make ci` took 41 minutes in a dry run on this machine, against an aim of
+  20 minutes. The mutant runs take 14 of them.
