@@ -62,3 +62,15 @@ the placement bar of the specification's period less 5%.
 The node holds 36,840 cells after synthesis, and utilization is 52.0% after
 placement. ``scripts/check_floorplan.tcl`` and ``scripts/check_placed.tcl``
 pass on the placed database.
+
+5 Run node-place-5
+==================
+
+With the reset registered on entry (commit abf2cd2), setup at SS is met at
+placement.
+
+.. code-block:: text
+
+   node-place-5   worst slack max 4.5   tns max 0.0   worst slack min -50.7
+
+Hold is repaired after the clock tree, which has not been built yet.

@@ -6,3 +6,4 @@ node-place-3,b441a8b,svd_node,3_place,-78.8,-2622,-54.7,n/a,n/a,19706,36016,Boot
 node-place-4,90c9f00,svd_node,3_place,-13.9,-44.5,-50.7,n/a,n/a,19706,36840,operand unit keeps its own issue registers; within 45 ps of the period
 top-synth-2,c3b7072,svd_top,1_synth,n/a,n/a,n/a,n/a,n/a,n/a,40044,orthonormalizer on one unit
 top-place-1,90c9f00,svd_top,3_place,-1107.9,-62315,-903.7,n/a,n/a,250632,40044,worst paths into node views (scan_in; rst_n -918.9); top's own paths +56.8
+node-place-5,abf2cd2,svd_node,3_place,4.5,0,-50.7,n/a,n/a,19706,36842,reset registered on entry; setup met at placement

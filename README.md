@@ -34,11 +34,11 @@ and described in `runs/*.rst`.
 | Line and branch coverage (top) | 90%, 90% | 99.2%, 94.7% | `signoff --only coverage`, commit fda23bc |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` |
 | Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip`, commit c3b7072 |
-| Node cells | planned 25,000 | 36,840 | node-place-4 |
+| Node cells | planned 25,000 | 36,842 | node-place-5 |
 | Top cells (own logic) | at most 51,000 (1.5 x 34,000) | 40,044 | top-synth-2 |
-| Node setup WNS at SS, placed | within 45 ps of 889 ps | -13.9 ps (TNS -44.5 ps) | node-place-4 |
+| Node setup WNS at SS, placed | within 45 ps of 889 ps | +4.5 ps (hold -50.7 ps, not yet repaired) | node-place-5 |
 | Top setup WNS at SS, placed | within 45 ps of 889 ps | own paths +56.8 ps, paths into node views -1107.9 ps | top-place-1 |
-| Node utilization | 53% after routing | 52.0% after placement | node-place-4 |
+| Node utilization | 53% after routing | 52.0% after placement | node-place-5 |
 | Channels between nodes | at most 12 um | 10.0 um | top-place-1 |
 | SLVT share | at most 35% | 19.1% of the node's cells | node-place-1 |
 | Reduce latency | 17 stages | 17 by construction | specification, section 10 |
