@@ -7,3 +7,4 @@ node-place-4,90c9f00,svd_node,3_place,-13.9,-44.5,-50.7,n/a,n/a,19706,36840,oper
 top-synth-2,c3b7072,svd_top,1_synth,n/a,n/a,n/a,n/a,n/a,n/a,40044,orthonormalizer on one unit
 top-place-1,90c9f00,svd_top,3_place,-1107.9,-62315,-903.7,n/a,n/a,250632,40044,worst paths into node views (scan_in; rst_n -918.9); top's own paths +56.8
 node-place-5,abf2cd2,svd_node,3_place,4.5,0,-50.7,n/a,n/a,19706,36842,reset registered on entry; setup met at placement
+top-place-2,abf2cd2,svd_top,3_place,-1103.0,-62466,-909.0,n/a,n/a,250632,n/a,node reset registered; hresetn bound fixed; misses at node views remain (scan_in -1103; rst_n -756.6); own paths +43.3

@@ -50,3 +50,23 @@ It fails on the following points, which stay open.
   the top's chain stitching needs repair.
 
 ``scripts/check_placed.tcl`` passes (69,640 instances).
+
+3 Run top-place-2
+=================
+
+Run top-place-2 (commit abf2cd2) placed the top against the views of run
+node-place-5. The bound on hresetn now holds (+775.0 ps), and the top's
+own paths keep +43.3 ps. The timer reported the following.
+
+.. code-block:: text
+
+   worst slack max -1103.0   tns max -62465.6   worst slack min -909.0
+   scan_in[0]   -> u_node_0 (scan_in pin of the node view)   -1103.0
+   top register -> u_node_0/rst_n                            -756.6
+   top register -> u_sequencer/fifo_committed[3]               +43.3
+
+The node view now asks for the reset 232 ps before the clock edge, and the
+top's fan-out register in the east column reaches node 0, about 600 um away,
+after 525 ps without buffering. The reset fan-out and the scan inputs into
+the nodes need the repair that follows the clock tree, or a fan-out register
+placed near each node, which stays open.

@@ -37,7 +37,7 @@ and described in `runs/*.rst`.
 | Node cells | planned 25,000 | 36,842 | node-place-5 |
 | Top cells (own logic) | at most 51,000 (1.5 x 34,000) | 40,044 | top-synth-2 |
 | Node setup WNS at SS, placed | within 45 ps of 889 ps | +4.5 ps (hold -50.7 ps, not yet repaired) | node-place-5 |
-| Top setup WNS at SS, placed | within 45 ps of 889 ps | own paths +56.8 ps, paths into node views -1107.9 ps | top-place-1 |
+| Top setup WNS at SS, placed | within 45 ps of 889 ps | own paths +43.3 ps; into node views -1103.0 ps (scan_in), -756.6 ps (rst_n) | top-place-2 |
 | Node utilization | 53% after routing | 52.0% after placement | node-place-5 |
 | Channels between nodes | at most 12 um | 10.0 um | top-place-1 |
 | SLVT share | at most 35% | 19.1% of the node's cells | node-place-1 |
