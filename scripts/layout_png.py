@@ -11,6 +11,7 @@ options.lefdef_config.lef_files = os.environ["PNG_LEFS"].split()
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_cell_outlines = True
 options.lefdef_config.macro_resolution_mode = 1
+options.lefdef_config.produce_special_routing = os.environ.get("PNG_SUPPLIES", "0") == "1"
 
 view = pya.LayoutView()
 view.load_layout(os.environ["PNG_DEF"], options, True)

@@ -28,7 +28,7 @@ and described in `runs/*.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, CI dry run of commit 1e5881f |
+| Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, CI dry runs of commits 1e5881f and abf2cd2 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | same |
 | Mutants caught, node | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | same |
 | Line and branch coverage (top) | 90%, 90% | 99.2%, 94.7% | `signoff --only coverage`, commit fda23bc |
