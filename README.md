@@ -29,8 +29,8 @@ and described in `runs/*.rst`.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, CI dry runs of commits 1e5881f and abf2cd2 |
-| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | same |
-| Mutants caught, node | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | same |
+| Mutants caught, top | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 | `signoff --only mutants`, CI dry run of commit abf2cd2 |
+| Mutants caught, node | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, CI dry run of commit abf2cd2 |
 | Line and branch coverage (top) | 90%, 90% | 99.2%, 94.7% | `signoff --only coverage`, commit fda23bc |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` |
 | Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip`, commit c3b7072 |
@@ -92,11 +92,11 @@ sign-off.
 
 Every miss stands in `signoff/pending` with its figure. Beyond those rows:
 
-- Mutant survivors of the top (draw of commit 1e5881f): 3 and 16 in the
+- Mutant survivors of the top (draw of commit abf2cd2): 4 and 17 in the
   orthonormalizer's schedule and saturation, 25 and 108 in the group fields
   of broadcast beats that no node reads, 93 (a repeated write of the same
   word) and 100 (an upstream beat kind that no legal schedule presents). Of
-  the node: 2 and 5 (bits that the truncation and the unreachable sat18
+  the node: 2 and 6 (bits that the truncation and the unreachable sat18
   discard), 100 and 106 in the lane sequencer. Those not yet shown to be
   unobservable need better tests.
 - Coverage is measured by hand and not yet in CI. The uncovered branches are
