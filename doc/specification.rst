@@ -103,11 +103,14 @@ added.
 A shift of 31 or more leaves only the sign. The two fraction bits of Ym act
 as guard bits. With 12-bit mantissas, sat18 of Ym is reached only when a
 row of eight mantissas at -2048-2048j meets a basis column whose entries
-all lie near -1-1j. Such entries have a magnitude above one, which no
-column of an orthonormal basis holds, so in operation neither sat18 of Ym
-nor sat32 of a node's own partial is reached, and they stand to bound the
-widths. Only the reduce adder of section 3.3 saturates, on
-full-scale channels of rank one.
+are all exactly -1-1j, within two LSB in total. No orthonormal column holds
+such entries, but the write-back of phase C keeps the low 16 bits of each
+part, so a column can wrap to -1-1j in every row when a slot's factor
+clamps at its limit on a basis carried over from an earlier slot. The test
+case ym_limit builds such a column in its second slot and saturates node
+0's Ym in the third. sat32 of a node's own partial is not reached in
+operation and bounds the width. The reduce adder of section 3.3 saturates
+on full-scale channels of rank one.
 
 3.3 Reduce chain
 ----------------

@@ -298,6 +298,51 @@ def case_full_scale():
     write_case("full_scale", 2, 2, slots)
 
 
+# Group 0 rows of the first two slots of ym_limit as (antenna, exponent, row),
+# found by a search on the model. The first slot leaves basis columns 0 and 1
+# on users 0, 1 and 4 only. In the second, users 0, 1 and 4 are equal on every
+# antenna and the other users are solved so that the factor has f01 at -2^17 in
+# I and Q, f11 = 2^15 and sh = 13. Then V'_u1 = 4 (Z_u1 - 4 (1 + j) Z_u0) mod
+# 2^16, and every row of Z has Z_u1 - 4 (1 + j) Z_u0 at an odd multiple of 2^13
+# in I and Q, so column 1 wraps to -1-1j in all eight rows.
+YM_LIMIT_ROWS = (
+    (
+        (8, 0, [(1038, 0), (-173, 1121), (0, 0), (0, 0), (-908, -725), (0, 0), (0, 0), (0, 0)]),
+        (9, 0, [(0, 0), (1183, 0), (0, 0), (0, 0), (-160, 878), (0, 0), (0, 0), (0, 0)]),
+        (10, 0, [(0, 0), (0, 0), (0, 0), (0, 0), (1362, 0), (0, 0), (0, 0), (0, 0)]),
+    ),
+    (
+        (12, 4, [(70, -75), (70, -75), (80, 74), (-80, -74), (70, -75), (80, 74), (74, -80), (-74, 80)]),
+        (13, 4, [(-1, 1), (-1, 1), (-28, 8), (28, -8), (-1, 1), (-28, 8), (8, 28), (-8, -28)]),
+        (14, 4, [(1, 0), (1, 0), (90, 453), (-585, 565), (1, 0), (-586, -287), (354, 40), (1239, -152)]),
+        (15, 4, [(0, 1), (0, 1), (-453, 90), (-565, -585), (0, 1), (287, -586), (-39, 354), (152, 1239)]),
+        (16, 4, [(-1, 0), (-1, 0), (-90, -453), (586, -565), (-1, 0), (586, 287), (-353, -39), (-1239, 153)]),
+        (17, 4, [(0, -1), (0, -1), (453, -89), (564, 586), (0, -1), (-288, 586), (39, -353), (-153, -1239)]),
+        (18, 3, [(-38, 5), (-38, 5), (0, 0), (0, 0), (-38, 5), (0, 0), (0, 0), (0, 0)]),
+        (19, 3, [(-26, 24), (-26, 24), (0, 0), (0, 0), (-26, 24), (0, 0), (0, 0), (0, 0)]),
+    ),
+)
+
+
+def case_ym_limit():
+    # The third slot puts -2048-2048j on every user of antenna 0, so that node 0
+    # accumulates Yacc = 2^30 j against the wrapped column and Ym_01 saturates
+    generator = numpy.random.default_rng(1009)
+    slots = []
+    for table in YM_LIMIT_ROWS:
+        slot_rows = [zero_rows() for _ in range(svd_model.GROUP_COUNT)]
+        for antenna, exponent, row in table:
+            slot_rows[0][antenna] = (exponent, row)
+        slots.append(slot_beats(slot_rows))
+
+    slot_rows = [zero_rows() for _ in range(svd_model.GROUP_COUNT)]
+    slot_rows[0] = quantize_matrix(workload_group(generator).matrix())
+    exponent = max(row_exponent for row_exponent, _ in slot_rows[0])
+    slot_rows[0][0] = (exponent, [(-2048, -2048)] * svd_model.USER_COUNT)
+    slots.append(slot_beats(slot_rows))
+    write_case("ym_limit", 1, 1, slots)
+
+
 CASES = {
     "workload": case_workload,
     "one_group": case_one_group,
@@ -306,6 +351,7 @@ CASES = {
     "short": case_short,
     "descending": case_descending,
     "full_scale": case_full_scale,
+    "ym_limit": case_ym_limit,
 }
 
 

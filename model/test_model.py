@@ -14,7 +14,7 @@ import svd_model
 import unit_vectors
 
 TRACKER_CASES = ("workload", "one_group_1", "one_group_2", "one_group_5", "exponent_spread", "deficient", "short",
-                 "descending", "full_scale")
+                 "descending", "full_scale", "ym_limit")
 RSQRT_ERROR_LIMIT = 2.0 ** -13
 ORTHONORMALITY_LIMIT_LSB = 12.0
 SUBSPACE_LIMIT = 1e-3
@@ -24,6 +24,7 @@ CONVERGENCE_ITERATIONS = 15
 CASE_REACHES = {
     "deficient": "f_real_low",
     "full_scale": "z_saturated",
+    "ym_limit": "ym_saturated",
 }
 
 failures = []

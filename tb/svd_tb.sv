@@ -1205,12 +1205,14 @@ module svd_tb;
     finish_case(case_cycle_bound(0), name);
   endtask
 
-  // Exponent spread, then full-scale rank-one rows that saturate the reduce
-  // adder at both limits. rst_n alone between them discards the loaded slot.
+  // Exponent spread, full-scale rank-one rows that saturate the reduce adder
+  // at both limits, and a wrapped basis column of -1-1j that saturates Ym in
+  // node 0. rst_n alone between them discards the loaded slot.
   task automatic test_exponents();
     load_case(0, "exponent_spread");
     load_case(1, "full_scale");
-    watchdog_cycles = case_cycle_bound(0) + case_cycle_bound(1) + 20000;
+    load_case(2, "ym_limit");
+    watchdog_cycles = case_cycle_bound(0) + case_cycle_bound(1) + case_cycle_bound(2) + 20000;
     power_on_reset();
     run_case(0, GAP_NONE, READY_ALWAYS, "exponent_spread");
     finish_case(case_cycle_bound(0), "exponent_spread");
@@ -1221,6 +1223,13 @@ module svd_tb;
     set_enable(1'b0, 1'b0, "clearing ENABLE before full_scale");
     run_case(1, GAP_NONE, READY_ALWAYS, "full_scale");
     finish_case(case_cycle_bound(1), "full_scale");
+
+    random_clk_phase();
+    pulse_core_reset();
+    wait_core_alive("core out of reset before ym_limit");
+    set_enable(1'b0, 1'b0, "clearing ENABLE before ym_limit");
+    run_case(2, GAP_NONE, READY_ALWAYS, "ym_limit");
+    finish_case(case_cycle_bound(2), "ym_limit");
   endtask
 
   // Antenna-descending slots with basis_ready held low from the first basis
