@@ -70,14 +70,15 @@ early: node-place node-abstract top-synth
 # -----------------------------------------------------------------------------
 # Own checks
 # -----------------------------------------------------------------------------
-NODE_FINAL_DB = $(NODE_RESULTS)/6_final.odb
+NODE_FINAL    = build/flow/results/asap7/svd_node/base_eco
+NODE_FINAL_DB = $(NODE_FINAL)/6_final.odb
 TOP_FINAL_DB  = $(TOP_RESULTS)/6_final.odb
 
 # Every chain of both levels, shifted through the final layouts' netlists
-scan-shift-node: node-final
+scan-shift-node: node-eco
 	NODE_DB=$(NODE_FINAL_DB) scripts/scan_shift/scan_shift.sh node
 
-scan-shift-top: node-final top-final
+scan-shift-top: node-eco top-final
 	NODE_DB=$(NODE_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) scripts/scan_shift/scan_shift.sh top
 
 # No control output unknown after both resets, on the RTL in four states
@@ -105,15 +106,15 @@ define flat_runs
 	done; exit $$status
 endef
 
-flat-timing: node-final top-final
-	$(call flat_runs,final,$(TOP_RESULTS)/6_final.v,$(NODE_RESULTS)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(NODE_RESULTS)/6_final.spef,)
+flat-timing: node-eco top-final
+	$(call flat_runs,final,$(TOP_RESULTS)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(NODE_FINAL)/6_final.spef,)
 
-latency-stages: node-final top-final
-	LATENCY_TOP_NETLIST=$(TOP_RESULTS)/6_final.v LATENCY_NODE_NETLIST=$(NODE_RESULTS)/6_final.v \
+latency-stages: node-eco top-final
+	LATENCY_TOP_NETLIST=$(TOP_RESULTS)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \
 	  sta -no_init -no_splash -threads 2 -exit scripts/latency_stages.tcl
 
-layout-figures: node-final top-final
-	FIGURES_NODE_ODB=$(NODE_RESULTS)/6_final.odb FIGURES_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+layout-figures: node-eco top-final
+	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
 # Development on the placed or clock-tree databases, with placement estimates
@@ -159,7 +160,7 @@ ci-flow:
 signoff:
 	$(MAKE) -k signoff-node signoff-top $(OWN_CHECKS)
 
-signoff-node: node-final node-abstract
+signoff-node: node-eco node-abstract
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) --out build/signoff/svd_node
 
 signoff-top: top-final signoff-node

@@ -70,12 +70,22 @@ $(eval $(call stage,node,cts,place,Clock%tree%and%repair,$(NODE_CTS_INPUTS),do-c
 $(eval $(call stage,node,route,cts,Routing%and%abstract,/dev/null,do-route))
 $(eval $(call stage,node,final,route,,/dev/null,do-finish do-gds))
 
+# ECO on the routed node, as a run of its own: slew, setup and hold repair,
+# and the nets of the routing markers rerouted. Views and sign-off read it.
+NODE_ECO_DIR = $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)
+NODE_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(NODE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+               ECO_SOURCE_DIR=$(NODE_ECO_DIR) ECO_DRC_REPORT=$(WORK_HOME)/reports/asap7/svd_node/$(FLOW_VARIANT)/5_route_drc.rpt && \
+               $(call ORFS,node) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
+
+$(eval $(call stage,node,eco,final,,$(NODE_FLOW)/eco.tcl,$(NODE_ECO_RUN)))
+
 # Views of the node, one corner a session: with both loaded, the fast view
 # gets the slow clock-to-output. NODE_ABSTRACT_SOURCE = 3_place or 4_cts lets
 # the top start before the node is routed.
 NODE_ABSTRACT_SOURCE ?= 6_final
-NODE_ABSTRACT_AFTER   = $(if $(filter 3_place,$(NODE_ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(NODE_ABSTRACT_SOURCE)),cts,final))
-NODE_VIEW_RUN         = run RUN_SCRIPT=$(NODE_FLOW)/write_view.tcl ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE)
+NODE_ABSTRACT_AFTER   = $(if $(filter 3_place,$(NODE_ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(NODE_ABSTRACT_SOURCE)),cts,eco))
+NODE_VIEW_SOURCE      = $(if $(filter eco,$(NODE_ABSTRACT_AFTER)),$(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco)
+NODE_VIEW_RUN         = run RUN_SCRIPT=$(NODE_FLOW)/write_view.tcl ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) VIEW_SOURCE_DIR=$(NODE_VIEW_SOURCE)
 NODE_ABSTRACT_RUN     = $(NODE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=write_view_slow && \
                         $(call ORFS,node) $(NODE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=write_view_fast && \
                         $(call ORFS,node) $(NODE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=write_view_typical
@@ -97,13 +107,14 @@ TOP_FLOOR_INPUTS = $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.t
                    $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl \
                    $(NODE_VIEW)/svd_node.lef $(NODE_VIEW)/svd_node_slow.lib $(NODE_VIEW)/svd_node_fast.lib $(NODE_VIEW)/svd_node_typical.lib
 TOP_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/supply_connect.tcl \
-                   $(TOP_FLOW)/reset_places.tcl $(TOP_FLOW)/post_global_place.tcl
+                   $(TOP_FLOW)/reset_places.tcl $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/post_detail_place.tcl
 TOP_CTS_INPUTS   = $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
 
 top-floorplan: node-abstract
+top-final: node-eco
 $(eval $(call stage,top,synth,,Design Libraries%and%corners Synthesis,$(TOP_SYNTH_INPUTS),do-yosys-canonicalize do-yosys))
 $(eval $(call stage,top,floorplan,synth,Floorplan,$(TOP_FLOOR_INPUTS),do-1_synth do-floorplan))
 $(eval $(call stage,top,place,floorplan,Placement,$(TOP_PLACE_INPUTS),do-place))
 $(eval $(call stage,top,cts,place,Clock%tree%and%repair,$(TOP_CTS_INPUTS),do-cts))
 $(eval $(call stage,top,route,cts,Routing%and%abstract,/dev/null,do-route))
-$(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl,do-finish do-gds))
+$(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco/6_final.gds,do-finish do-gds))

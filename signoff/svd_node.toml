@@ -6,8 +6,8 @@ design  = "designs/svd_node.json"
 
 [files]
 synth = "build/flow/results/asap7/svd_node/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/svd_node/base/6_final.odb"
-gds   = "build/flow/results/asap7/svd_node/base/6_final.gds"
+odb   = "build/flow/results/asap7/svd_node/base_eco/6_final.odb"
+gds   = "build/flow/results/asap7/svd_node/base_eco/6_final.gds"
 
 # =============================================================================
 # Modes

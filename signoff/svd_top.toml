@@ -33,7 +33,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 [[macro]]
 name = "svd_node"
 lef  = "build/flow/results/asap7/svd_node/base/svd_node.lef"
-gds  = "build/flow/results/asap7/svd_node/base/6_final.gds"
+gds  = "build/flow/results/asap7/svd_node/base_eco/6_final.gds"
 lib  = { slow = "build/flow/results/asap7/svd_node/base/svd_node_slow.lib", typical = "build/flow/results/asap7/svd_node/base/svd_node_typical.lib", fast = "build/flow/results/asap7/svd_node/base/svd_node_fast.lib" }
 
 # =============================================================================

@@ -123,7 +123,11 @@ orfs_write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 # early, and on the SRAM inputs.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 
-repair_timing_helper -setup
+set setup_limit {}
+if {[info exists ::env(CTS_SETUP_MAX_ITERATIONS)]} {
+  set setup_limit [list -max_iterations $::env(CTS_SETUP_MAX_ITERATIONS)]
+}
+repair_timing_helper -setup {*}$setup_limit
 repair_timing_helper -hold -max_buffer_percent 40
 detailed_placement
 global_connect

@@ -5,14 +5,23 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 
 set source_stage $::env(ABSTRACT_SOURCE)
-set corner       $::env(CORNERS)
-if {[llength $corner] != 1} {
-  error "write_view: one corner a session, not '$corner'"
+set view_corner  $::env(CORNERS)
+if {[llength $view_corner] != 1} {
+  error "write_view: one corner a session, not '$view_corner'"
 }
 
-load_design $source_stage.odb $source_stage.sdc
+# The routed node is read from its ECO run, the earlier stages from this one
+set source_dir $::env(RESULTS_DIR)
+if {[info exists ::env(VIEW_SOURCE_DIR)] && $::env(VIEW_SOURCE_DIR) ne ""} {
+  set source_dir $::env(VIEW_SOURCE_DIR)
+}
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $source_dir/$source_stage.odb
+read_sdc $source_dir/$source_stage.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
 
-set spef $::env(RESULTS_DIR)/$source_stage.spef
+set spef $source_dir/$source_stage.spef
 if {[file exists $spef]} {
   read_spef $spef
 } elseif {[string match 6_* $source_stage]} {
@@ -33,8 +42,8 @@ set_timing_derate -early 1.0
 set_timing_derate -late  1.0
 set_clock_latency -source 0 [all_clocks]
 
-write_timing_model -scene $corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $view_corner $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$view_corner.lib
 
-if {$corner eq "slow"} {
+if {$view_corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
 }

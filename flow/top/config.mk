@@ -49,7 +49,9 @@ export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(RAM_LIBS) $(NODE_VIEWS)/svd_node
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(RAM_LIBS) $(NODE_VIEWS)/svd_node_fast.lib
 
 export GDS_ALLOW_EMPTY = fake.*
-export ADDITIONAL_GDS  = $(NODE_VIEWS)/6_final.gds
+# The node's layout comes from its ECO run
+NODE_GDS              ?= $(WORK_HOME)/results/asap7/svd_node/$(NODE_VARIANT)_eco/6_final.gds
+export ADDITIONAL_GDS  = $(NODE_GDS)
 
 # =============================================================================
 # Synthesis
@@ -92,7 +94,7 @@ export MAX_ROUTING_LAYER     = M7
 # =============================================================================
 export PLACE_DENSITY         = 0.60
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(COMMON_FLOW)/supply_connect.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # =============================================================================
 # Clock tree and repair
@@ -104,6 +106,12 @@ export POST_CTS_TCL           = $(COMMON_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 8
 export SETUP_SLACK_MARGIN     = 0
 export TNS_END_PERCENT        = 100
+
+# The stock tree clocks the orthonormalizer's gated operand registers about
+# 140 ps after their ungated products, and setup repair then stalls near
+# -94 ps for over half an hour. The bound lets the run reach routing with the miss
+# listed, until the top's own trunk replaces the stock tree.
+export CTS_SETUP_MAX_ITERATIONS = 400
 
 # =============================================================================
 # Routing and abstract

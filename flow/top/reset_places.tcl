@@ -20,8 +20,49 @@ proc put {inst x y} {
 }
 
 # =============================================================================
+# Placement buffers off the reset nets
+# =============================================================================
+# Timing-driven placement buffers the reset nets where their cells first
+# lay, and those buffers would stay as detours once the cells move.
+proc buffers_below {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set net  [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend found [$inst getName]
+      lappend nets [[$inst findITerm Y] getNet]
+    }
+  }
+  return $found
+}
+
+set sync_cell [$block findInst u_reset/u_reset_sync/_08_]
+if {$sync_cell eq "NULL"} {
+  error "reset_places: synchronizer output cell u_reset/u_reset_sync/_08_ not found"
+}
+set reset_buffers [buffers_below [[$sync_cell findITerm Y] getNet]]
+for {set node 0} {$node < 8} {incr node} {
+  set copy [$block findInst "u_reset/g_node\\\[$node\\\].node_reset_q\$_DFF_P_"]
+  if {$copy eq "NULL"} {
+    error "reset_places: reset copy of node $node not found"
+  }
+  lappend reset_buffers {*}[buffers_below [[$copy findITerm QN] getNet]]
+}
+if {[llength $reset_buffers] > 0} {
+  estimate_parasitics -placement
+  remove_buffers {*}$reset_buffers
+}
+puts "reset_places: [llength $reset_buffers] placement buffers taken off the reset nets"
+
+# =============================================================================
 # Node reset copies
 # =============================================================================
+# Each copy and the inverter behind it stand under the node's reset pin
 set east_end [$core xMin]
 for {set node 0} {$node < 8} {incr node} {
   set node_inst [$block findInst u_node_$node]
@@ -32,6 +73,10 @@ for {set node 0} {$node < 8} {incr node} {
   set pin_box [[$node_inst findITerm rst_n] getBBox]
   set x       [expr {$x0 + (([$pin_box xMin] - $x0) / $site) * $site}]
   put $copy $x $y
+  set driver [[[$node_inst findITerm rst_n] getNet] getFirstOutput]
+  if {$driver ne "NULL" && [$driver getInst] ne $copy} {
+    put [$driver getInst] [expr {$x + [[$copy getMaster] getWidth]}] $y
+  }
   set east_end [expr {max($east_end, [[$node_inst getBBox] xMax])}]
 }
 

@@ -1,0 +1,174 @@
+# -----------------------------------------------------------------------------
+# eco.tcl : timing and electrical ECO on the routed node
+# -----------------------------------------------------------------------------
+# Reads the routed node of the base run with its extracted parasitics,
+# repairs slew, setup and hold, places only the new and resized cells,
+# reroutes the nets whose pins changed and the nets of the routing markers,
+# and writes 6_1_fill.odb of its own run. The final report and the GDS then
+# follow as in the base run.
+#
+# ECO_SOURCE_DIR  results of the routed run
+# ECO_DRC_REPORT  detailed routing markers of that run
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+set source_dir $::env(ECO_SOURCE_DIR)
+foreach file {6_final.odb 6_final.sdc 6_final.spef} {
+  if {![file exists $source_dir/$file]} {
+    error "eco: $source_dir/$file not found"
+  }
+}
+read_db $source_dir/6_final.odb
+read_sdc $source_dir/6_final.sdc
+if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
+  source $::env(PLATFORM_DIR)/derate.tcl
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+read_spef $source_dir/6_final.spef
+set_thread_count $::env(NUM_CORES)
+
+set block [ord::get_db_block]
+
+proc eco_report {title} {
+  puts "eco: $title"
+  report_worst_slack -max
+  report_worst_slack -min
+  puts "eco: slew violations [sta::max_slew_violation_count]"
+}
+
+# Signature of a net: its instance pins, so that a change of connection shows
+proc net_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+eco_report "before"
+
+# =============================================================================
+# Record the routed state
+# =============================================================================
+remove_fillers
+
+array set before_cell {}
+foreach inst [$block getInsts] {
+  lassign [$inst getLocation] x y
+  set before_cell([$inst getName]) [list [[$inst getMaster] getName] $x $y [$inst getPlacementStatus]]
+}
+array set before_net {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set before_net([$net getName]) [net_signature $net]
+}
+
+# =============================================================================
+# Repair
+# =============================================================================
+global_route -start_incremental
+
+# Slew and capacitance first, then setup, then hold with the flow's margin
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
+
+# =============================================================================
+# Placement of the new and resized cells only
+# =============================================================================
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before_cell($name)]} continue
+  lassign $before_cell($name) master x y status
+  if {$master ne [[$inst getMaster] getName] || $status ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# =============================================================================
+# Nets to reroute
+# =============================================================================
+# Every net whose pins changed, or whose cells are new, resized or moved,
+# and every net named by a routing marker of the source run.
+set reroute [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists before_net($name)] || $before_net($name) ne [net_signature $net]} {
+    dict set reroute $name 1
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set inst_name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {![info exists before_cell($inst_name)]
+        || [lrange $before_cell($inst_name) 0 2] ne [list [[$inst getMaster] getName] $x $y]} {
+      dict set reroute $name 1
+      break
+    }
+  }
+}
+
+set markers 0
+if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
+  set report [open $::env(ECO_DRC_REPORT)]
+  foreach line [split [read $report] "\n"] {
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      # Names stand as in the database, with their brackets escaped
+      set name [string range $token 4 end]
+      if {[$block findNet $name] eq "NULL"} {
+        error "eco: marker net $name not found"
+      }
+      dict set reroute $name 1
+      incr markers
+    }
+  }
+  close $report
+}
+
+set destroyed 0
+foreach name [dict keys $reroute] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $reroute] nets to reroute ($markers from markers), $destroyed wires removed"
+
+global_route -end_incremental
+estimate_parasitics -global_routing
+eco_report "after repair, global routing estimates"
+
+# =============================================================================
+# Detailed routing, fill
+# =============================================================================
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+if {![design_is_routed]} {
+  error "eco: unrouted nets after detailed routing"
+}
+check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
