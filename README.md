@@ -34,7 +34,7 @@ and described in `runs/*.rst`.
 |---|---|---|---|
 | Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, commit 2562862 and later |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 2562862 |
-| Mutants caught, node | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | `signoff --only mutants`, commit 2562862 |
+| Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants`, commit a0a41a6 |
 | Line and branch coverage, top | 90%, 90% | 99.68%, 99.65% | `signoff --only coverage`, commit 2562862 |
 | Line and branch coverage, node | 90%, 90% | 100%, 100% | `signoff --only coverage`, commit 2562862 |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` in run node-signoff-2, commit c8459c8 |
@@ -143,8 +143,8 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   and 101 (an upstream beat kind that no schedule presents), and the node's
   2 (a sum bit above the largest write-back shift), 100 (a valid stage whose
   stale value lasts one cycle inside reset) and 106 (channel reads that
-  reload unchanged rows). The node's 6 (saturation of phase A) needs a basis
-  entry near -1-1j, and it is neither caught nor proven unobservable.
+  reload unchanged rows). The node's 6 (the clamp of Ym's Q part) is caught
+  by the case ym_limit, whose basis column wraps to -1-1j in every row.
 - The group fields of Z and factor beats, and the top logic that fills
   them, affect no output.
 - With a cold start, a basis column whose singular value is below about an
