@@ -22,3 +22,9 @@ top-cts-3,a76ddee,svd_top,4_cts,-954.0,n/a,n/a,n/a,n/a,282752,n/a,stopped in rep
 node-signoff-1,24327ad,svd_node,signoff,-7.4,-24.8,-1.2,0,3,20963,36835,full sign-off of node-route-1: FAIL on structure (test_mode now allowed), slew (75 pins) and record; DRC LVS IR power equivalence gatesim pass; 53.6 mW
 node-signoff-2,c8459c8,svd_node,signoff,-7.4,-24.8,-1.2,0,3,20963,36835,same database with --record; SIGNOFF OPEN: 24 checks pass; routing slack and electrical open
 top-place-8,7db9f67,svd_top,3_place,-752.9,-25714,16.9,n/a,n/a,282752,n/a,scan hop buffer beside each reset copy; worst still the reset synchronizer's output net before repair
+node-eco-1,4912e75,svd_node,6_final,-2.1,-2.1,3.8,0,3,20963,n/a,ECO on the routed node of node-route-1: 1 slew buffer; 1 VT swap; 136 hold buffers; 283 nets rerouted in 1 h 59 min on 4 threads; flow's final report
+node-signoff-3,6431adb,svd_node,signoff,-17.6,-24.5,7.1,0,3,20963,36835,full sign-off of node-eco-1 with --record: SIGNOFF OPEN; 24 pass; setup on scan_in through ECO hold buffers; 69 slew pins on one constant net; 3 markers
+top-place-9,4912e75,svd_top,3_place,-6.1,-11.7,n/a,n/a,n/a,282752,n/a,reset copies on their own branch with their inverters; -59.9 before the setup repair after placement; views of node-route-1
+top-cts-4,4912e75,svd_top,4_cts,-94.3,-4751,7.3,n/a,n/a,282752,n/a,stock tree; gated orthonormalizer registers 140 ps late; setup repair bounded; 5101 hold endpoints repaired
+top-route-1,4912e75,svd_top,5_1_grt,-113.3,-3242.6,8.0,0,n/a,282752,n/a,global routing 2.9% used and no overflow; worst node 1 reset copy into its node; detailed routing 18886 markers after its first pass
+top-cts-5,4912e75,svd_top,4_cts,-141.4,-7424.3,2.8,n/a,n/a,282752,n/a,trial: reset copies clocked from their nodes' clock nets; miss moves to the copies' inputs; not kept

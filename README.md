@@ -13,17 +13,18 @@ an AHB-Lite register port. The target is ASAP7 at 1.125 GHz (889 ps).
 The picture shows the routed node partition (run node-route-1), 58.2 um by
 360.5 um, with its channel SRAMs at the north end, the basis SRAMs and the
 summed-result buffer at the south end and the logic between them.
-`runs/svd_top_place.png` shows an earlier placement of the top level (run
-top-place-1): the eight nodes in one row, node 0 at the west end, and the
+`runs/svd_top_cts.png` shows the top level after its clock tree (run
+top-cts-4): the eight nodes in one row, node 0 at the west end, and the
 top's own logic in the column east of node 7.
 
 **Status: not signed off.** The RTL is frozen (specification, section 13).
-The node partition is routed to GDS, and its full sign-off run ends in
-SIGNOFF OPEN (run node-signoff-2, commit c8459c8): 24 checks pass, and small setup, hold and
-slew misses and three routing markers stay open.
-The top level is placed and has had a first clock tree, but is not routed,
-so it has no GDS and no sign-off run yet. The open items are listed below and
-in `signoff/pending`.
+The node partition is routed to GDS and patched by an ECO stage, and its
+full sign-off run ends in SIGNOFF OPEN (run node-signoff-3, commit 6431adb):
+24 checks pass, hold is met, and a setup miss of 17.6 ps on the scan inputs,
+slew on one constant net and three routing markers stay open. The top level
+is placed, has its clock tree and is globally routed without overflow, but
+its detailed routing has not ended, so it has no GDS and no sign-off run yet.
+The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -32,33 +33,34 @@ and described in `runs/*.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench, 11 runs on RTL | all pass | all pass | `signoff --only lock,design,bench`, commit 2562862 and later |
+| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place) | `signoff --only bench`, commit a0a41a6; node-signoff-3 (commit 6431adb) |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 2562862 |
 | Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants`, commit a0a41a6 |
 | Line and branch coverage, top | 90%, 90% | 99.68%, 99.65% | `signoff --only coverage`, commit 2562862 |
 | Line and branch coverage, node | 90%, 90% | 100%, 100% | `signoff --only coverage`, commit 2562862 |
-| Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` in run node-signoff-2, commit c8459c8 |
-| Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip` in run node-signoff-2, commit c8459c8 |
-| Node setup WNS at SS, routed, extracted | 0 | -7.4 ps (6 endpoints) | node-signoff-1 (commit 24327ad) and node-signoff-2 (commit c8459c8), layout of node-route-1 (commit c4fbf2e) |
-| Node hold WNS at FF, routed, extracted | 0 | -1.2 ps (2 endpoints) | node-signoff-1 and node-signoff-2 |
-| Node slew | 0.32 ns | 75 pins over, worst 0.658 ns | node-signoff-1 and node-signoff-2 |
-| Node routing markers | none | 3 (M4 at SRAM pin edges) | node-route-1 (commit c4fbf2e), node-signoff-2 |
-| Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | pass (DRC on 45 sampled windows; LVS by trace, no LVS deck for the kit) | node-signoff-2 (commit c8459c8) |
-| Node power at the workload, TT | estimate | 53.6 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-2 (commit c8459c8) |
-| Node utilization | 53% | 52.0% after global routing | node-route-1 (commit c4fbf2e); not yet measured on the final layout |
+| Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` in run node-signoff-3, commit 6431adb |
+| Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip` in run node-signoff-3, commit 6431adb |
+| Node setup WNS at SS, routed, extracted | 0 | -17.6 ps (4 endpoints, scan_in into the basis store) | node-signoff-3 (commit 6431adb), layout of node-eco-1 (commit 4912e75); -7.4 ps before the ECO (node-signoff-2) |
+| Node hold WNS, routed, extracted | 0 | +7.1 ps | node-signoff-3; -1.2 ps before the ECO (node-signoff-2) |
+| Node slew | 0.32 ns | 69 pins over, worst 0.658 ns, all on one constant net | node-signoff-3 |
+| Node routing markers | none | 3 (M4 at SRAM pin edges) | node-eco-1, node-signoff-3 |
+| Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | pass (DRC on 45 sampled windows; LVS by trace, no LVS deck for the kit) | node-signoff-3 (commit 6431adb) |
+| Node power at the workload, TT | estimate | 53.6 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-3 (commit 6431adb) |
+| Node utilization | 53% | 52.2% | `scripts/layout_figures.tcl` on the final node of node-eco-1 (commit 4912e75), development mode since the top is not routed |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS | 0 | -752.9 ps placed, before the tree and repair | top-place-8 (commit 7db9f67) |
-| Channels between nodes | at most 12 um | 10.0 um | `scripts/check_floorplan.tcl` on top-place-5 (commit 2cd845a) |
-| SLVT share | at most 35% | node 20.0%, top 21.9% | `scripts/layout_figures.tcl`, development run on node-cts-4 (commit c4fbf2e) and top-place-5 (commit 2cd845a) |
+| Top setup WNS at SS | 0 | -6.1 ps placed (ideal clocks), -94.3 ps after the tree, -113.3 ps at global routing | top-place-9, top-cts-4, top-route-1 (commit 4912e75) |
+| Channels between nodes | at most 12 um | 10.0 um | `scripts/layout_figures.tcl` on top-cts-4 (commit 4912e75) |
+| SLVT share | at most 35% | node 20.6%, top 22.9%, both levels 20.9% | `scripts/layout_figures.tcl`, development run on node-eco-1 and top-cts-4 (commit 4912e75) |
 | Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl`, development run on node-cts-4 and top-place-5 |
 | Broadcast latency into node 0's SRAM | 18 stages | 18 | `scripts/latency_stages.tcl`, development run on node-cts-4 and top-place-5 |
-| Insertion delay from the corner pin | at most 595 ps | not met: node 300 to 435 ps alone, top registers 700 to 910 ps | node-cts-4 (commit c4fbf2e), top-cts-3 (commit a76ddee) |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `scripts/scan_shift`, node of node-route-1 (commit c4fbf2e), top of top-place-3 (commit c4fbf2e); not yet on a final top |
+| Insertion delay from the corner pin | at most 595 ps | not met: node 300 to 435 ps alone, top registers 550 to 770 ps | node-cts-4 (commit c4fbf2e), top-cts-4 (commit 4912e75), placement estimates |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `scripts/scan_shift`, node of node-eco-1 (commit 4912e75), top of top-place-3 (commit c4fbf2e); not yet on a final top |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
-Not yet run: the top's routing, GDS and sign-off, flat timing across the
-levels on extracted parasitics, and the late change of the basis write-back.
+Not yet run: the top's detailed routing to its end, its GDS and sign-off,
+flat timing across the levels on extracted parasitics, and the late change
+of the basis write-back.
 Paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -99,8 +101,9 @@ views, and runs `signoff --early` on both levels. `.ci/run` installs what is
 missing and calls it.
 
 `make node-place`, `make top-place` and the later stages (`-cts`, `-route`,
-`-final`) build each level, and `make node-abstract` writes the node's LEF
-and its Liberty views, one corner a session. Each stage reruns only when the
+`-final`) build each level. `make node-eco` patches the routed node in a run
+of its own, and `make node-abstract` writes the node's LEF and its Liberty
+views from it, one corner a session. Each stage reruns only when the
 content of its inputs changes. `make signoff` builds both levels to GDS and
 runs the whole sign-off of each level and the project's own checks, which
 are also targets of their own.
@@ -118,23 +121,32 @@ are also targets of their own.
 Every miss stands in `signoff/pending` with its figure. Beyond those rows:
 
 - The node's routing took 2 h 33 min on 8 threads and left three markers
-  where M4 wires meet SRAM pin edges in the central channel. The node's
-  setup, hold and slew misses and the markers need an ECO on the routed
-  database, which is not yet written.
-- The node's clock tree alone takes 300 to 435 ps at SS, and the top's
-  tree balanced its registers to the nodes' internal arrival, about 800 ps,
-  so the 595 ps insertion limit is not met. The top's planned equal-branch
-  trunk along the south margin and up the channels is not built; the stock
-  tree builder was used.
-- The top's clock-tree runs ended in repair (runs/top-cts.rst): top-cts-1
-  at -907.6 ps on scan enable pins of the hclk registers, top-cts-2 at
-  -1,074.7 ps in a placement that reset fences had spread out, and top-cts-3
-  at -954.0 ps on node 0's reset pin behind a buffered scan hop. Each cause
-  is fixed in the scripts. The last placement (run top-place-8) still misses
-  by 752.9 ps on the reset synchronizer's output net before repair, and no
-  tree has been built on it.
-- The top was implemented against the node's clock-tree views (4_cts). A
-  clean build uses the routed node's views.
+  where M4 wires meet SRAM pin edges in the central channel. The ECO stage
+  (`flow/node/eco.tcl`, run node-eco-1, runs/node-eco-1.rst) rerouted those
+  nets from scratch and the markers came back, so the pin access at the
+  SRAM edge is the next point. The ECO took hold from -1.2 to +7.1 ps, but
+  its hold buffers on scan_in were timed against the flow's shift-period
+  bound, and sign-off now finds -17.6 ps there in func mode. The 69 slew
+  misses lie on one constant net, an INVx1 fed by a tie cell, which the
+  flow's timer does not time. The ECO's detailed routing takes about two
+  hours, since every pass visits the whole node.
+- The node's clock tree alone takes 300 to 435 ps at SS, and the stock top
+  tree puts the top's registers at 550 to 770 ps, so the 595 ps insertion
+  limit is not met. The top's planned equal-branch trunk along the south
+  margin and up the channels is not built.
+- The top's first complete tree (run top-cts-4, runs/top-route-1.rst) ends
+  at -94.3 ps after a bounded repair, from gated orthonormalizer registers
+  clocked about 140 ps after their ungated neighbours, and global routing
+  adds -113.3 ps from the node reset copies, which hang on the register
+  tree far from it. A trial that clocked each copy from its node's clock
+  net (run top-cts-5, not kept) read -141.4 ps on the copies' own inputs,
+  since the branch from the synchronizer then has about 490 ps to cross
+  the die, so the copies need the trunk or a retimed branch instead.
+- The top's detailed routing (run top-route-1) left 18,886 markers after its
+  first pass of 47 minutes on 8 threads and had not ended when this was
+  written, so the top has no GDS and no sign-off run. It was routed against
+  the views of the node before its ECO; the LEF is unchanged by the ECO and
+  a clean build uses the ECO's views.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
   last Gram pass rotate an exact sum), 11 (a basis register loaded early and
