@@ -152,8 +152,10 @@ ci-function:
 	$(MAKE) model cases reset-four-state
 	$(MAKE) bench bench-node JOBS=6
 
+# The top's synthesis needs no node view, so it runs beside the node's
+# placement
 ci-flow:
-	$(MAKE) check-floorplan early NODE_ABSTRACT_SOURCE=3_place
+	$(MAKE) -j3 check-floorplan early NODE_ABSTRACT_SOURCE=3_place
 
 # Every level to GDS, the whole sign-off of each and the own checks. Each part
 # runs even when another fails, and any failure fails the target.
