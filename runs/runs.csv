@@ -26,5 +26,5 @@ node-eco-1,4912e75,svd_node,6_final,-2.1,-2.1,3.8,0,3,20963,n/a,ECO on the route
 node-signoff-3,6431adb,svd_node,signoff,-17.6,-24.5,7.1,0,3,20963,36835,full sign-off of node-eco-1 with --record: SIGNOFF OPEN; 24 pass; setup on scan_in through ECO hold buffers; 69 slew pins on one constant net; 3 markers
 top-place-9,4912e75,svd_top,3_place,-6.1,-11.7,n/a,n/a,n/a,282752,n/a,reset copies on their own branch with their inverters; -59.9 before the setup repair after placement; views of node-route-1
 top-cts-4,4912e75,svd_top,4_cts,-94.3,-4751,7.3,n/a,n/a,282752,n/a,stock tree; gated orthonormalizer registers 140 ps late; setup repair bounded; 5101 hold endpoints repaired
-top-route-1,4912e75,svd_top,5_1_grt,-113.3,-3242.6,8.0,0,n/a,282752,n/a,global routing 2.9% used and no overflow; worst node 1 reset copy into its node; detailed routing 18886 markers after its first pass
+top-route-1,4912e75,svd_top,5_1_grt,-113.3,-3242.6,8.0,0,n/a,282752,n/a,global routing 2.9% used and no overflow; worst node 1 reset copy into its node; detailed routing 18886 markers after its first pass; stopped in the second pass
 top-cts-5,4912e75,svd_top,4_cts,-141.4,-7424.3,2.8,n/a,n/a,282752,n/a,trial: reset copies clocked from their nodes' clock nets; miss moves to the copies' inputs; not kept

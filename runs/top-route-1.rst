@@ -77,8 +77,31 @@ hang on the register tree, which reaches them about 300 ps after the node's
 own flops, so the launch comes late. Clocking each copy from the net that
 clocks its node would remove this miss. It is not in this run.
 
-4 Figures
-=========
+4 Detailed routing
+==================
+
+Detailed routing of run top-route-1 left 18,886 markers after its first pass
+of 47 minutes on 8 threads, with a peak of 25.6 GB. Most lie on M2 and M3.
+
+.. code-block:: text
+
+   Viol/Layer       M2     V2     M3     V3     M4     V4     M5
+   EOL             812      0    206      0    127      0      8
+   Metal Spacing   597      0   1669      0    513      0     68
+   Recheck        3061      0   1990      0    516      0     45
+   Short          1692     74    527     11    346     11     46
+   eolKeepOut     4461      0    626      0    641      0     36
+
+The second pass stood at 14,417 markers at 40% after 19 minutes. At that
+rate the routing would not have ended within the session, so the run was
+stopped there, and the top has no routed database. Global routing used only
+2.9% of the tracks, which points to pin access rather than congestion. The
+markers' places were not written before the stop (the router writes them
+every fifth pass), so this is not yet confirmed. The node's routing also
+took far longer than its size suggests.
+
+5 Figures
+==========
 
 The runs compare as in the following table (SS).
 
@@ -92,7 +115,7 @@ top-cts-4      -94.3 ps     +7.3 ps      TNS -4,751 ps, placement estimates
 top-route-1    -113.3 ps    +8.0 ps      global-route estimates, TNS -3,242.6 ps
 =============  ===========  ===========  ============================================
 
-5 Trial on the reset copies
+6 Trial on the reset copies
 ===========================
 
 Run top-cts-5 repeated the tree of run top-cts-4 with each reset copy

@@ -143,10 +143,12 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   since the branch from the synchronizer then has about 490 ps to cross
   the die, so the copies need the trunk or a retimed branch instead.
 - The top's detailed routing (run top-route-1) left 18,886 markers after its
-  first pass of 47 minutes on 8 threads and had not ended when this was
-  written, so the top has no GDS and no sign-off run. It was routed against
-  the views of the node before its ECO; the LEF is unchanged by the ECO and
-  a clean build uses the ECO's views.
+  first pass of 47 minutes on 8 threads, mostly on M2 and M3 with 2.9% of
+  the tracks in use, and was stopped in its second pass, so the top has no
+  GDS and no sign-off run. It was routed against the views of the node
+  before its ECO; the LEF is unchanged by the ECO and a clean build uses
+  the ECO's views. The detailed routing of both levels takes far longer
+  than their size suggests, and its cause is the next point of work.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
   last Gram pass rotate an exact sum), 11 (a basis register loaded early and
