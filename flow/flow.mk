@@ -18,7 +18,8 @@ DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
 SHELL := /bin/bash
 
-ORFS = $(MAKE) -C $(FLOW_HOME) --no-print-directory \
+# One ORFS target at a time: its steps read each other's results
+ORFS = $(MAKE) -j1 -C $(FLOW_HOME) --no-print-directory \
          DESIGN_CONFIG=$(PROJECT_ROOT)/flow/$(1)/config.mk \
          WORK_HOME=$(WORK_HOME) FLOW_VARIANT=$(FLOW_VARIANT) \
          PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(NUM_CORES) \
