@@ -164,6 +164,7 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
 - With a cold start, a basis column whose singular value is below about an
   eighth of the largest stays at its unit vector (specification, section
   3.4).
-- `make ci` took 23 min 55 s in a dry run of `.ci/run` in a fresh clone,
-  against an aim of 20 minutes.
+- `make ci` took 17 min 8 s in a dry run of `.ci/run` with an empty HOME in
+  a fresh clone of commit 0721898, within the aim of 20 minutes, now that
+  the top's synthesis runs beside the node's placement.
 
