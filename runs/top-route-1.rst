@@ -93,7 +93,7 @@ of 47 minutes on 8 threads, with a peak of 25.6 GB. Most lie on M2 and M3.
    eolKeepOut     4461      0    626      0    641      0     36
 
 The second pass stood at 14,417 markers at 40% after 19 minutes. At that
-rate the routing would not have ended within the session, so the run was
+rate the routing would not have ended in the time available, so the run was
 stopped there, and the top has no routed database. Global routing used only
 2.9% of the tracks, which points to pin access rather than congestion. The
 markers' places were not written before the stop (the router writes them
