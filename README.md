@@ -41,9 +41,9 @@ and described in `runs/*.rst`.
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` in run node-signoff-3, commit 6431adb |
 | Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip` in run node-signoff-3, commit 6431adb |
 | Node setup WNS at SS, routed, extracted | 0 | -17.6 ps (4 endpoints, scan_in into the basis store) | node-signoff-3 (commit 6431adb), layout of node-eco-1 (commit 4912e75); -7.4 ps before the ECO (node-signoff-2) |
-| Node hold WNS, routed, extracted | 0 | +7.1 ps | node-signoff-3; -1.2 ps before the ECO (node-signoff-2) |
-| Node slew | 0.32 ns | 69 pins over, worst 0.658 ns, all on one constant net | node-signoff-3 |
-| Node routing markers | none | 3 (M4 at SRAM pin edges) | node-eco-1, node-signoff-3 |
+| Node hold WNS, routed, extracted | 0 | +7.1 ps | node-signoff-3 (commit 6431adb); -1.2 ps before the ECO (node-signoff-2, commit c8459c8) |
+| Node slew | 0.32 ns | 69 pins over, worst 0.658 ns, all on one constant net | node-signoff-3 (commit 6431adb) |
+| Node routing markers | none | 3 (M4 at SRAM pin edges) | node-eco-1 (commit 4912e75), node-signoff-3 (commit 6431adb) |
 | Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | pass (DRC on 45 sampled windows; LVS by trace, no LVS deck for the kit) | node-signoff-3 (commit 6431adb) |
 | Node power at the workload, TT | estimate | 53.6 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-3 (commit 6431adb) |
 | Node utilization | 53% | 52.2% | `scripts/layout_figures.tcl` on the final node of node-eco-1 (commit 4912e75), development mode since the top is not routed |
@@ -52,8 +52,8 @@ and described in `runs/*.rst`.
 | Top setup WNS at SS | 0 | -6.1 ps placed (ideal clocks), -94.3 ps after the tree, -113.3 ps at global routing | top-place-9, top-cts-4, top-route-1 (commit 4912e75) |
 | Channels between nodes | at most 12 um | 10.0 um | `scripts/layout_figures.tcl` on top-cts-4 (commit 4912e75) |
 | SLVT share | at most 35% | node 20.6%, top 22.9%, both levels 20.9% | `scripts/layout_figures.tcl`, development run on node-eco-1 and top-cts-4 (commit 4912e75) |
-| Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl`, development run on node-cts-4 and top-place-5 |
-| Broadcast latency into node 0's SRAM | 18 stages | 18 | `scripts/latency_stages.tcl`, development run on node-cts-4 and top-place-5 |
+| Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl`, development run on node-cts-4 (commit c4fbf2e) and top-place-5 (commit 2cd845a) |
+| Broadcast latency into node 0's SRAM | 18 stages | 18 | `scripts/latency_stages.tcl`, development run on node-cts-4 (commit c4fbf2e) and top-place-5 (commit 2cd845a) |
 | Insertion delay from the corner pin | at most 595 ps | not met: node 300 to 435 ps alone, top registers 550 to 770 ps | node-cts-4 (commit c4fbf2e), top-cts-4 (commit 4912e75), placement estimates |
 | Scan shift, every chain | all pass | 2 node and 20 top chains pass | `scripts/scan_shift`, node of node-eco-1 (commit 4912e75), top of top-place-3 (commit c4fbf2e); not yet on a final top |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
