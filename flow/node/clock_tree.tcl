@@ -2,9 +2,8 @@
 # clock_tree.tcl : node clock tree of equal depth from the pin
 # -----------------------------------------------------------------------------
 
-# ORFS sources this hook inside a procedure, and the procedures below share
-# these names
-global block wide fast leaf_registers leaf_count small_gate large_gate
+source $::env(PROJECT_ROOT)/flow/common/clock_groups.tcl
+namespace import -force clock_groups::*
 
 # Clock wires run on M5, not at the platform's average clock resistance
 set_wire_rc -clock -layer M5
@@ -13,111 +12,20 @@ set_wire_rc -clock -layer M5
 set ::sram_clock_pins {}
 
 set block    [ord::get_db_block]
-set wide     [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
-set fast     [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set port_net [[$block findBTerm clk] getNet]
 
-# Sizes at SS from the LVT tables. A leaf (BUFx24) drives at most 48
-# registers, some 40 fF with its wire, in about 35 ps with a slew under
-# 55 ps. The head of a group (its clock gate, or a BUFx12f pass buffer)
-# drives the leaves itself: a gate of one or two leaves is an ICGx4, a larger
-# one an ICGx8DC, which takes eight leaves in 33 ps where the ICGx4 took
-# 51 ps. Ungated registers are grouped like the largest gate group (144
+# Sizes at SS from the LVT tables. Leaves and heads follow clock_groups.tcl.
+# Ungated registers are grouped like the largest gate group (144
 # registers). Six taps of about 14 heads each left 120 to 154 ps of slew at
 # the gates' clock pins after routing (run node-signoff-4). Twelve taps of
 # about 7 heads, behind three branch buffers that keep the root's load
 # light, bring that to 62 ps on estimates and narrow the sinks' spread from
 # 60.7 to 48.4 ps (run node-cts-6).
-set leaf_registers  48
+set wide            BUFx24_ASAP7_75t_L
+set fast            BUFx12f_ASAP7_75t_L
 set group_registers 144
 set tap_count       12
 set branch_count    3
-set small_gate      [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set large_gate      [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
-
-# =============================================================================
-# Procedures
-# =============================================================================
-proc centre {items} {
-  set x 0
-  set y 0
-  foreach item $items {
-    set x [expr {$x + [lindex $item 1]}]
-    set y [expr {$y + [lindex $item 2]}]
-  }
-  return [list [expr {round($x / [llength $items])}] [expr {round($y / [llength $items])}]]
-}
-
-# Halves a list of {object x y} along its longer side until each part holds
-# at most count items
-proc split_items {items count} {
-  if {[llength $items] <= $count} {
-    return [list $items]
-  }
-  set xs {}
-  set ys {}
-  foreach item $items {
-    lappend xs [lindex $item 1]
-    lappend ys [lindex $item 2]
-  }
-  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set index  [expr {$width > $height ? 1 : 2}]
-  set sorted [lsort -integer -index $index $items]
-  set half   [expr {[llength $sorted] / 2}]
-  return [concat [split_items [lrange $sorted 0 $half-1] $count] \
-                 [split_items [lrange $sorted $half end] $count]]
-}
-
-proc pin_item {iterm} {
-  lassign [[$iterm getInst] getLocation] x y
-  return [list $iterm $x $y]
-}
-
-proc add_buffer {master name location} {
-  global block
-  set inst [odb::dbInst_create $block $master $name]
-  $inst setSourceType TIMING
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block "${name}_out"]
-  $net setSigType CLOCK
-  [$inst findITerm Y] connect $net
-  return $inst
-}
-
-proc output_net {inst} {
-  return [[$inst findITerm Y] getNet]
-}
-
-proc move_pins {iterms net} {
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
-
-# Leaves below a gate or a pass buffer, which stands at the centre of its
-# registers and drives the leaves itself. A gate is sized to its leaves.
-# Returns the head's clock input.
-proc build_group {head head_input registers} {
-  global wide leaf_registers leaf_count small_gate large_gate
-  set location [centre $registers]
-  $head setLocation {*}$location
-  $head setPlacementStatus PLACED
-  set leaf_groups [split_items $registers $leaf_registers]
-  if {[string match ICG* [[$head getMaster] getName]]} {
-    $head swapMaster [expr {[llength $leaf_groups] > 2 ? $large_gate : $small_gate}]
-  }
-  set head_net [[$head getFirstOutput] getNet]
-  foreach leaf_group $leaf_groups {
-    set leaf [add_buffer $wide "clock_leaf_$leaf_count" [centre $leaf_group]]
-    [$leaf findITerm A] connect $head_net
-    move_pins [lmap item $leaf_group {lindex $item 0}] [output_net $leaf]
-    incr leaf_count
-  }
-  return [pin_item $head_input]
-}
 
 # =============================================================================
 # Sinks of the clock pin
@@ -143,24 +51,14 @@ foreach iterm [$port_net getITerms] {
 puts [format "clock_tree: %d gates, %d ungated registers, %d SRAMs" \
   [llength $gates] [llength $ungated] [dict size $srams]]
 
-set leaf_count 0
-set heads      {}
+set heads {}
 
 # =============================================================================
 # Gated groups
 # =============================================================================
 foreach gate $gates {
-  set gated_net [[$gate findITerm GCLK] getNet]
-  set registers {}
-  foreach iterm [$gated_net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    if {[[$iterm getMTerm] getName] ne "CLK"} {
-      error "clock_tree: [$gate getName] drives [[$iterm getInst] getName], not a register clock"
-    }
-    lappend registers [pin_item $iterm]
-  }
   # The gate's own net keeps its name and ends at the leaves
-  lappend heads [build_group $gate [$gate findITerm CLK] $registers]
+  lappend heads [build_group $gate [$gate findITerm CLK] [gate_registers $gate]]
 }
 
 # =============================================================================
@@ -227,4 +125,4 @@ foreach iterm [$port_net getITerms] {
     error "clock_tree: [[$iterm getInst] getName] is still on the clock pin"
   }
 }
-puts [format "clock_tree: %d heads, %d leaves, %d pass buffers" [llength $heads] $leaf_count $pass_count]
+puts [format "clock_tree: %d heads, %d leaves, %d pass buffers" [llength $heads] $clock_groups::leaf_count $pass_count]
