@@ -62,7 +62,7 @@ NODE_SYNTH_INPUTS = $(sort $(NODE_RTL)) $(NODE_FLOW)/flow.sdc $(PROJECT_ROOT)/co
 NODE_FLOOR_INPUTS = $(NODE_FLOW)/pins.tcl $(NODE_FLOW)/macros.tcl $(NODE_FLOW)/writeback_region.tcl $(NODE_FLOW)/pdn.tcl \
                     $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl
 NODE_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/supply_connect.tcl
-NODE_CTS_INPUTS   = $(NODE_FLOW)/clock_tree.tcl $(COMMON_FLOW)/post_cts.tcl
+NODE_CTS_INPUTS   = $(NODE_FLOW)/clock_tree.tcl $(COMMON_FLOW)/clock_groups.tcl $(COMMON_FLOW)/post_cts.tcl
 
 $(eval $(call stage,node,synth,,Design Libraries%and%corners Synthesis,$(NODE_SYNTH_INPUTS),do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage,node,floorplan,synth,Floorplan,$(NODE_FLOOR_INPUTS),do-floorplan))
@@ -110,7 +110,8 @@ TOP_FLOOR_INPUTS = $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.t
 TOP_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/supply_connect.tcl \
                    $(TOP_FLOW)/reset_places.tcl $(TOP_FLOW)/post_global_place.tcl $(TOP_FLOW)/pre_resize.tcl \
                    $(TOP_FLOW)/post_detail_place.tcl
-TOP_CTS_INPUTS   = $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
+TOP_CTS_INPUTS   = $(TOP_FLOW)/clock_trunk.tcl $(TOP_FLOW)/post_cts.tcl $(COMMON_FLOW)/clock_groups.tcl \
+                   $(COMMON_FLOW)/pre_cts.tcl $(COMMON_FLOW)/post_cts.tcl
 
 top-floorplan: node-abstract
 top-final: node-eco

@@ -197,10 +197,14 @@ set root_net [trunk_run $net [list $port_x $::trunk_margin_y] [list $middle_x $:
 trunk_branch $root_net $middle_x {0 1 2 3 4 5 6 7}
 
 # =============================================================================
-# Branch to the top's column
+# Column tree
 # =============================================================================
-# It ends at the centre of the top's registers, where the register and gate
-# taps start. Their trees are built by the builder and padded after it.
+# The trunk's branch to the top's column ends at the centre of the top's
+# registers in the column buffer. Below it the tree is built as the node's:
+# branches, taps, and heads (the clock gates, and pass buffers standing in
+# for a gate's delay over groups of ungated registers) that drive their
+# leaves directly. The builder's trees below two column taps put a clock
+# gate of 161 registers 80 ps after the other groups (run top-cts-8).
 set sum_x 0
 set sum_y 0
 foreach iterm [concat $register_pins $gate_pins] {
@@ -213,25 +217,131 @@ set column_y [expr {$sum_y / ([llength $register_pins] + [llength $gate_pins])}]
 
 set net [trunk_buffer $root_net $middle_x $::trunk_margin_y]
 set net [trunk_run $net [list $middle_x $::trunk_margin_y] [list $column_x $column_y]]
+set column_net [trunk_buffer $net $column_x $column_y clock_column]
 
-set tap_registers [trunk_buffer $net $column_x $column_y clock_tap_registers]
-foreach iterm $register_pins {
-  $iterm disconnect
-  $iterm connect $tap_registers
-}
-set tap_gates [trunk_buffer $net $column_x $column_y clock_tap_gates]
+source $::env(PROJECT_ROOT)/flow/common/clock_groups.tcl
+namespace import -force clock_groups::*
+
+# Ungated registers are grouped like the node's (144 registers), and taps
+# take about seven heads, as in the node
+set column_wide  BUFx24_ASAP7_75t_L
+set column_pass  BUFx12f_ASAP7_75t_L
+set column_group 144
+set column_heads 7
+set column_taps  4
+
+# Useful skew: the multiply-accumulate's operand registers launch the
+# 18 x 9 partial products, whose data paths take about 830 ps of the 889 ps
+# period at SS, so that any skew against them misses (-35.4 ps after the
+# tree's repair with the operand gate on a tap, on placement estimates).
+# With that gate 35 ps early, the first-product flag into the accumulator's
+# top bits (-16.0 ps) and the partial products' signs into the products
+# (-7.6 ps) led the misses, and global routing read -28 ps. The early
+# groups hang on the branches, one level higher, and post_cts.tcl pads
+# them to ::column_early_skew ahead of the others: with 50 ps the tree's
+# repair ended at +13.8 ps, and the column's registers spread over 100.4 ps
+# (456.4 to 556.8 ps), the whole of the specification's skew limit, so
+# 45 ps leaves about 5 ps of it. The paths into the early registers and
+# the scan hops out of them take that skew; the tree step's repair times
+# both.
+set ::column_early_heads     {u_ortho/u_cmac/u_operand_gate/u_icg}
+set ::column_early_registers {u_ortho/u_cmac/product_first* u_ortho/u_cmac/partial_signs*}
+set ::column_early_skew      45.0
+
+set heads {}
 foreach iterm $gate_pins {
-  $iterm disconnect
-  $iterm connect $tap_gates
+  set gate [$iterm getInst]
+  lappend heads [build_group $gate $iterm [gate_registers $gate]]
 }
-puts [format "clock_trunk: %d trunk buffers, %d registers and %d clock gates on the column taps" \
-  $::trunk_count [llength $register_pins] [llength $gate_pins]]
+# Early ungated registers (see the useful skew above) form groups of their
+# own, under pass buffers named clock_pass_early_*
+set early_items {}
+set late_items  {}
+foreach iterm $register_pins {
+  set early 0
+  foreach pattern $::column_early_registers {
+    if {[string match $pattern [[$iterm getInst] getName]]} {
+      set early 1
+    }
+  }
+  if {$early} {
+    lappend early_items [pin_item $iterm]
+  } else {
+    lappend late_items [pin_item $iterm]
+  }
+}
+if {[llength $early_items] == 0} {
+  error "clock_trunk: no register matches $::column_early_registers"
+}
+set pass_count 0
+foreach group [split_items $late_items $column_group] {
+  set pass [add_buffer $column_pass "clock_pass_$pass_count" [centre $group]]
+  lappend heads [build_group $pass [$pass findITerm A] $group]
+  incr pass_count
+}
+set early_count 0
+foreach group [split_items $early_items $column_group] {
+  set pass [add_buffer $column_pass "clock_pass_early_$early_count" [centre $group]]
+  lappend heads [build_group $pass [$pass findITerm A] $group]
+  lappend ::column_early_heads [$pass getName]
+  incr early_count
+}
+
+# A head with the extra level of clock_groups.tcl hangs on a branch, beside
+# the taps, which takes that level back, and so does each early head.
+set deep_heads {}
+set tap_heads  {}
+foreach item $heads {
+  if {[lsearch -exact $::column_early_heads [[[lindex $item 0] getInst] getName]] >= 0} {
+    lappend deep_heads $item
+    continue
+  }
+  set head_net [output_net [[lindex $item 0] getInst]]
+  set deep 0
+  foreach iterm [$head_net getITerms] {
+    if {[$iterm isInputSignal] && [string match clock_sub_* [[$iterm getInst] getName]]} {
+      set deep 1
+    }
+  }
+  if {$deep} {
+    lappend deep_heads $item
+  } else {
+    lappend tap_heads $item
+  }
+}
+foreach name $::column_early_heads {
+  if {[$block findInst $name] eq "NULL"} {
+    error "clock_trunk: early head $name not found"
+  }
+}
+set taps {}
+set tap_count 0
+foreach group [split_items $tap_heads $column_heads] {
+  set tap [add_buffer $column_wide "clock_column_tap_$tap_count" [centre $group]]
+  move_pins [lmap item $group {lindex $item 0}] [output_net $tap]
+  lappend taps [pin_item [$tap findITerm A]]
+  incr tap_count
+}
+set branch_count 0
+foreach group [split_items [concat $taps $deep_heads] $column_taps] {
+  set branch [add_buffer $column_wide "clock_column_branch_$branch_count" [centre $group]]
+  [$branch findITerm A] connect $column_net
+  move_pins [lmap item $group {lindex $item 0}] [output_net $branch]
+  incr branch_count
+}
+puts [format "clock_trunk: %d trunk buffers; column: %d registers and %d clock gates, %d heads (%d on branches), %d leaves, %d taps, %d branches" \
+  $::trunk_count [llength $register_pins] [llength $gate_pins] [llength $heads] \
+  [llength $deep_heads] $clock_groups::leaf_count $tap_count $branch_count]
 
 # =============================================================================
 # Non-default rule
 # =============================================================================
-# Double width and spacing on every trunk net up to the taps. The tap nets
-# are left to the builder.
+# Double width and spacing on every trunk net up to the column buffer. The
+# placement estimate reads the rule only when every layer has it: with
+# M4 to M7 alone, the node pins read 384 ps in place of 311 ps. The
+# column's own nets keep the default: on the node, the wide rule on nets
+# that end at cell pins left an open and spacing markers (run
+# node-signoff-4).
 set widths  {}
 set spacing {}
 foreach layer [[ord::get_db_tech] getLayers] {
@@ -241,20 +351,16 @@ foreach layer [[ord::get_db_tech] getLayers] {
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacing
 foreach net $::trunk_nets {
-  if {[string match clock_tap_* [$net getName]]} continue
+  if {[string match clock_tap_* [$net getName]] || [$net getName] eq "clock_column"} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
 # =============================================================================
 # Builder's nets
 # =============================================================================
-# Only the listed nets get a tree: the two column taps, every net behind a
-# clock gate, and the other clocks' own nets, which keep their stock trees
-set tree_nets [list clock_tap_registers clock_tap_gates]
-foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
-  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-}
+# Only the listed nets get a tree: the other clocks' own nets, which keep
+# their stock trees. The core clock's nets are all built above.
+set tree_nets {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set net [[$block findBTerm [get_full_name $source]] getNet]
@@ -262,6 +368,9 @@ foreach clock [all_clocks] {
       lappend tree_nets [$net getName]
     }
   }
+}
+if {[llength $tree_nets] == 0} {
+  error "clock_trunk: no other clock found for the tree builder"
 }
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets]]

@@ -139,7 +139,8 @@ proc middle_of {pins} {
   return [expr {($low + $high) / 2}]
 }
 
-# Groups: each reset copy, the register tap and each clock gate
+# Groups: each reset copy and each head of the column tree (clock gates
+# and pass buffers)
 set groups {}
 for {set node 0} {$node < 8} {incr node} {
   set name clock_tap_reset_$node
@@ -149,11 +150,36 @@ for {set node 0} {$node < 8} {incr node} {
   }
   lappend groups "reset copy $node" [[$block findInst $name] findITerm A] $pins
 }
-set register_pins [tap_registers [$block findNet clock_tap_registers]]
-lappend groups registers [[$block findInst clock_tap_registers] findITerm A] $register_pins
-tap_registers [$block findNet clock_tap_gates] gates
-foreach inst $gates {
-  lappend groups [$inst getName] [$inst findITerm CLK] [tap_registers [[$inst findITerm GCLK] getNet]]
+set column_net [$block findNet clock_column]
+if {$column_net eq "NULL"} {
+  error "post_cts: net clock_column of the clock trunk not found"
+}
+set column_pins [tap_registers $column_net gates]
+set heads $gates
+foreach inst [$block getInsts] {
+  if {[string match clock_pass_* [$inst getName]]} {
+    lappend heads $inst
+  }
+}
+set head_pins 0
+foreach inst $heads {
+  set pins [tap_registers [[$inst getFirstOutput] getNet]]
+  incr head_pins [llength $pins]
+  set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+  lappend groups [$inst getName] $input $pins
+}
+if {$head_pins != [llength $column_pins]} {
+  error "post_cts: the column's heads reach $head_pins registers, the column [llength $column_pins]"
+}
+
+# The early heads of clock_trunk.tcl aim at ::column_early_skew before the
+# others
+set ::pad_target $target
+proc group_target {name} {
+  if {[lsearch -exact $::column_early_heads $name] >= 0} {
+    return [expr {$::pad_target - $::column_early_skew}]
+  }
+  return $::pad_target
 }
 
 # Step, from the first buffer ahead of a reset copy
@@ -163,23 +189,17 @@ add_pads $input 1
 estimate_parasitics -placement
 set step [expr {[middle_of $pins] - $before}]
 
-# Column: one chain ahead of both taps covers what the register tap and
-# every gate need. Paths between gated and ungated registers then share it,
-# and the derates no longer apply to it twice (46 ps a path with a chain for
-# each tap, run top-setup-1).
-set register_tap [[$block findInst clock_tap_registers] findITerm A]
-set gate_tap     [[$block findInst clock_tap_gates] findITerm A]
+# Column: one chain ahead of the column buffer covers what every head
+# needs, so that paths between the column's groups share it and the
+# derates do not apply to it twice (46 ps a path with a chain for each of
+# two taps, run top-setup-1)
 set counts {}
-foreach inst $gates {
-  lappend counts [expr {int(round(($target - [middle_of [tap_registers [[$inst findITerm GCLK] getNet]]]) / $step))}]
+foreach {name input pins} [lrange $groups 24 end] {
+  lappend counts [expr {int(round(([group_target $name] - [middle_of $pins]) / $step))}]
 }
-set gate_count     [expr {[llength $counts] > 0 ? [tcl::mathfunc::min {*}$counts] : 0}]
-set register_count [expr {int(round(($target - [middle_of $register_pins]) / $step))}]
-set shared_count   [expr {max(0, min($gate_count, $register_count))}]
-add_pads [list $register_tap $gate_tap] $shared_count
-
-# Gate tap: a chain of its own covers the rest of what every gate needs
-add_pads [list $gate_tap] [expr {$gate_count - $shared_count}]
+set shared_count [expr {max(0, [tcl::mathfunc::min {*}$counts])}]
+set column_input [[$block findInst clock_column] findITerm A]
+add_pads [list $column_input] $shared_count
 
 # Each group then gets what it still lacks. A new buffer drops the
 # estimate of the net that it joins, so every group is timed before any
@@ -188,7 +208,7 @@ for {set round 0} {$round < 4} {incr round} {
   estimate_parasitics -placement
   set counts {}
   foreach {name input pins} $groups {
-    lappend counts $input [expr {int(round(($target - [middle_of $pins]) / $step))}]
+    lappend counts $input [expr {int(round(([group_target $name] - [middle_of $pins]) / $step))}]
   }
   set added 0
   foreach {input count} $counts {
