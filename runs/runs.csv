@@ -41,3 +41,5 @@ top-cts-8,f902e77,svd_top,4_cts,-97.9,n/a,8.0,n/a,n/a,n/a,n/a,top on the views o
 node-signoff-4,e1d8881,svd_node,signoff,-11.9,-27.6,1.7,0,n/a,5748,n/a,full sign-off of node-eco-3: SIGNOFF FAIL; 21 pass; open and 9 markers on NDR tap nets; clock slew 86.7 ps at TT; power 52.5 mW
 node-cts-6,39f2cb9,svd_node,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial on estimates: 12 taps behind 3 branches; sinks 223.8 to 272.2 ps (spread 48.4 against 60.7); gate clock-pin slew 62.2 ps against 117.9; not routed
 node-route-3,39f2cb9,svd_node,6_final,-13.9,-94.0,-12.4,0,0,10256,n/a,twelve taps behind three branches, 0.12 um rule on the root net only; taps within 18.6 ps (44.3 before); 269 register clock pins over 60 ps at SS; flow final report; no ECO yet
+node-route-4,b9809db,svd_node,6_final,-5.6,-5.6,n/a,0,0,n/a,n/a,leaves of 24 registers on BUFx12f; 0 markers after routing and after the ECO; -22.8 ps before the ECO; flow final report
+node-signoff-5,5f5f89b,svd_node,signoff,-6.6,-6.6,6.2,0,0,5722,n/a,full sign-off of node-route-4 with --record: SIGNOFF FAIL on one input's setup (-6.6 ps at SS); routing, LVS, parasitics and clocks (38.2 ps at TT) pass; power 52.7 mW
