@@ -190,6 +190,53 @@ for {set round 0} {$round < 3} {incr round} {
 eco_report "after the hold endpoints"
 
 # =============================================================================
+# Delay cells on setup misses
+# =============================================================================
+# The global-route repair meets an input's hold budget with HB4xp67 cells
+# of about 105 ps at SS, and node_index[1] then missed setup by 6.6 ps in
+# sign-off while its hold at FF had 24.8 ps to spare (run node-signoff-5).
+# On each endpoint under the setup margin, the delay cells of its worst
+# path step down one size at a time (HB4 to HB3 to HB2 to HB1) while its
+# hold slack stays above the hold margin.
+proc path_delay_cells {pin} {
+  set block [ord::get_db_block]
+  set cells {}
+  set path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+  foreach point [get_property $path points] {
+    set name [get_full_name [get_property $point pin]]
+    set slash [string last / $name]
+    if {$slash < 0} continue
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+    if {[regexp {^HB[234]xp67_} [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+proc worst_slack_at {pin kind} {
+  return [get_property [lindex [find_timing_paths -path_delay $kind -to $pin] 0] slack]
+}
+set trimmed 0
+foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 20.0] {
+  set pin [get_property $path endpoint]
+  foreach inst [path_delay_cells $pin] {
+    while {[regexp {^HB([234])xp67_(.*)$} [[$inst getMaster] getName] -> size rest]} {
+      if {[worst_slack_at $pin max] >= 20.0} break
+      set old [$inst getMaster]
+      $inst swapMaster [[ord::get_db] findMaster "HB[expr {$size - 1}]xp67_$rest"]
+      if {[worst_slack_at $pin min] < $::env(HOLD_SLACK_MARGIN)} {
+        $inst swapMaster $old
+        break
+      }
+      incr trimmed
+    }
+  }
+}
+puts "eco: $trimmed delay cells made smaller on setup endpoints"
+eco_report "after the delay cells"
+
+# =============================================================================
 # Placement of the new and resized cells only
 # =============================================================================
 set locked {}
