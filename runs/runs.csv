@@ -43,3 +43,6 @@ node-cts-6,39f2cb9,svd_node,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial on estimates
 node-route-3,39f2cb9,svd_node,6_final,-13.9,-94.0,-12.4,0,0,10256,n/a,twelve taps behind three branches, 0.12 um rule on the root net only; taps within 18.6 ps (44.3 before); 269 register clock pins over 60 ps at SS; flow final report; no ECO yet
 node-route-4,b9809db,svd_node,6_final,-5.6,-5.6,n/a,0,0,n/a,n/a,leaves of 24 registers on BUFx12f; 0 markers after routing and after the ECO; -22.8 ps before the ECO; flow final report
 node-signoff-5,5f5f89b,svd_node,signoff,-6.6,-6.6,6.2,0,0,5722,n/a,full sign-off of node-route-4 with --record: SIGNOFF FAIL on one input's setup (-6.6 ps at SS); routing, LVS, parasitics and clocks (38.2 ps at TT) pass; power 52.7 mW
+node-eco-4,97df9b1,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO of node-route-4 with 3 delay cells made smaller on setup endpoints; 242 HB1xp67; 981 nets rerouted; 0 markers; flow final report
+node-signoff-6,28fc4a2,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,full sign-off of node-eco-4 with --record: SIGNOFF PASS; 27 checks pass; clock slew 38.2 ps at TT; power 52.7 mW
+top-route-4,5f5f89b,svd_top,5_1_grt,3.2,n/a,8.0,0,14839,n/a,n/a,trunk and column tree on the views of node-route-4; registers 459.6 to 560.0 ps on estimates; 132 hold buffers at global routing; detailed routing stopped after its first pass (14,839 markers)

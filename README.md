@@ -10,7 +10,7 @@ an AHB-Lite register port. The target is ASAP7 at 1.125 GHz (889 ps).
 
 ![Routed node partition](runs/svd_node_route.png)
 
-The picture shows the routed node partition after its ECO (run node-eco-3)
+The picture shows the routed node partition after its ECO (run node-eco-4)
 without filler and tap cells, 58.2 um by 360.5 um, with its channel SRAMs at
 the north end, the basis SRAMs and the summed-result buffer at the south end
 and the logic between them.
@@ -19,21 +19,17 @@ without its filler cells: the eight nodes in one row, node 0 at the west
 end, and the top's own logic in the column east of node 7.
 
 **Status: not signed off.** The RTL is frozen (specification, section 13).
-The node partition is rebuilt with its own clock tree, routed without a
-router marker and patched by its ECO stage (run node-eco-3), and its full
-sign-off run ends in SIGNOFF FAIL (run node-signoff-4, layout of commit
-7349316): 21 checks pass, hold is met, and setup misses by 11.9 ps. The
-tree's tap nets, routed with a wide non-default rule, leave one open net and
-nine markers, and 123 register clock pins see more than 60 ps of slew at TT.
-A tree of twelve taps behind three branches, with default width on the tap
-nets, routed without a marker (run node-route-3, before its ECO), and its
-ECO and sign-off follow.
-The top level is routed to GDS with the earlier node's GDS merged (run
-top-route-2), and its first full sign-off run ends in SIGNOFF FAIL (run
-top-signoff-1). A rebuild of the top on the new node, with its trunk, a
-denser grid and the slew repair, reached the clock tree at -97.9 ps (run
-top-cts-8) and was not routed. The open items are listed below and in
-`signoff/pending`.
+The node partition, rebuilt with its own clock tree and leaves of 24
+registers (run node-route-4) and patched by its ECO stage (run node-eco-4,
+commit 97df9b1), passes its full sign-off run: SIGNOFF PASS with 27 checks passing (run
+node-signoff-6). The top level is routed to GDS only with an earlier node
+and the stock tree (run top-route-2, sign-off run top-signoff-1, SIGNOFF
+FAIL). Its trunk and its own column tree, built like the node's, reach
+global routing with no overflow, setup +3.2 ps and hold +8.0 ps (run
+top-route-4, on the node's views before its last ECO); the top is being
+built again on the signed-off node's views (run top-route-5), and its
+detailed routing, GDS and sign-off follow. The open items are listed below
+and in `signoff/pending`.
 
 ## Targets and results
 
@@ -49,22 +45,22 @@ and described in `runs/*.rst`.
 | Line and branch coverage, node | 90%, 90% | 100%, 100% | `signoff --only coverage`, commit 2562862 |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` in run node-signoff-4, commit e1d8881 |
 | Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip` in run node-signoff-4, commit e1d8881 |
-| Node setup WNS at SS, routed, extracted | 0 | -11.9 ps (5 endpoints, operand registers into lane 0's partial products) | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881); -23.3 ps before the ECO (node-route-2, flow report) |
-| Node hold WNS, routed, extracted | 0 | +1.7 ps | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881) |
-| Node slew | 0.32 ns | no pin over | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881) |
-| Node clock slew at the registers, TT | 60 ps | 86.7 ps, 123 of 5,993 pins over | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881) |
-| Node routing | no marker, no open | 7 M4 spacing and 2 M5 area markers and one open, all on tap nets of the tree (none from the router); the three SRAM-edge markers are gone | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881) |
-| Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | DRC (45 sampled windows), IR, equivalence and gate-level simulation pass; LVS by trace fails on the open tap net | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881) |
-| Node power at the workload, TT | estimate | 52.5 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-4, layout of node-eco-3 (flow of commit 7349316, sign-off at commit e1d8881) |
+| Node setup WNS at SS, routed, extracted | 0 | +18.0 ps (bcast_in_data[8] into beat_data[8]) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2); -6.6 ps on one input before the delay-cell step (node-signoff-5) |
+| Node hold WNS, routed, extracted | 0 | +6.2 ps (FF, a scan hop) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
+| Node slew | 0.32 ns | no pin over | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
+| Node clock slew at the registers, TT | 60 ps | 38.2 ps, no pin over | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2); 86.7 ps with leaves of 48 registers (node-signoff-4) |
+| Node routing | no marker, no open | 0 violations, 0 shorts, 0 opens | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
+| Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass (DRC on 45 sampled windows, LVS by trace) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
+| Node power at the workload, TT | estimate | 52.7 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
 | Top power at the workload, TT | estimate | 441.1 mW, each node at 53.65 mW | top-signoff-1 (commit 08ce0d4) |
 | Top static IR drop at the bumps | 2.5% | 7.8% (VDD), 9.5% (VSS), inside node 5, on the routed top; 1.78% and 2.25% with the grid of commit b27dbec rebuilt on that layout | `signoff --only ir`, commit 3af4f61, layout of top-route-2; run top-ir-1 |
 | Top DRC, LVS | pass | pass (DRC on 578 sampled windows; LVS by trace) | top-signoff-1 (commit 08ce0d4) |
 | Node utilization | 53% | 52.2% | `scripts/layout_figures.tcl` on the final node of node-eco-1 (commit 4912e75), development mode since the top is not routed |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS, routed, extracted | 0 | -203.6 ps (72 endpoints, scan_in into the nodes); -85.0 ps in the flow's final report | top-signoff-1 (commit 08ce0d4) of run top-route-2 (stock tree); -25.1 ps with the trunk after the tree (top-cts-6, commit fc02e55, not routed); -97.9 ps after the tree on the rebuilt node (top-cts-8, flow of commit f902e77, not routed) |
+| Top setup WNS at SS, routed, extracted | 0 | -203.6 ps (72 endpoints, scan_in into the nodes); -85.0 ps in the flow's final report | top-signoff-1 (commit 08ce0d4) of run top-route-2 (stock tree); with the trunk and the column tree, +3.2 ps at global routing (top-route-4, commit 5f5f89b, views of node-route-4, not detailed-routed) |
 | Top hold WNS, routed, extracted | 0 | met in both modes at SS, TT and FF | top-signoff-1 (commit 08ce0d4) |
-| Top routing markers | none | 0 after five passes (2 h 27 min, 8 threads) | top-route-2, top-signoff-1 |
+| Top routing markers | none | 0 after five passes (2 h 27 min, 8 threads) | top-route-2, top-signoff-1; 14,839 after the first pass with the column tree (top-route-4, stopped) |
 | Channels between nodes | at most 12 um | 10.0 um | `scripts/layout_figures.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
 | SLVT share | at most 35% | node 20.6%, top 25.3%, both levels 21.2% | `scripts/layout_figures.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
 | Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
@@ -74,8 +70,8 @@ and described in `runs/*.rst`.
 | Flat timing across both levels | 0 | setup -94.4 ps, hold -88.1 ps (SS func) | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
-Not yet run: a routed top with its own trunk on the rebuilt node, and the
-late change of the basis write-back.
+Not yet run: a detailed-routed top with its trunk and column tree on the
+signed-off node, and the late change of the basis write-back.
 Paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -135,30 +131,23 @@ are also targets of their own.
 
 Every miss stands in `signoff/pending` with its figure. Beyond those rows:
 
-- The node's routing took 2 h 33 min on 8 threads and left three markers
-  where M4 wires meet SRAM pin edges in the central channel. The ECO stage
-  (`flow/node/eco.tcl`, run node-eco-1, runs/node-eco-1.rst) rerouted those
-  nets from scratch and the markers came back, so the pin access at the
-  SRAM edge is the next point. The ECO took hold from -1.2 to +7.1 ps, but
-  its hold buffers on scan_in were timed against the flow's shift-period
-  bound, and sign-off now finds -17.6 ps there in func mode. The 69 slew
-  misses lie on one constant net, an INVx1 fed by a tie cell, which the
-  flow's timer does not time. The ECO now times the scan inputs at their
-  functional budget and puts a tie cell at each load of such a net (commit
-  8bc7229; on the routed node this replaced the INVx1 with 68 tie cells),
-  but its detailed routing was stopped before the end, so these figures
-  still stand. The ECO's detailed routing takes about two hours, since
-  every pass visits the whole node.
+- The node's detailed routing now takes about 36 minutes on 8 threads with
+  no marker (run node-route-4), and its ECO stage (`flow/node/eco.tcl`)
+  reroutes only the nets it touches, in about 25 minutes. The ECO's own
+  estimates read 19 to 26 ps better than the routed result, so it repairs
+  setup to a margin of 20 ps, and it steps down the delay cells that the
+  global-route repair put on inputs where they cost setup (run node-eco-4).
 - The routed top (run top-route-2) keeps the stock tree, which clocks the
   top's registers at about 0.9 to 1.1 ns at SS and the node pins at about
   0.37 ns. This gives the sign-off miss on the scan inputs, the port skew
   at node 0's reset copy, the flat timing misses and 1088.7 ps of
-  insertion. The planned trunk (`flow/top/clock_trunk.tcl`, run top-cts-6)
-  reaches the node pins within 1.2 ps at 312 ps and pads the top's
-  registers to the nodes' mean arrival, and the node's own tree
-  (`flow/node/clock_tree.tcl`, run node-cts-5) reaches its sinks at 231 to
-  287 ps. Both are in the flow but not yet routed, and together they still
-  exceed 595 ps by about 70 ps (runs/top-cts-6.rst).
+  insertion. The trunk (`flow/top/clock_trunk.tcl`) reaches the node pins
+  at about 312 ps and the column tree puts the top's registers at 459.6 to
+  560.0 ps on placement estimates, with the multiply-accumulate's launching
+  registers 45 ps early by design (run top-route-4). With the node's slow
+  view (179.1 to 249.8 ps inside the node), every sink lies within about
+  562 ps of the pin, but spread over about 102 ps against the limit of 100,
+  before routing.
 - The top's detailed routing of run top-route-2 ended with no marker after
   2 h 27 min on 8 threads. Its markers had gathered where placement packed
   the top's cells to 50 to 62% local utilization, so the flow now places
