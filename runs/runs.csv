@@ -46,3 +46,4 @@ node-signoff-5,5f5f89b,svd_node,signoff,-6.6,-6.6,6.2,0,0,5722,n/a,full sign-off
 node-eco-4,97df9b1,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO of node-route-4 with 3 delay cells made smaller on setup endpoints; 242 HB1xp67; 981 nets rerouted; 0 markers; flow final report
 node-signoff-6,28fc4a2,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,full sign-off of node-eco-4 with --record: SIGNOFF PASS; 27 checks pass; clock slew 38.2 ps at TT; power 52.7 mW
 top-route-4,5f5f89b,svd_top,5_1_grt,3.2,n/a,8.0,0,14839,n/a,n/a,trunk and column tree on the views of node-route-4; registers 459.6 to 560.0 ps on estimates; 132 hold buffers at global routing; detailed routing stopped after its first pass (14,839 markers)
+top-route-5,762aac0,svd_top,5_1_grt,3.2,n/a,8.0,0,n/a,n/a,n/a,top on the views of node-eco-4 (signed off); figures equal to top-route-4 up to global routing; detailed routing stopped at its start

@@ -26,9 +26,8 @@ node-signoff-6). The top level is routed to GDS only with an earlier node
 and the stock tree (run top-route-2, sign-off run top-signoff-1, SIGNOFF
 FAIL). Its trunk and its own column tree, built like the node's, reach
 global routing with no overflow, setup +3.2 ps and hold +8.0 ps (run
-top-route-4, on the node's views before its last ECO); the top is being
-built again on the signed-off node's views (run top-route-5), and its
-detailed routing, GDS and sign-off follow. The open items are listed below
+top-route-4, and equally on the signed-off node's views in run
+top-route-5); its detailed routing, GDS and sign-off follow. The open items are listed below
 and in `signoff/pending`.
 
 ## Targets and results
@@ -55,14 +54,14 @@ and described in `runs/*.rst`.
 | Top power at the workload, TT | estimate | 441.1 mW, each node at 53.65 mW | top-signoff-1 (commit 08ce0d4) |
 | Top static IR drop at the bumps | 2.5% | 7.8% (VDD), 9.5% (VSS), inside node 5, on the routed top; 1.78% and 2.25% with the grid of commit b27dbec rebuilt on that layout | `signoff --only ir`, commit 3af4f61, layout of top-route-2; run top-ir-1 |
 | Top DRC, LVS | pass | pass (DRC on 578 sampled windows; LVS by trace) | top-signoff-1 (commit 08ce0d4) |
-| Node utilization | 53% | 52.2% | `scripts/layout_figures.tcl` on the final node of node-eco-1 (commit 4912e75), development mode since the top is not routed |
+| Node utilization | 53% | 51.4% | `scripts/layout_figures.tcl` (development mode) on the signed-off node of node-eco-4 and the global routing of top-route-5 (commit 762aac0) |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
 | Top setup WNS at SS, routed, extracted | 0 | -203.6 ps (72 endpoints, scan_in into the nodes); -85.0 ps in the flow's final report | top-signoff-1 (commit 08ce0d4) of run top-route-2 (stock tree); with the trunk and the column tree, +3.2 ps at global routing (top-route-4, commit 5f5f89b, views of node-route-4, not detailed-routed) |
 | Top hold WNS, routed, extracted | 0 | met in both modes at SS, TT and FF | top-signoff-1 (commit 08ce0d4) |
 | Top routing markers | none | 0 after five passes (2 h 27 min, 8 threads) | top-route-2, top-signoff-1; 14,839 after the first pass with the column tree (top-route-4, stopped) |
 | Channels between nodes | at most 12 um | 10.0 um | `scripts/layout_figures.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
-| SLVT share | at most 35% | node 20.6%, top 25.3%, both levels 21.2% | `scripts/layout_figures.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
+| SLVT share | at most 35% | node 19.5%, top 22.1%, both levels 19.8% | `scripts/layout_figures.tcl` (development mode) on the signed-off node of node-eco-4 and the global routing of top-route-5 (commit 762aac0); 20.6%, 25.3% and 21.2% on the final layouts of top-route-2 and node-eco-1 |
 | Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
 | Broadcast latency into node 0's SRAM | 18 stages | 18 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
 | Insertion delay from the corner pin | at most 595 ps | not met: 1088.7 ps at SS, skew 402.9 ps | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (stock trees, commit 08ce0d4); trials: node's own tree 231 to 287 ps (node-cts-5), top registers 613 to 644 ps with the trunk (top-cts-6), not routed |
