@@ -37,7 +37,7 @@ and described in `runs/*.rst`.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place) | `signoff --only bench`, commit a0a41a6; node-signoff-4 (commit e1d8881) |
+| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place) | `signoff --only bench`, commit a0a41a6; node-signoff-6 (commit 28fc4a2) |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 2562862 |
 | Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants`, commit a0a41a6 |
 | Line and branch coverage, top | 90%, 90% | 99.68%, 99.65% | `signoff --only coverage`, commit 2562862 |
@@ -64,9 +64,9 @@ and described in `runs/*.rst`.
 | SLVT share | at most 35% | node 19.5%, top 22.1%, both levels 19.8% | `scripts/layout_figures.tcl` (development mode) on the signed-off node of node-eco-4 and the global routing of top-route-5 (commit 762aac0); 20.6%, 25.3% and 21.2% on the final layouts of top-route-2 and node-eco-1 |
 | Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
 | Broadcast latency into node 0's SRAM | 18 stages | 18 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
-| Insertion delay from the corner pin | at most 595 ps | not met: 1088.7 ps at SS, skew 402.9 ps | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (stock trees, commit 08ce0d4); trials: node's own tree 231 to 287 ps (node-cts-5), top registers 613 to 644 ps with the trunk (top-cts-6), not routed |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `scripts/scan_shift` on the final layouts of node-eco-1 and top-route-2 (commit 08ce0d4) |
-| Flat timing across both levels | 0 | setup -94.4 ps, hold -88.1 ps (SS func) | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
+| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 1088.7 ps at SS, skew 402.9 ps | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (stock trees, commit 08ce0d4); with the trunk and column tree, on placement estimates: top registers 459.6 to 560.0 ps, node view 179.1 to 249.8 ps inside the node behind pins at about 312 ps, so about 562 ps at most and about 102 ps of skew (top-route-5, commit 762aac0, not routed) |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `scripts/scan_shift` on the final layouts of node-eco-1 and top-route-2 (commit 08ce0d4); both node chains (2,996 and 2,997 flops) pass on the signed-off node of node-eco-4 (`make scan-shift-node`, commit 97df9b1); the top's chains are not rerun on a new top |
+| Flat timing across both levels | 0 | setup -94.4 ps, hold -88.1 ps (SS func) | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4); development run on the node of node-eco-4 and the top of top-route-5 after its tree: setup -31.3 ps (scan_in[16] into node 0's reset copy), hold +6.2 ps at SS func, on placement estimates with 680 drivers left without parasitics (`make flat-timing-dev`, commit b0175bb; the other corner-mode runs stopped) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
 Not yet run: a detailed-routed top with its trunk and column tree on the
