@@ -74,11 +74,11 @@ $(eval $(call stage,node,final,route,,/dev/null,do-finish do-gds))
 # ECO on the routed node, as a run of its own: slew, setup and hold repair,
 # and the nets of the routing markers rerouted. Views and sign-off read it.
 NODE_ECO_DIR = $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)
-NODE_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(NODE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+NODE_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
                ECO_SOURCE_DIR=$(NODE_ECO_DIR) ECO_DRC_REPORT=$(WORK_HOME)/reports/asap7/svd_node/$(FLOW_VARIANT)/5_route_drc.rpt && \
                $(call ORFS,node) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
 
-$(eval $(call stage,node,eco,final,,$(NODE_FLOW)/eco.tcl,$(NODE_ECO_RUN)))
+$(eval $(call stage,node,eco,final,,$(COMMON_FLOW)/eco.tcl,$(NODE_ECO_RUN)))
 
 # Views of the node, one corner a session: with both loaded, the fast view
 # gets the slow clock-to-output. NODE_ABSTRACT_SOURCE = 3_place or 4_cts lets
@@ -121,3 +121,4 @@ $(eval $(call stage,top,place,floorplan,Placement,$(TOP_PLACE_INPUTS),do-place))
 $(eval $(call stage,top,cts,place,Clock%tree%and%repair,$(TOP_CTS_INPUTS),do-cts))
 $(eval $(call stage,top,route,cts,Routing%and%abstract,/dev/null,do-route))
 $(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco/6_final.gds,do-finish do-gds))
+

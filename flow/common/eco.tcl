@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl : timing and electrical ECO on the routed node
+# eco.tcl : timing and electrical ECO on a routed level, in a run of its own
 # -----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -217,9 +217,15 @@ proc path_delay_cells {pin} {
 proc worst_slack_at {pin kind} {
   return [get_property [lindex [find_timing_paths -path_delay $kind -to $pin] 0] slack]
 }
-set trimmed 0
+# The endpoints are named before any cell changes: a path found before a
+# swap is stale after it, and reading it crashed a run of this stage.
+set setup_endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 5000 -endpoint_path_count 1 -slack_max 20.0] {
-  set pin [get_property $path endpoint]
+  lappend setup_endpoints [get_full_name [get_property $path endpoint]]
+}
+set trimmed 0
+foreach name $setup_endpoints {
+  set pin [get_pins $name]
   foreach inst [path_delay_cells $pin] {
     while {[regexp {^HB([234])xp67_(.*)$} [[$inst getMaster] getName] -> size rest]} {
       if {[worst_slack_at $pin max] >= 20.0} break
