@@ -119,6 +119,5 @@ $(eval $(call stage,top,synth,,Design Libraries%and%corners Synthesis,$(TOP_SYNT
 $(eval $(call stage,top,floorplan,synth,Floorplan,$(TOP_FLOOR_INPUTS),do-1_synth do-floorplan))
 $(eval $(call stage,top,place,floorplan,Placement,$(TOP_PLACE_INPUTS),do-place))
 $(eval $(call stage,top,cts,place,Clock%tree%and%repair,$(TOP_CTS_INPUTS),do-cts))
-$(eval $(call stage,top,route,cts,Routing%and%abstract,/dev/null,do-route))
+$(eval $(call stage,top,route,cts,Routing%and%abstract,$(TOP_FLOW)/pre_detail_route.tcl,do-route))
 $(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco/6_final.gds,do-finish do-gds))
-

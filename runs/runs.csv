@@ -47,3 +47,6 @@ node-eco-4,97df9b1,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO of node-route-4
 node-signoff-6,28fc4a2,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,full sign-off of node-eco-4 with --record: SIGNOFF PASS; 27 checks pass; clock slew 38.2 ps at TT; power 52.7 mW
 top-route-4,5f5f89b,svd_top,5_1_grt,3.2,n/a,8.0,0,14839,n/a,n/a,trunk and column tree on the views of node-route-4; registers 459.6 to 560.0 ps on estimates; 132 hold buffers at global routing; detailed routing stopped after its first pass (14,839 markers)
 top-route-5,762aac0,svd_top,5_1_grt,3.2,n/a,8.0,0,n/a,n/a,n/a,top on the views of node-eco-4 (signed off); figures equal to top-route-4 up to global routing; detailed routing stopped at its start
+signoff-clean-1,23283df,both,make signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff in a fresh clone: the node's databases equal those of the signed-off build through its final layout; the ECO stopped with a segmentation fault in its delay-cell step; the rest not made
+node-eco-5,341f935,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO stage with its setup endpoints named first, on the routed node of node-route-4: the same database and views as node-eco-4 and the same GDS but for its dates
+top-route-6,23283df,svd_top,5_2_route,3.2,n/a,8.0,0,24,n/a,n/a,make top-route on the signed-off node's views; global routing as in top-route-5; detailed routing stalled at 24 Rect Only markers on the clock trunk's wide wires after nine passes and was stopped

@@ -127,3 +127,9 @@ export CTS_SETUP_MAX_ITERATIONS = 400
 # =============================================================================
 export SKIP_REPORT_METRICS  = 0
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
+export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
+
+# A pass of detailed routing with a few markers left takes about 5 minutes
+# on one thread at the top; a run that has not converged after 12 passes
+# ends, and its markers go to sign-off
+export DETAILED_ROUTE_END_ITERATION = 12

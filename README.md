@@ -131,7 +131,7 @@ are also targets of their own.
 Every miss stands in `signoff/pending` with its figure. Beyond those rows:
 
 - The node's detailed routing now takes about 36 minutes on 8 threads with
-  no marker (run node-route-4), and its ECO stage (`flow/node/eco.tcl`)
+  no marker (run node-route-4), and its ECO stage (`flow/common/eco.tcl`)
   reroutes only the nets it touches, in about 25 minutes. The ECO's own
   estimates read 19 to 26 ps better than the routed result, so it repairs
   setup to a margin of 20 ps, and it steps down the delay cells that the
@@ -172,7 +172,12 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   the top's synthesis runs beside the node's placement. A dry run of commit
   7fdff85 passed in 24 min 26 s while eight DRC jobs of the top's sign-off
   shared the machine; its time without that load was not measured.
-- `make signoff` has not yet run from a clean checkout. The layouts and
-  sign-off runs above were made stage by stage with the flow of the commits
-  they name.
+- `make signoff` has not yet run to its end from a clean checkout. In a
+  fresh clone of commit 23283df (run signoff-clean-1) it rebuilt the node
+  to its final layout with every database equal, bit for bit, to that of
+  the signed-off build, and then stopped in the ECO stage on a stale timing
+  path, which commit 341f935 fixes; rerun on the same routed node, the
+  fixed stage writes the signed-off layout again (run node-eco-5). The
+  other layouts and sign-off runs above were made stage by stage with the
+  flow of the commits they name.
 
