@@ -50,3 +50,6 @@ top-route-5,762aac0,svd_top,5_1_grt,3.2,n/a,8.0,0,n/a,n/a,n/a,top on the views o
 signoff-clean-1,23283df,both,make signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff in a fresh clone: the node's databases equal those of the signed-off build through its final layout; the ECO stopped with a segmentation fault in its delay-cell step; the rest not made
 node-eco-5,341f935,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO stage with its setup endpoints named first, on the routed node of node-route-4: the same database and views as node-eco-4 and the same GDS but for its dates
 top-route-6,23283df,svd_top,5_2_route,3.2,n/a,8.0,0,24,n/a,n/a,make top-route on the signed-off node's views; global routing as in top-route-5; detailed routing stalled at 24 Rect Only markers on the clock trunk's wide wires after nine passes and was stopped
+top-route-7,d555284,svd_top,6_final,22.8,0.0,n/a,0,3,175554,n/a,detailed routing of top-route-6's global routing with the trunk's wide rule off M1 to M3 (commit 872b536): 3 Rect Only markers on clock_trunk_36 after the cap of 12 passes; trunk nets renamed before extraction; flow final report at SS
+top-signoff-2,d555284,svd_top,signoff,-102.8,-131.0,-28.9,n/a,n/a,n/a,n/a,--only timing,levels on top-route-7: setup misses on 5 scan inputs (SS func); hold on one scan hop of the reset copies (FF); clocks (port skew 39.5 ps; slew 59.9 ps at TT); electrical and levels pass; flat timing at SS: insertion 648.8 ps; skew 132.2 ps
+signoff-clean-2,341f935,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,make signoff in a fresh clone: the node rebuilt bit for bit and SIGNOFF PASS with 28 checks; the top's stages stopped unfinished

@@ -14,21 +14,25 @@ The picture shows the routed node partition after its ECO (run node-eco-4)
 without filler and tap cells, 58.2 um by 360.5 um, with its channel SRAMs at
 the north end, the basis SRAMs and the summed-result buffer at the south end
 and the logic between them.
-`runs/svd_top_route.png` shows the routed top level (run top-route-2)
-without its filler cells: the eight nodes in one row, node 0 at the west
-end, and the top's own logic in the column east of node 7.
+`runs/svd_top_route.png` shows the routed top level (run top-route-7)
+without its filler and tap cells: the eight nodes in one row as their
+abstracts, node 0 at the west end, and the top's own logic in the column
+east of node 7.
 
 **Status: not signed off.** The RTL is frozen (specification, section 13).
 The node partition, rebuilt with its own clock tree and leaves of 24
 registers (run node-route-4) and patched by its ECO stage (run node-eco-4,
-commit 97df9b1), passes its full sign-off run: SIGNOFF PASS with 27 checks passing (run
-node-signoff-6). The top level is routed to GDS only with an earlier node
-and the stock tree (run top-route-2, sign-off run top-signoff-1, SIGNOFF
-FAIL). Its trunk and its own column tree, built like the node's, reach
-global routing with no overflow, setup +3.2 ps and hold +8.0 ps (run
-top-route-4, and equally on the signed-off node's views in run
-top-route-5); its detailed routing, GDS and sign-off follow. The open items are listed below
-and in `signoff/pending`.
+commit 97df9b1), passes its full sign-off run: SIGNOFF PASS with 27 checks
+passing (run node-signoff-6). A clean checkout rebuilds that layout bit for
+bit (runs signoff-clean-1 and signoff-clean-2). The top level, with its
+clock trunk and its own column tree on the signed-off node, is routed to
+GDS (run top-route-7, 3 routing markers on one trunk net). Its sign-off
+timing (run top-signoff-2, timing and levels only) misses setup by
+102.8 ps on scan inputs and hold by 28.9 ps on one scan hop; clocks,
+electrical limits and the levels check pass. Across both levels the routed
+trunk arrives later than its estimate: 648.8 ps of insertion and 132.2 ps
+of skew at SS against 595 and 100 ps. The open items are listed below and
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -53,24 +57,26 @@ and described in `runs/*.rst`.
 | Node power at the workload, TT | estimate | 52.7 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
 | Top power at the workload, TT | estimate | 441.1 mW, each node at 53.65 mW | top-signoff-1 (commit 08ce0d4) |
 | Top static IR drop at the bumps | 2.5% | 7.8% (VDD), 9.5% (VSS), inside node 5, on the routed top; 1.78% and 2.25% with the grid of commit b27dbec rebuilt on that layout | `signoff --only ir`, commit 3af4f61, layout of top-route-2; run top-ir-1 |
-| Top DRC, LVS | pass | pass (DRC on 578 sampled windows; LVS by trace) | top-signoff-1 (commit 08ce0d4) |
-| Node utilization | 53% | 51.4% | `scripts/layout_figures.tcl` (development mode) on the signed-off node of node-eco-4 and the global routing of top-route-5 (commit 762aac0) |
+| Top DRC, LVS | pass | pass on the layout of top-route-2 (DRC on 578 sampled windows; LVS by trace); not run on top-route-7 | top-signoff-1 (commit 08ce0d4) |
+| Node utilization | 53% | 51.4% | make layout-figures on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS, routed, extracted | 0 | -203.6 ps (72 endpoints, scan_in into the nodes); -85.0 ps in the flow's final report | top-signoff-1 (commit 08ce0d4) of run top-route-2 (stock tree); with the trunk and the column tree, +3.2 ps at global routing (top-route-4, commit 5f5f89b, views of node-route-4, not detailed-routed) |
-| Top hold WNS, routed, extracted | 0 | met in both modes at SS, TT and FF | top-signoff-1 (commit 08ce0d4) |
-| Top routing markers | none | 0 after five passes (2 h 27 min, 8 threads) | top-route-2, top-signoff-1; 14,839 after the first pass with the column tree (top-route-4, stopped) |
-| Channels between nodes | at most 12 um | 10.0 um | `scripts/layout_figures.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4) |
-| SLVT share | at most 35% | node 19.5%, top 22.1%, both levels 19.8% | `scripts/layout_figures.tcl` (development mode) on the signed-off node of node-eco-4 and the global routing of top-route-5 (commit 762aac0); 20.6%, 25.3% and 21.2% on the final layouts of top-route-2 and node-eco-1 |
-| Reduce latency | 17 stages | 17 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
-| Broadcast latency into node 0's SRAM | 18 stages | 18 | `scripts/latency_stages.tcl` on the final netlists of top-route-2 and node-eco-1 (commit 08ce0d4) |
-| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 1088.7 ps at SS, skew 402.9 ps | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (stock trees, commit 08ce0d4); with the trunk and column tree, on placement estimates: top registers 459.6 to 560.0 ps, node view 179.1 to 249.8 ps inside the node behind pins at about 312 ps, so about 562 ps at most and about 102 ps of skew (top-route-5, commit 762aac0, not routed) |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `scripts/scan_shift` on the final layouts of node-eco-1 and top-route-2 (commit 08ce0d4); both node chains (2,996 and 2,997 flops) pass on the signed-off node of node-eco-4 (`make scan-shift-node`, commit 97df9b1); the top's chains are not rerun on a new top |
-| Flat timing across both levels | 0 | setup -94.4 ps, hold -88.1 ps (SS func) | `scripts/flat_timing.tcl` on the final layouts of top-route-2 and node-eco-1 (commit 08ce0d4); development run on the node of node-eco-4 and the top of top-route-5 after its tree: setup -31.3 ps (scan_in[16] into node 0's reset copy), hold +6.2 ps at SS func, on placement estimates with 680 drivers left without parasitics (`make flat-timing-dev`, commit b0175bb; the other corner-mode runs stopped) |
+| Top setup WNS at SS, routed, extracted | 0 | -102.8 ps (5 endpoints, scan inputs into the nodes in func); +22.8 ps in the flow's final report | top-signoff-2 (`--only timing,levels`, commit d555284) of top-route-7; -203.6 ps with the stock tree (top-signoff-1) |
+| Top hold WNS, routed, extracted | 0 | -28.9 ps at FF (10 endpoints), -16.5 ps at TT, on the scan hop from node 3's reset copy to node 4's | top-signoff-2 (commit d555284) of top-route-7 |
+| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 39.5 ps, 59.9 ps | top-signoff-2 (commit d555284) of top-route-7 |
+| Top routing markers | none | 3 Rect Only markers at one place of clock_trunk_36 after the cap of 12 passes (1 h 45 min, 8 threads) | top-route-7 (flow of commit 872b536); 0 after five passes with the stock tree (top-route-2) |
+| Channels between nodes | at most 12 um | 10.0 um | make layout-figures on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
+| SLVT share | at most 35% | node 19.5%, top 22.1%, both levels 19.8% | make layout-figures on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
+| Reduce latency | 17 stages | 17 | make latency-stages on the final netlists of top-route-7 and node-eco-4 (commit d555284) |
+| Broadcast latency into node 0's SRAM | 18 stages | 18 | make latency-stages on the final netlists of top-route-7 and node-eco-4 (commit d555284) |
+| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks) | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284); 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); make scan-shift-top on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
+| Flat timing across both levels | 0 | setup -96.0 ps (SS func), hold -28.9 ps (FF func); FF shift not finished | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
-Not yet run: a detailed-routed top with its trunk and column tree on the
-signed-off node, and the late change of the basis write-back.
+Not yet run: a full sign-off run of the top routed with its trunk and
+column tree (run top-signoff-2 ran its timing and levels checks only), and
+the late change of the basis write-back.
 Paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -136,19 +142,25 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   estimates read 19 to 26 ps better than the routed result, so it repairs
   setup to a margin of 20 ps, and it steps down the delay cells that the
   global-route repair put on inputs where they cost setup (run node-eco-4).
-- The routed top (run top-route-2) keeps the stock tree, which clocks the
-  top's registers at about 0.9 to 1.1 ns at SS and the node pins at about
-  0.37 ns. This gives the sign-off miss on the scan inputs, the port skew
-  at node 0's reset copy, the flat timing misses and 1088.7 ps of
-  insertion. The trunk (`flow/top/clock_trunk.tcl`) reaches the node pins
-  at about 312 ps and the column tree puts the top's registers at 459.6 to
-  560.0 ps on placement estimates, with the multiply-accumulate's launching
-  registers 45 ps early by design (run top-route-4). With the node's slow
-  view (179.1 to 249.8 ps inside the node), every sink lies within about
-  562 ps of the pin, but spread over about 102 ps against the limit of 100,
-  before routing.
-- The top's detailed routing of run top-route-2 ended with no marker after
-  2 h 27 min on 8 threads. Its markers had gathered where placement packed
+- The routed top (run top-route-7) has the trunk (`flow/top/clock_trunk.tcl`)
+  and a column tree for the top's own registers, built like the node's,
+  with the multiply-accumulate's launching registers 45 ps early by design.
+  On placement estimates the trunk reached the node pins at about 312 ps
+  and the top's registers at 459.6 to 560.0 ps (run top-route-4). Routed
+  and extracted it is slower: at SS every sink lies between 516.6 and
+  648.8 ps, against 595 ps of insertion and 100 ps of skew, and the edge at
+  the input of trunk buffer clock_trunk_26 slows to 168.3 ps. Global
+  routing put the trunk on M4 and M5 rather than the M6 of the floorplan.
+  The trunk's spans and layers, and the timing repair that follows, are
+  the next work on the top; the top's ECO stage is not yet written.
+- The stock tree of run top-route-2 clocked the top's registers at about
+  0.9 to 1.1 ns at SS and the node pins at about 0.37 ns (1088.7 ps of
+  insertion, sign-off run top-signoff-1).
+- The top's detailed routing of run top-route-2 (stock tree) ended with no
+  marker after 2 h 27 min on 8 threads; with the trunk's wide rule on
+  every layer it stalled at 24 markers on the trunk (run top-route-6), and
+  with the rule off M1 to M3 it ends at 3 after its cap of 12 passes
+  (run top-route-7). Its markers had gathered where placement packed
   the top's cells to 50 to 62% local utilization, so the flow now places
   the top at a density of 0.35 (runs top-place-10 to top-route-3, global
   routing only).
