@@ -47,7 +47,7 @@ SPEF by instance path (every driver with loads annotated):
    ss shift  setup met, hold +3.3 ps; insertion and skew as in ss func
    ff func   setup +63.0 ps; FAIL hold -28.9 ps, TNS -136.4 ps (28 endpoints)
              insertion 469.9 ps; FAIL skew 103.5 ps, 366.4 to 469.9 ps
-   ff shift  had not finished when this record was written
+   ff shift  setup met; FAIL hold -25.1 ps, TNS -81.7 ps; insertion and skew as in ff func
 
 The hold misses at FF are the scan hop into node 4's reset copy and the
 top's channel input registers and basis FIFO registers behind their input

@@ -71,7 +71,7 @@ and described in `runs/*.rst`.
 | Broadcast latency into node 0's SRAM | 18 stages | 18 | make latency-stages on the final netlists of top-route-7 and node-eco-4 (commit d555284) |
 | Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks) | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284); 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
 | Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); make scan-shift-top on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
-| Flat timing across both levels | 0 | setup -96.0 ps (SS func), hold -28.9 ps (FF func); FF shift not finished | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
+| Flat timing across both levels | 0 | setup -96.0 ps (SS func), hold -28.9 ps (FF func), -25.1 ps (FF shift) | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
 Not yet run: a full sign-off run of the top routed with its trunk and
