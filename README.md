@@ -23,8 +23,9 @@ east of node 7.
 The node partition, rebuilt with its own clock tree and leaves of 24
 registers (run node-route-4) and patched by its ECO stage (run node-eco-4,
 commit 97df9b1), passes its full sign-off run: SIGNOFF PASS with 27 checks
-passing (run node-signoff-6). A clean checkout rebuilds that layout bit for
-bit (runs signoff-clean-1 and signoff-clean-2). The top level, with its
+passing (run node-signoff-6). A clean checkout rebuilds that layout, its
+database bit for bit and its GDS but for the record dates, and signs it off
+again (runs signoff-clean-1 and signoff-clean-2). The top level, with its
 clock trunk and its own column tree on the signed-off node, is routed to
 GDS (run top-route-7, 3 routing markers on one trunk net). Its sign-off
 timing (run top-signoff-2, timing and levels only) misses setup by
