@@ -28,11 +28,12 @@ database bit for bit and its GDS but for the record dates, and signs it off
 again (runs signoff-clean-1 and signoff-clean-2). The top level, with its
 clock trunk and its own column tree on the signed-off node, is routed to
 GDS (run top-route-7, 3 routing markers on one trunk net). Its sign-off
-timing (run top-signoff-2, timing and levels only) misses setup by
+timing (run top-signoff-2 at commit d555284, timing and levels only) misses setup by
 102.8 ps on scan inputs and hold by 28.9 ps on one scan hop; clocks,
 electrical limits and the levels check pass. Across both levels the routed
 trunk arrives later than its estimate: 648.8 ps of insertion and 132.2 ps
-of skew at SS against 595 and 100 ps. The open items are listed below and
+of skew at SS against 595 and 100 ps (make flat-timing at commit d555284
+on the layouts of runs top-route-7 and node-eco-4). The open items are listed below and
 in `signoff/pending`.
 
 ## Targets and results
@@ -150,7 +151,9 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   and the top's registers at 459.6 to 560.0 ps (run top-route-4). Routed
   and extracted it is slower: at SS every sink lies between 516.6 and
   648.8 ps, against 595 ps of insertion and 100 ps of skew, and the edge at
-  the input of trunk buffer clock_trunk_26 slows to 168.3 ps. Global
+  the input of trunk buffer clock_trunk_26 slows to 168.3 ps (make
+  flat-timing at commit d555284 on the layouts of runs top-route-7 and
+  node-eco-4). Global
   routing put the trunk on M4 and M5 rather than the M6 of the floorplan.
   The trunk's spans and layers, and the timing repair that follows, are
   the next work on the top; the top's ECO stage is not yet written.
@@ -185,12 +188,15 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   the top's synthesis runs beside the node's placement. A dry run of commit
   7fdff85 passed in 24 min 26 s while eight DRC jobs of the top's sign-off
   shared the machine; its time without that load was not measured.
-- `make signoff` has not yet run to its end from a clean checkout. In a
-  fresh clone of commit 23283df (run signoff-clean-1) it rebuilt the node
-  to its final layout with every database equal, bit for bit, to that of
-  the signed-off build, and then stopped in the ECO stage on a stale timing
-  path, which commit 341f935 fixes; rerun on the same routed node, the
-  fixed stage writes the signed-off layout again (run node-eco-5). The
+- `make signoff` has not yet run to its end from a clean checkout (pending
+  row clean_build). In a fresh clone of commit 23283df (run
+  signoff-clean-1) it rebuilt the node to its final layout with every
+  database equal, bit for bit, to that of the signed-off build, and then
+  stopped in the ECO stage on a stale timing path, which commit 341f935
+  fixes; rerun on the same routed node, the fixed stage writes the
+  signed-off layout again (run node-eco-5). In a fresh clone of commit
+  341f935 (run signoff-clean-2) it rebuilt the node and signed it off
+  (SIGNOFF PASS, 28 checks); its top stages were stopped unfinished. The
   other layouts and sign-off runs above were made stage by stage with the
   flow of the commits they name.
 
