@@ -72,13 +72,14 @@ early: node-place node-abstract top-synth
 # -----------------------------------------------------------------------------
 NODE_FINAL    = build/flow/results/asap7/svd_node/base_eco
 NODE_FINAL_DB = $(NODE_FINAL)/6_final.odb
-TOP_FINAL_DB  = $(TOP_RESULTS)/6_final.odb
+TOP_FINAL     = build/flow/results/asap7/svd_top/base_eco
+TOP_FINAL_DB  = $(TOP_FINAL)/6_final.odb
 
 # Every chain of both levels, shifted through the final layouts' netlists
 scan-shift-node: node-eco
 	NODE_DB=$(NODE_FINAL_DB) scripts/scan_shift/scan_shift.sh node
 
-scan-shift-top: node-eco top-final
+scan-shift-top: node-eco top-eco
 	NODE_DB=$(NODE_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) scripts/scan_shift/scan_shift.sh top
 
 # No control output unknown after both resets, on the RTL in four states
@@ -106,16 +107,39 @@ define flat_runs
 	done; exit $$status
 endef
 
-flat-timing: node-eco top-final
-	$(call flat_runs,final,$(TOP_RESULTS)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_RESULTS)/6_final.spef,$(NODE_FINAL)/6_final.spef,)
+flat-timing: node-eco top-eco
+	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,)
 
-latency-stages: node-eco top-final
-	LATENCY_TOP_NETLIST=$(TOP_RESULTS)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \
+latency-stages: node-eco top-eco
+	LATENCY_TOP_NETLIST=$(TOP_FINAL)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \
 	  sta -no_init -no_splash -threads 2 -exit scripts/latency_stages.tcl
 
-layout-figures: node-eco top-final
-	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_RESULTS)/6_final.odb \
+layout-figures: node-eco top-eco
+	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_FINAL)/6_final.odb \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+# Both levels' GDS, LEF, Liberty, netlist and SPEF from their final layouts,
+# with the SDC of each mode. The top's GDS holds the node's.
+VIEWS = build/views
+
+.PHONY: views
+views: node-abstract top-abstract
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/svd_node $(VIEWS)/svd_top
+	cp $(NODE_FINAL)/6_final.gds  $(VIEWS)/svd_node/svd_node.gds
+	cp $(NODE_FINAL)/6_final.v    $(VIEWS)/svd_node/svd_node.v
+	cp $(NODE_FINAL)/6_final.spef $(VIEWS)/svd_node/svd_node.spef
+	cp $(NODE_RESULTS)/svd_node.lef $(NODE_RESULTS)/svd_node_slow.lib \
+	   $(NODE_RESULTS)/svd_node_typical.lib $(NODE_RESULTS)/svd_node_fast.lib $(VIEWS)/svd_node/
+	cp constraints/svd_node.func.sdc constraints/svd_node.shift.sdc $(VIEWS)/svd_node/
+	cp $(TOP_FINAL)/6_final.gds  $(VIEWS)/svd_top/svd_top.gds
+	cp $(TOP_FINAL)/6_final.v    $(VIEWS)/svd_top/svd_top.v
+	cp $(TOP_FINAL)/6_final.spef $(VIEWS)/svd_top/svd_top.spef
+	cp $(TOP_FINAL)/svd_top.lef $(TOP_FINAL)/svd_top_slow.lib $(TOP_FINAL)/svd_top_fast.lib $(VIEWS)/svd_top/
+	cp constraints/svd_top.func.sdc constraints/svd_top.shift.sdc $(VIEWS)/svd_top/
 
 # Development on the placed or clock-tree databases, with placement estimates
 sta-views-dev:
@@ -160,7 +184,7 @@ ci-flow:
 # Every level to GDS, the whole sign-off of each and the own checks. Each part
 # runs even when another fails, and any failure fails the target.
 signoff:
-	$(MAKE) -k signoff-node signoff-top $(OWN_CHECKS)
+	$(MAKE) -k signoff-node signoff-top views $(OWN_CHECKS)
 
 # SIGNOFF_ARGS=--record writes the figures of a full run to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -168,7 +192,7 @@ SIGNOFF_ARGS ?=
 signoff-node: node-eco node-abstract
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_node
 
-signoff-top: top-final signoff-node
+signoff-top: top-eco signoff-node
 	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top
 
 clean:

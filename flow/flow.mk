@@ -86,12 +86,12 @@ $(eval $(call stage,node,eco,final,,$(COMMON_FLOW)/eco.tcl,$(NODE_ECO_RUN)))
 NODE_ABSTRACT_SOURCE ?= 6_final
 NODE_ABSTRACT_AFTER   = $(if $(filter 3_place,$(NODE_ABSTRACT_SOURCE)),place,$(if $(filter 4_cts,$(NODE_ABSTRACT_SOURCE)),cts,eco))
 NODE_VIEW_SOURCE      = $(if $(filter eco,$(NODE_ABSTRACT_AFTER)),$(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco)
-NODE_VIEW_RUN         = run RUN_SCRIPT=$(NODE_FLOW)/write_view.tcl ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) VIEW_SOURCE_DIR=$(NODE_VIEW_SOURCE)
+NODE_VIEW_RUN         = run RUN_SCRIPT=$(COMMON_FLOW)/write_view.tcl ABSTRACT_SOURCE=$(NODE_ABSTRACT_SOURCE) VIEW_SOURCE_DIR=$(NODE_VIEW_SOURCE)
 NODE_ABSTRACT_RUN     = $(NODE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=write_view_slow && \
                         $(call ORFS,node) $(NODE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=write_view_fast && \
                         $(call ORFS,node) $(NODE_VIEW_RUN) CORNERS=typical RUN_LOG_NAME_STEM=write_view_typical
 
-$(eval $(call stage,node,abstract,$(NODE_ABSTRACT_AFTER),,$(NODE_FLOW)/write_view.tcl,$(NODE_ABSTRACT_RUN)))
+$(eval $(call stage,node,abstract,$(NODE_ABSTRACT_AFTER),,$(COMMON_FLOW)/write_view.tcl,$(NODE_ABSTRACT_RUN)))
 
 # =============================================================================
 # Top level
@@ -121,3 +121,24 @@ $(eval $(call stage,top,place,floorplan,Placement,$(TOP_PLACE_INPUTS),do-place))
 $(eval $(call stage,top,cts,place,Clock%tree%and%repair,$(TOP_CTS_INPUTS),do-cts))
 $(eval $(call stage,top,route,cts,Routing%and%abstract,$(TOP_FLOW)/pre_detail_route.tcl,do-route))
 $(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco/6_final.gds,do-finish do-gds))
+
+# ECO on the routed top with the node's script, as a run of its own, and the
+# merged GDS written again from it. Flat timing read the top's input
+# registers up to 7 ps worse in hold at FF than the top alone with the node's
+# views (make flat-timing on run top-route-7), so the ECO repairs hold to a
+# margin of 15 ps. The top's routing markers are not passed on: they name the
+# trunk's nets as they were before the final stage renamed them, and they lie
+# on its wide wires, which the ECO leaves as routed.
+TOP_ECO_DIR = $(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)
+TOP_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+              ECO_SOURCE_DIR=$(TOP_ECO_DIR) ECO_DRC_REPORT= HOLD_SLACK_MARGIN=15 && \
+              $(call ORFS,top) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
+$(eval $(call stage,top,eco,final,,$(COMMON_FLOW)/eco.tcl,$(TOP_ECO_RUN)))
+
+# Views of the top for chip integration from its ECO run, one corner a
+# session: its LEF, and its Liberty at the two corners that its configuration
+# lists
+TOP_VIEW_RUN     = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/write_view.tcl ABSTRACT_SOURCE=6_final
+TOP_ABSTRACT_RUN = $(TOP_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=write_view_slow && \
+                   $(call ORFS,top) $(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=write_view_fast
+$(eval $(call stage,top,abstract,eco,,$(COMMON_FLOW)/write_view.tcl,$(TOP_ABSTRACT_RUN)))

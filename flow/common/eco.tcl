@@ -321,8 +321,13 @@ eco_report "after repair, global routing estimates"
 # =============================================================================
 # Detailed routing, fill
 # =============================================================================
+# A level that caps its detailed routing keeps the cap here
+set route_args {}
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1
+  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
 if {![design_is_routed]} {
   error "eco: unrouted nets after detailed routing"
 }
