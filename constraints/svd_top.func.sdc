@@ -78,6 +78,13 @@ set_input_delay  {*}$core_outside -min 0   $core_test_inputs
 set_output_delay {*}$core_outside -max 400 $core_test_outputs
 set_output_delay {*}$core_outside -min 0   $core_test_outputs
 
+# The functional mode holds scan_en at 0, so no scan flop takes its SI, and
+# the core clock's scan inputs carry nothing that the functional mode
+# captures: their setup paths are false. Their hold stays timed. make
+# flat-timing checks on the flat netlists of both levels that every path from
+# these inputs ends on the SI pin of a scan flop whose SE is held at 0.
+set_false_path -setup -from [get_ports $core_scan_in]
+
 # =============================================================================
 # Fabric clock interfaces
 # =============================================================================

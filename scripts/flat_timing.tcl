@@ -241,6 +241,57 @@ if {[llength $opened]} {
 }
 
 # =============================================================================
+# Scan inputs in the functional mode
+# =============================================================================
+# The functional SDC takes setup off the paths from the core clock's scan
+# inputs, scan_in[0] to scan_in[18], since scan_en is held at 0 and no scan
+# flop then takes its SI. Here every path from those inputs must end on the
+# SI pin of a scan flop whose SE is held at 0 by the mode's case analysis.
+if {$mode eq "func"} {
+  set scan_paths 0
+  set scan_misses {}
+  for {set chain 0} {$chain < 19} {incr chain} {
+    set name "scan_in\[$chain\]"
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+      fail "scan input $name not found"
+      continue
+    }
+    set paths [find_timing_paths -from $port -path_delay min -group_path_count 1000 \
+                 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    if {[llength $paths] == 0} {
+      fail "scan input $name starts no timed path"
+      continue
+    }
+    foreach path $paths {
+      incr scan_paths
+      set endpoint [get_property $path endpoint]
+      set endpoint_name [get_full_name $endpoint]
+      if {[get_property $endpoint is_port]} {
+        lappend scan_misses "$name reaches the port $endpoint_name"
+        continue
+      }
+      set cell [get_cells -of_objects $endpoint]
+      set cell_type [get_property $cell ref_name]
+      if {[get_property $endpoint lib_pin_name] ne "SI" || ![string match SDFH* $cell_type]} {
+        lappend scan_misses "$name reaches $endpoint_name ($cell_type), not a scan flop's SI"
+        continue
+      }
+      set enable [get_pins [get_full_name $cell]/SE]
+      set value  [sta::pin_sim_logic_value $enable]
+      if {$value ne "0"} {
+        lappend scan_misses "$name reaches $endpoint_name, whose SE is $value, not held at 0"
+      }
+    }
+  }
+  if {[llength $scan_misses]} {
+    fail "[llength $scan_misses] of $scan_paths paths from the scan inputs are functional, first: [lindex $scan_misses 0]"
+  } else {
+    pass "$scan_paths paths from scan_in\[0\] to scan_in\[18\] end on SI pins whose SE is held at 0"
+  }
+}
+
+# =============================================================================
 # Setup and hold
 # =============================================================================
 report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 \
