@@ -545,6 +545,12 @@ and ``test_mode`` are high, and the SRAM wrappers hold their enables low.
 on its ``scan_in`` and ``scan_out`` ports, and the top adds three chains on
 ``clk`` and one on ``hclk``, 20 in all.
 
+Because ``scan_en`` is low in mode ``func``, no scan flop takes its scan
+input there, and the setup paths from ``scan_in[0]`` to ``scan_in[18]`` are
+false in that mode. Their hold paths stay timed. Flat timing checks that
+every path from these inputs ends on the scan input of a flop whose scan
+enable is held low.
+
 10 Latency and throughput
 =========================
 
