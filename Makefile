@@ -118,6 +118,11 @@ layout-figures: node-eco top-eco
 	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_FINAL)/6_final.odb \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
+# Every own check on a genuine bad input, each expected to fail
+.PHONY: negative
+negative: node-eco top-eco node-place
+	NODE_FINAL=$(NODE_FINAL) TOP_FINAL=$(TOP_FINAL) NODE_PLACED_ODB=$(NODE_PLACED_ODB) tests/negative/run.sh
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
@@ -162,7 +167,7 @@ layout-figures-dev:
 	FIGURES_NODE_ODB=$(NODE_DEV_ODB) FIGURES_TOP_ODB=$(TOP_DEV_ODB) FIGURES_UNROUTED=1 \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
-OWN_CHECKS = flat-timing latency-stages layout-figures scan-shift-node scan-shift-top reset-four-state
+OWN_CHECKS = flat-timing latency-stages layout-figures scan-shift-node scan-shift-top reset-four-state negative
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off

@@ -202,17 +202,25 @@ proc walk {vertices last_stage {ends {}}} {
 
 # Stages from the start to the last of the end vertices to be reached, or
 # empty where one is not reached. Taking the last bit of a word keeps a stage
-# added to one bit from hiding behind the others.
+# added to one bit from hiding behind the others, and a word whose bits
+# cross different numbers of stages gives the range, so that a register
+# missing from one bit shows too.
 proc segment {start ends} {
   walk $start 6 $ends
-  set count 0
+  set low  ""
+  set high 0
   foreach vertex $ends {
     if {![dict exists $::walk_seen $vertex]} {
       return ""
     }
-    set count [expr {max($count, [dict get $::walk_seen $vertex])}]
+    set stage [dict get $::walk_seen $vertex]
+    set high [expr {max($high, $stage)}]
+    set low  [expr {$low eq "" ? $stage : min($low, $stage)}]
   }
-  return $count
+  if {$low ne "" && $low != $high} {
+    return "$low-$high"
+  }
+  return $high
 }
 
 # Stages from the start to the registers of an instance of the top, the
@@ -234,6 +242,15 @@ proc report_chain {label segments limit} {
     if {$count eq ""} {
       fail "$label: $name is not crossed within 6 stages"
       return
+    }
+    if {[regexp {^(\d+)-(\d+)$} $count -> low high]} {
+      fail "$label: the bits of $name cross $low to $high stages"
+      set count $high
+    }
+
+    # Every node port is registered on entry and on exit
+    if {[regexp {^node \d+$} $name] && $count != 2} {
+      fail "$label: $name is crossed in $count stages, not the 2 of a registered node"
     }
     incr total $count
     lappend parts "$name $count"
