@@ -123,6 +123,20 @@ layout-figures: node-eco top-eco
 negative: node-eco top-eco node-place
 	NODE_FINAL=$(NODE_FINAL) TOP_FINAL=$(TOP_FINAL) NODE_PLACED_ODB=$(NODE_PLACED_ODB) tests/negative/run.sh
 
+# Layout pictures of the final layouts for runs/, without filler and tap cells
+ASAP7_LEF    = $(FLOW_HOME)/platforms/asap7/lef
+PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28_L_1x_220121a.lef \
+               $(ASAP7_LEF)/asap7sc7p5t_28_R_1x_220121a.lef $(ASAP7_LEF)/asap7sc7p5t_28_SL_1x_220121a.lef \
+               $(ASAP7_LEF)/fakeram_256x64.lef $(ASAP7_LEF)/fakeregfile_128x64.lef
+PICTURE_HIDE = (FILLER|TAPCELL|DECAP).*
+
+.PHONY: pictures
+pictures: node-eco top-eco
+	PNG_DEF=$(NODE_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS)" PNG_OUT=runs/svd_node_route.png \
+	  PNG_WIDTH=260 PNG_HEIGHT=900 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
+	PNG_DEF=$(TOP_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS) $(NODE_RESULTS)/svd_node.lef" PNG_OUT=runs/svd_top_route.png \
+	  PNG_WIDTH=760 PNG_HEIGHT=380 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
+
 # -----------------------------------------------------------------------------
 # Hand-off views
 # -----------------------------------------------------------------------------
