@@ -53,3 +53,5 @@ top-route-6,23283df,svd_top,5_2_route,3.2,n/a,8.0,0,24,n/a,n/a,make top-route on
 top-route-7,d555284,svd_top,6_final,22.8,0.0,n/a,0,3,175554,n/a,detailed routing of top-route-6's global routing with the trunk's wide rule off M1 to M3 (commit 872b536): 3 Rect Only markers on clock_trunk_36 after the cap of 12 passes; trunk nets renamed before extraction; flow final report at SS
 top-signoff-2,d555284,svd_top,signoff,-102.8,-131.0,-28.9,n/a,n/a,n/a,n/a,--only timing,levels on top-route-7: setup misses on 5 scan inputs (SS func); hold on one scan hop of the reset copies (FF); clocks (port skew 39.5 ps; slew 59.9 ps at TT); electrical and levels pass; flat timing at SS: insertion 648.8 ps; skew 132.2 ps
 signoff-clean-2,341f935,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,make signoff in a fresh clone: the node rebuilt bit for bit and SIGNOFF PASS with 28 checks; the top's stages stopped unfinished
+top-signoff-3,16ddd37,svd_top,signoff,-102.8,n/a,-28.9,n/a,n/a,n/a,n/a,full sign-off of top-route-7 stopped in DRC (37 of 578 windows) to free memory for the top's ECO; 23 checks pass; LVS passes; IR drop 1.75% (VDD) and 2.21% (VSS); slack open as in top-signoff-2
+top-eco-1,1abcb69,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,top ECO killed by the kernel for memory in its detailed routing (26 GB) while top-signoff-3 held 17 GB
