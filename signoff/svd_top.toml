@@ -128,6 +128,13 @@ modes  = ["func"]
 reason = "the core reset is asserted asynchronously and released through the reset synchronizer"
 
 [[crossing]]
+scheme = "static"
+from   = ["scan_in[0]", "scan_in[1]", "scan_in[2]", "scan_in[3]", "scan_in[4]", "scan_in[5]", "scan_in[6]", "scan_in[7]", "scan_in[8]", "scan_in[9]", "scan_in[10]", "scan_in[11]", "scan_in[12]", "scan_in[13]", "scan_in[14]", "scan_in[15]"]
+to     = ["u_node_*.scan_in"]
+modes  = ["func"]
+reason = "mode func holds scan_en low, so no scan flop takes its scan input and the setup paths from the scan inputs are false (specification, section 9.3); make flat-timing checks that every path from them ends on a scan input whose enable is held low"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["hresetn"]
 to     = ["u_config_cdc.u_fabric_sync*"]
