@@ -80,12 +80,21 @@ dict set figures skew      $skew
 set handle [open $reports/clock.rpt w]
 puts $handle "Clock clk, $run: late arrival of the rising edge at each sink (ps)"
 puts $handle [format "%-10s %7s %9s %9s %9s" Sinks Count Earliest Mean Latest]
-foreach label {Nodes Top Together} {
+# Each node and the SRAMs on rows of their own, to show where the spread lies
+set groups [list Nodes u_node_* Top {} Together *]
+for {set index 0} {$index < 8} {incr index} {
+  lappend groups "Node $index" u_node_$index/*
+}
+lappend groups SRAMs */u_macro/clk
+foreach {label pattern} $groups {
   set values {}
   foreach entry $latencies {
     lassign $entry arrival name
-    set in_node [string match u_node_* $name]
-    if {($label eq "Nodes" && !$in_node) || ($label eq "Top" && $in_node)} continue
+    if {$label eq "Top"} {
+      if {[string match u_node_* $name]} continue
+    } elseif {![string match $pattern $name]} {
+      continue
+    }
     lappend values $arrival
   }
   if {![llength $values]} {
