@@ -55,3 +55,5 @@ top-signoff-2,d555284,svd_top,signoff,-102.8,-131.0,-28.9,n/a,n/a,n/a,n/a,--only
 signoff-clean-2,341f935,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,make signoff in a fresh clone: the node rebuilt bit for bit and SIGNOFF PASS with 28 checks; the top's stages stopped unfinished
 top-signoff-3,16ddd37,svd_top,signoff,-102.8,n/a,-28.9,n/a,n/a,n/a,n/a,full sign-off of top-route-7 stopped in DRC (37 of 578 windows) to free memory for the top's ECO; 23 checks pass; LVS passes; IR drop 1.75% (VDD) and 2.21% (VSS); slack open as in top-signoff-2
 top-eco-1,1abcb69,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,top ECO killed by the kernel for memory in its detailed routing (26 GB) while top-signoff-3 held 17 GB
+top-eco-2,1abcb69,svd_top,6_final,-16.3,-79.0,n/a,0,0,n/a,n/a,ECO on top-route-7 alone on the machine: 64 hold cells and 15 ties; 6180 nets rerouted; detailed routing 1 h 18 min to no violation; flow final report at SS; setup miss behind the ECO's own hold buffer on basis_ready
+checks-eco-2,5eefff0,both,checks,-11.1,-51.2,6.2,n/a,n/a,n/a,n/a,own checks on top-eco-2 and node-eco-4: flat hold met everywhere; setup -11.1 ps at SS func behind one ECO hold buffer; insertion 648.8 ps and skew 132.2 ps at SS; latency 17 and 18; figures and top scan chains pass
