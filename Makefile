@@ -72,14 +72,14 @@ early: node-place node-abstract top-synth
 # -----------------------------------------------------------------------------
 NODE_FINAL    = build/flow/results/asap7/svd_node/base_eco
 NODE_FINAL_DB = $(NODE_FINAL)/6_final.odb
-TOP_FINAL     = build/flow/results/asap7/svd_top/base_eco
+TOP_FINAL     = build/flow/results/asap7/svd_top/base_vt
 TOP_FINAL_DB  = $(TOP_FINAL)/6_final.odb
 
 # Every chain of both levels, shifted through the final layouts' netlists
 scan-shift-node: node-eco
 	NODE_DB=$(NODE_FINAL_DB) scripts/scan_shift/scan_shift.sh node
 
-scan-shift-top: node-eco top-eco
+scan-shift-top: node-eco top-vt
 	NODE_DB=$(NODE_FINAL_DB) TOP_DB=$(TOP_FINAL_DB) scripts/scan_shift/scan_shift.sh top
 
 # No control output unknown after both resets, on the RTL in four states
@@ -107,20 +107,20 @@ define flat_runs
 	done; exit $$status
 endef
 
-flat-timing: node-eco top-eco
+flat-timing: node-eco top-vt
 	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,)
 
-latency-stages: node-eco top-eco
+latency-stages: node-eco top-vt
 	LATENCY_TOP_NETLIST=$(TOP_FINAL)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \
 	  sta -no_init -no_splash -threads 2 -exit scripts/latency_stages.tcl
 
-layout-figures: node-eco top-eco
+layout-figures: node-eco top-vt
 	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_FINAL)/6_final.odb \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
 # Every own check on a genuine bad input, each expected to fail
 .PHONY: negative
-negative: node-eco top-eco node-place
+negative: node-eco top-vt node-place
 	NODE_FINAL=$(NODE_FINAL) TOP_FINAL=$(TOP_FINAL) NODE_PLACED_ODB=$(NODE_PLACED_ODB) tests/negative/run.sh
 
 # Layout pictures of the final layouts for runs/, without filler and tap cells
@@ -131,7 +131,7 @@ PICTURE_LEFS = $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(ASAP7_LEF)/asap7sc7p5t_28
 PICTURE_HIDE = (FILLER|TAPCELL|DECAP).*
 
 .PHONY: pictures
-pictures: node-eco top-eco
+pictures: node-eco top-vt
 	PNG_DEF=$(NODE_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS)" PNG_OUT=runs/svd_node_route.png \
 	  PNG_WIDTH=260 PNG_HEIGHT=900 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
 	PNG_DEF=$(TOP_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS) $(NODE_RESULTS)/svd_node.lef" PNG_OUT=runs/svd_top_route.png \
@@ -211,7 +211,7 @@ SIGNOFF_ARGS ?=
 signoff-node: node-eco node-abstract
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_node
 
-signoff-top: top-eco signoff-node
+signoff-top: top-vt signoff-node
 	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top
 
 clean:

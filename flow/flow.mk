@@ -135,10 +135,19 @@ TOP_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco
               $(call ORFS,top) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
 $(eval $(call stage,top,eco,final,,$(COMMON_FLOW)/eco.tcl,$(TOP_ECO_RUN)))
 
-# Views of the top for chip integration from its ECO run, one corner a
+# Threshold swaps on the setup misses that the ECO leaves, with no wire
+# changed, and the merged GDS written again. The ECO repairs hold with no
+# parasitics on the nets that it adds, so a new buffer's load does not count
+# there (run top-eco-2).
+TOP_VT_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_vt run RUN_SCRIPT=$(COMMON_FLOW)/vt_swap.tcl RUN_LOG_NAME_STEM=5_vt_swap \
+             VT_SOURCE_DIR=$(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)_eco && \
+             $(call ORFS,top) FLOW_VARIANT=$(FLOW_VARIANT)_vt do-6_report do-gds
+$(eval $(call stage,top,vt,eco,,$(COMMON_FLOW)/vt_swap.tcl,$(TOP_VT_RUN)))
+
+# Views of the top for chip integration from its final run, one corner a
 # session: its LEF, and its Liberty at the two corners that its configuration
 # lists
-TOP_VIEW_RUN     = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/write_view.tcl ABSTRACT_SOURCE=6_final
+TOP_VIEW_RUN     = FLOW_VARIANT=$(FLOW_VARIANT)_vt run RUN_SCRIPT=$(COMMON_FLOW)/write_view.tcl ABSTRACT_SOURCE=6_final
 TOP_ABSTRACT_RUN = $(TOP_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=write_view_slow && \
                    $(call ORFS,top) $(TOP_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=write_view_fast
-$(eval $(call stage,top,abstract,eco,,$(COMMON_FLOW)/write_view.tcl,$(TOP_ABSTRACT_RUN)))
+$(eval $(call stage,top,abstract,vt,,$(COMMON_FLOW)/write_view.tcl,$(TOP_ABSTRACT_RUN)))

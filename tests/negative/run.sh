@@ -9,7 +9,7 @@ here=$root/tests/negative
 cd "$root"
 
 node_final=${NODE_FINAL:-build/flow/results/asap7/svd_node/base_eco}
-top_final=${TOP_FINAL:-build/flow/results/asap7/svd_top/base_eco}
+top_final=${TOP_FINAL:-build/flow/results/asap7/svd_top/base_vt}
 node_placed=${NODE_PLACED_ODB:-build/flow/results/asap7/svd_node/base/3_place.odb}
 work=${NEGATIVE_WORK:-build/negative}
 selected=${NEGATIVE_CASES:-}

@@ -14,8 +14,8 @@ The picture shows the routed node partition after its ECO (run node-eco-4)
 without filler and tap cells, 58.2 um by 360.5 um, with its channel SRAMs at
 the north end, the basis SRAMs and the summed-result buffer at the south end
 and the logic between them.
-`runs/svd_top_route.png` shows the routed top level (run top-route-7)
-without its filler and tap cells: the eight nodes in one row as their
+`runs/svd_top_route.png` shows the routed top level after its ECO (run
+top-eco-2) without its filler and tap cells: the eight nodes in one row as their
 abstracts, node 0 at the west end, and the top's own logic in the column
 east of node 7.
 
@@ -60,20 +60,20 @@ and described in `runs/*.rst`.
 | Top power at the workload, TT | estimate | 441.1 mW, each node at 53.65 mW | top-signoff-1 (commit 08ce0d4) |
 | Top static IR drop at the bumps | 2.5% | 7.8% (VDD), 9.5% (VSS), inside node 5, on the routed top; 1.78% and 2.25% with the grid of commit b27dbec rebuilt on that layout | `signoff --only ir`, commit 3af4f61, layout of top-route-2; run top-ir-1 |
 | Top DRC, LVS | pass | pass on the layout of top-route-2 (DRC on 578 sampled windows; LVS by trace); not run on top-route-7 | top-signoff-1 (commit 08ce0d4) |
-| Node utilization | 53% | 51.4% | make layout-figures on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
+| Node utilization | 53% | 51.4% | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
 | Top setup WNS at SS, routed, extracted | 0 | -102.8 ps (5 endpoints, scan inputs into the nodes in func); +22.8 ps in the flow's final report | top-signoff-2 (`--only timing,levels`, commit d555284) of top-route-7; -203.6 ps with the stock tree (top-signoff-1) |
 | Top hold WNS, routed, extracted | 0 | -28.9 ps at FF (10 endpoints), -16.5 ps at TT, on the scan hop from node 3's reset copy to node 4's | top-signoff-2 (commit d555284) of top-route-7 |
 | Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 39.5 ps, 59.9 ps | top-signoff-2 (commit d555284) of top-route-7 |
 | Top routing markers | none | 3 Rect Only markers at one place of clock_trunk_36 after the cap of 12 passes (1 h 45 min, 8 threads) | top-route-7 (flow of commit 872b536); 0 after five passes with the stock tree (top-route-2) |
-| Channels between nodes | at most 12 um | 10.0 um | make layout-figures on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
-| SLVT share | at most 35% | node 19.5%, top 22.1%, both levels 19.8% | make layout-figures on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
-| Reduce latency | 17 stages | 17 | make latency-stages on the final netlists of top-route-7 and node-eco-4 (commit d555284) |
-| Broadcast latency into node 0's SRAM | 18 stages | 18 | make latency-stages on the final netlists of top-route-7 and node-eco-4 (commit d555284) |
-| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks) | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284); 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); make scan-shift-top on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
-| Flat timing across both levels | 0 | setup -96.0 ps (SS func), hold -28.9 ps (FF func), -25.1 ps (FF shift) | make flat-timing on the final layouts of top-route-7 and node-eco-4 (commit d555284) |
+| Channels between nodes | at most 12 um | 10.0 um | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
+| SLVT share | at most 35% | node 19.5%, top 20.7%, both levels 19.6% | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
+| Reduce latency | 17 stages | 17, every node 2 | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
+| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
+| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks; node means 553.5 to 618.9 ps); at FF 469.9 ps and 103.5 ps | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2); 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
+| Flat timing across both levels | 0 | setup -11.1 ps at SS func (5 endpoints behind one ECO hold buffer), +215.7 ps at FF; hold +20.2 ps at SS, +6.2 ps at FF in both modes | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2); before the ECO setup -96.0 ps and hold -28.9 ps (layouts of top-route-7, commit d555284) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
 Not yet run: a full sign-off run of the top routed with its trunk and
@@ -95,7 +95,7 @@ estimates.
 | `flow/` | ORFS configurations and hook scripts by level |
 | `scripts/` | own checks of the layout, the netlists and the RTL |
 | `signoff/` | sign-off configurations and the specification's limits |
-| `runs/` | run table, run records, layout pictures, and `signoff.csv`, which `signoff run --record` writes |
+| `runs/` | run table, run records, layout pictures, which `make pictures` draws, and `signoff.csv`, which `signoff run --record` writes |
 
 ## Tools
 
@@ -119,20 +119,27 @@ views, and runs `signoff --early` on both levels. `.ci/run` installs what is
 missing and calls it.
 
 `make node-place`, `make top-place` and the later stages (`-cts`, `-route`,
-`-final`) build each level. `make node-eco` patches the routed node in a run
-of its own, and `make node-abstract` writes the node's LEF and its Liberty
-views from it, one corner a session. Each stage reruns only when the
-content of its inputs changes. `make signoff` builds both levels to GDS and
-runs the whole sign-off of each level and the project's own checks, which
-are also targets of their own.
+`-final`) build each level. `make node-eco` and `make top-eco` patch each
+routed level in a run of its own (`flow/common/eco.tcl`). `make top-vt`
+then gives the cells on the top's remaining setup misses their SLVT twins,
+which have the same footprint, so no wire changes
+(`flow/common/vt_swap.tcl`). `make node-abstract` and `make top-abstract`
+write each level's LEF and its Liberty views from the final layout, one
+corner a session. `make views`
+collects the hand-off views of both levels (GDS, LEF, Liberty, netlist,
+SPEF and the SDC of each mode) in `build/views`. Each stage reruns only
+when the content of its inputs changes. `make signoff` builds both levels
+to GDS and their views, and runs the whole sign-off of each level and the
+project's own checks, which are also targets of their own.
 
 | Target | Check |
 |---|---|
-| `flat-timing` | setup, hold, insertion delay, skew and clock slew across both levels in sta, at SS and FF in both modes |
+| `flat-timing` | setup, hold, insertion delay, skew and clock slew across both levels in sta, at SS and FF in both modes; in the functional mode, that every path from the core clock's scan inputs ends on a scan input whose enable is held low |
 | `latency-stages` | register stages of the reduce and broadcast chains |
 | `layout-figures` | node utilization, channel widths, SLVT share |
 | `scan-shift-node`, `scan-shift-top` | a random pattern through every scan chain of the final netlists |
 | `reset-four-state` | no unknown control output after both resets, in Icarus |
+| `negative` | every check above on genuine bad inputs, each expected to fail (`tests/negative/README.rst`) |
 
 ## Open items
 
@@ -144,19 +151,37 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   estimates read 19 to 26 ps better than the routed result, so it repairs
   setup to a margin of 20 ps, and it steps down the delay cells that the
   global-route repair put on inputs where they cost setup (run node-eco-4).
-- The routed top (run top-route-7) has the trunk (`flow/top/clock_trunk.tcl`)
-  and a column tree for the top's own registers, built like the node's,
-  with the multiply-accumulate's launching registers 45 ps early by design.
-  On placement estimates the trunk reached the node pins at about 312 ps
-  and the top's registers at 459.6 to 560.0 ps (run top-route-4). Routed
-  and extracted it is slower: at SS every sink lies between 516.6 and
-  648.8 ps, against 595 ps of insertion and 100 ps of skew, and the edge at
-  the input of trunk buffer clock_trunk_26 slows to 168.3 ps (make
-  flat-timing at commit d555284 on the layouts of runs top-route-7 and
-  node-eco-4). Global
-  routing put the trunk on M4 and M5 rather than the M6 of the floorplan.
-  The trunk's spans and layers, and the timing repair that follows, are
-  the next work on the top; the top's ECO stage is not yet written.
+- The routed top has the trunk (`flow/top/clock_trunk.tcl`) and a column
+  tree for the top's own registers, built like the node's, with the
+  multiply-accumulate's launching registers 45 ps early by design. On
+  placement estimates the trunk reached the node pins at about 312 ps and
+  the top's registers at 459.6 to 560.0 ps (run top-route-4). Routed and
+  extracted it is slower and unequal: at SS each node's sinks span about
+  67 ps, but the nodes' means spread from 553.5 ps (node 1) to 618.9 ps
+  (node 4), and the top's registers span 516.8 to 633.6 ps (run
+  checks-eco-2). Global routing put the trunk on M4 and M5 rather than the
+  M6 of the floorplan. Equal arrival at the node pins, within about 15 ps,
+  and a top tree inside the nodes' window would bring the skew under
+  100 ps, and shorter spans on M6 the insertion under 595 ps. That is the
+  next work on the top.
+- The top's ECO (run top-eco-2) met hold in sign-off and in flat timing,
+  but one of its hold buffers (`u_basis_fifo/hold20581`, HB4xp67) took
+  nine loads of `basis_ready` and costs 14.9 ps of setup at SS. The stage
+  repairs on the routed parasitics for the nets it keeps and on no
+  parasitics for those it adds, so the load of a new buffer does not
+  count. Estimates from global routing are no remedy: they read hold
+  +8.0 ps where the extracted top reads -27.7 ps.
+- The node's Liberty views of run node-eco-4, on which the top was placed,
+  routed and timed, were written with the SDC's driving cells in place:
+  `set_drive 0` leaves a driving cell as it is, so the clock port's BUFx4
+  entered every arc (6.5 ps in the fast view's clock-to-output). Commit
+  1abcb69 writes the views without the driving cells. The node's views and
+  the top built on them are rewritten with the next build of the top.
+  Flat timing reads both levels' netlists and is not affected.
+- The top's ECO reroutes about 3,000 nets, and its detailed routing peaks
+  above 27 GB, so it must run alone on this machine. Its first attempt
+  (run top-eco-1) was stopped by the kernel for memory beside a sign-off
+  run.
 - The stock tree of run top-route-2 clocked the top's registers at about
   0.9 to 1.1 ns at SS and the node pins at about 0.37 ns (1088.7 ps of
   insertion, sign-off run top-signoff-1).
