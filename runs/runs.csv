@@ -57,3 +57,6 @@ top-signoff-3,16ddd37,svd_top,signoff,-102.8,n/a,-28.9,n/a,n/a,n/a,n/a,full sign
 top-eco-1,1abcb69,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,top ECO killed by the kernel for memory in its detailed routing (26 GB) while top-signoff-3 held 17 GB
 top-eco-2,1abcb69,svd_top,6_final,-16.3,-79.0,n/a,0,0,n/a,n/a,ECO on top-route-7 alone on the machine: 64 hold cells and 15 ties; 6180 nets rerouted; detailed routing 1 h 18 min to no violation; flow final report at SS; setup miss behind the ECO's own hold buffer on basis_ready
 checks-eco-2,5eefff0,both,checks,-11.1,-51.2,6.2,n/a,n/a,n/a,n/a,own checks on top-eco-2 and node-eco-4: flat hold met everywhere; setup -11.1 ps at SS func behind one ECO hold buffer; insertion 648.8 ps and skew 132.2 ps at SS; latency 17 and 18; figures and top scan chains pass
+top-signoff-4,28b5fd9,svd_top,signoff,-14.9,n/a,n/a,n/a,n/a,n/a,n/a,full sign-off of top-eco-2 stopped in DRC (95 of 578 windows) once top-vt-1 superseded it; hold met everywhere; setup -14.9 ps at SS on 6 endpoints; crossings failed on the scan inputs; clock slew 60.156 ps at TT; IR and LVS pass
+top-vt-1,63b6bc5,svd_top,6_final,8.1,0.0,9.6,n/a,0,n/a,n/a,SLVT twins for 2 cells on the basis_ready paths of top-eco-2; no wire changed; flow report at SS
+checks-vt-1,5eefff0,both,checks,13.4,0.0,6.2,n/a,n/a,n/a,n/a,own checks on top-vt-1 and node-eco-4: flat setup and hold met at every corner and mode; insertion 648.8 ps and skew 132.2 ps at SS; latency 17 and 18; figures and all top chains pass

@@ -39,7 +39,7 @@ Figure                     top-route-7  top-eco-2
 =========================  ===========  ===========
 Setup WNS, SS              +22.8 ps     -16.3 ps
 Setup TNS, SS              0            -79.0 ps
-Hold WNS, FF               -27.7 ps     see 3
+Hold WNS, FF               -27.7 ps     +9.6 ps
 Slew over 224 ps           0 pins       10 pins
 IR drop, flow's analysis   2.60%        2.59% (VDD)
 =========================  ===========  ===========

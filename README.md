@@ -60,20 +60,20 @@ and described in `runs/*.rst`.
 | Top power at the workload, TT | estimate | 441.1 mW, each node at 53.65 mW | top-signoff-1 (commit 08ce0d4) |
 | Top static IR drop at the bumps | 2.5% | 7.8% (VDD), 9.5% (VSS), inside node 5, on the routed top; 1.78% and 2.25% with the grid of commit b27dbec rebuilt on that layout | `signoff --only ir`, commit 3af4f61, layout of top-route-2; run top-ir-1 |
 | Top DRC, LVS | pass | pass on the layout of top-route-2 (DRC on 578 sampled windows; LVS by trace); not run on top-route-7 | top-signoff-1 (commit 08ce0d4) |
-| Node utilization | 53% | 51.4% | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
+| Node utilization | 53% | 51.4% | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
 | Top setup WNS at SS, routed, extracted | 0 | -102.8 ps (5 endpoints, scan inputs into the nodes in func); +22.8 ps in the flow's final report | top-signoff-2 (`--only timing,levels`, commit d555284) of top-route-7; -203.6 ps with the stock tree (top-signoff-1) |
 | Top hold WNS, routed, extracted | 0 | -28.9 ps at FF (10 endpoints), -16.5 ps at TT, on the scan hop from node 3's reset copy to node 4's | top-signoff-2 (commit d555284) of top-route-7 |
 | Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 39.5 ps, 59.9 ps | top-signoff-2 (commit d555284) of top-route-7 |
 | Top routing markers | none | 3 Rect Only markers at one place of clock_trunk_36 after the cap of 12 passes (1 h 45 min, 8 threads) | top-route-7 (flow of commit 872b536); 0 after five passes with the stock tree (top-route-2) |
-| Channels between nodes | at most 12 um | 10.0 um | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
-| SLVT share | at most 35% | node 19.5%, top 20.7%, both levels 19.6% | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
-| Reduce latency | 17 stages | 17, every node 2 | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
-| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
-| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks; node means 553.5 to 618.9 ps); at FF 469.9 ps and 103.5 ps | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2); 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2) |
-| Flat timing across both levels | 0 | setup -11.1 ps at SS func (5 endpoints behind one ECO hold buffer), +215.7 ps at FF; hold +20.2 ps at SS, +6.2 ps at FF in both modes | own checks of commit 5eefff0 on the final layouts of top-eco-2 and node-eco-4 (run checks-eco-2); before the ECO setup -96.0 ps and hold -28.9 ps (layouts of top-route-7, commit d555284) |
+| Channels between nodes | at most 12 um | 10.0 um | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
+| SLVT share | at most 35% | node 19.5%, top 20.7%, both levels 19.6% | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
+| Reduce latency | 17 stages | 17, every node 2 | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
+| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
+| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks; node means 553.5 to 618.9 ps); at FF 469.9 ps and 103.5 ps | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4; 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
+| Flat timing across both levels | 0 | setup +13.4 ps at SS func, +215.7 ps at FF; hold +20.2 ps at SS, +6.2 ps at FF, in both modes | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4; -11.1 ps of setup before the threshold swaps (checks-eco-2), and setup -96.0 ps and hold -28.9 ps before the ECO (layouts of top-route-7, commit d555284) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
 Not yet run: a full sign-off run of the top routed with its trunk and
@@ -178,6 +178,10 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   1abcb69 writes the views without the driving cells. The node's views and
   the top built on them are rewritten with the next build of the top.
   Flat timing reads both levels' netlists and is not affected.
+- The SDC of each mode, as `make views` hands it off, sources the sign-off
+  command's `sdc.tcl`, which sets the port budgets from the layout's mean
+  clock arrival. A copy with those budgets written out as numbers is not
+  yet built.
 - The top's ECO reroutes about 3,000 nets, and its detailed routing peaks
   above 27 GB, so it must run alone on this machine. Its first attempt
   (run top-eco-1) was stopped by the kernel for memory beside a sign-off
