@@ -27,14 +27,17 @@ passing (run node-signoff-6). A clean checkout rebuilds that layout, its
 database bit for bit and its GDS but for the record dates, and signs it off
 again (runs signoff-clean-1 and signoff-clean-2). The top level, with its
 clock trunk and its own column tree on the signed-off node, is routed to
-GDS (run top-route-7, 3 routing markers on one trunk net). Its sign-off
-timing (run top-signoff-2 at commit d555284, timing and levels only) misses setup by
-102.8 ps on scan inputs and hold by 28.9 ps on one scan hop; clocks,
-electrical limits and the levels check pass. Across both levels the routed
-trunk arrives later than its estimate: 648.8 ps of insertion and 132.2 ps
-of skew at SS against 595 and 100 ps (make flat-timing at commit d555284
-on the layouts of runs top-route-7 and node-eco-4). The open items are listed below and
-in `signoff/pending`.
+GDS (run top-route-7), patched by its ECO stage (run top-eco-2) and by
+threshold swaps on two cells (run top-vt-1). Its sign-off run on that
+layout (run top-signoff-5) meets setup (+9.6 ps at SS) and hold (+10.3 ps
+at FF) in both modes. It fails routing and DRC where the trunk's wide rule
+reaches the node clock pins and where its width is an even multiple of the
+minimum, and misses the clock slew limit at TT by 0.156 ps at the two
+flops of the reset synchronizer. Flat timing across both levels
+meets setup and hold at every corner and mode, but the routed trunk
+reaches the nodes unequally: 648.8 ps of insertion and 132.2 ps of skew at
+SS against 595 and 100 ps (run checks-vt-1). The open items are listed
+below and in `signoff/pending`.
 
 ## Targets and results
 
@@ -57,16 +60,16 @@ and described in `runs/*.rst`.
 | Node routing | no marker, no open | 0 violations, 0 shorts, 0 opens | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
 | Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass (DRC on 45 sampled windows, LVS by trace) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
 | Node power at the workload, TT | estimate | 52.7 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-6, layout of node-eco-4 (commit 97df9b1, sign-off at commit 28fc4a2) |
-| Top power at the workload, TT | estimate | 441.1 mW, each node at 53.65 mW | top-signoff-1 (commit 08ce0d4) |
-| Top static IR drop at the bumps | 2.5% | 7.8% (VDD), 9.5% (VSS), inside node 5, on the routed top; 1.78% and 2.25% with the grid of commit b27dbec rebuilt on that layout | `signoff --only ir`, commit 3af4f61, layout of top-route-2; run top-ir-1 |
-| Top DRC, LVS | pass | pass on the layout of top-route-2 (DRC on 578 sampled windows; LVS by trace); not run on top-route-7 | top-signoff-1 (commit 08ce0d4) |
+| Top power at the workload, TT | estimate | 433.0 mW, each node at 52.7 mW | top-signoff-5 (commit 4aa2893) of top-vt-1 |
+| Top static IR drop at the bumps | 2.5% | 1.75% (VDD), 2.21% (VSS) | top-signoff-5 (commit 4aa2893) of top-vt-1; 7.8% and 9.5% on the grid before commit b27dbec (top-route-2) |
+| Top DRC, LVS | pass | DRC fails: 17 markers in 3 rules (M4.AUX.3, M4.W.3, M5.W.3) on the trunk's wide wires, on 578 sampled windows; LVS by trace passes | top-signoff-5 (commit 4aa2893) of top-vt-1; both passed with the stock tree (top-signoff-1) |
 | Node utilization | 53% | 51.4% | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS, routed, extracted | 0 | -102.8 ps (5 endpoints, scan inputs into the nodes in func); +22.8 ps in the flow's final report | top-signoff-2 (`--only timing,levels`, commit d555284) of top-route-7; -203.6 ps with the stock tree (top-signoff-1) |
-| Top hold WNS, routed, extracted | 0 | -28.9 ps at FF (10 endpoints), -16.5 ps at TT, on the scan hop from node 3's reset copy to node 4's | top-signoff-2 (commit d555284) of top-route-7 |
-| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 39.5 ps, 59.9 ps | top-signoff-2 (commit d555284) of top-route-7 |
-| Top routing markers | none | 3 Rect Only markers at one place of clock_trunk_36 after the cap of 12 passes (1 h 45 min, 8 threads) | top-route-7 (flow of commit 872b536); 0 after five passes with the stock tree (top-route-2) |
+| Top setup WNS at SS, routed, extracted | 0 | +9.6 ps (chan_data[20] into its input register); +8.1 ps in the flow's report | top-signoff-5 (commit 4aa2893) of top-vt-1; -14.9 ps before the threshold swaps (top-signoff-4), -102.8 ps before the ECO and the scan inputs' false paths (top-signoff-2) |
+| Top hold WNS, routed, extracted | 0 | +10.3 ps at FF, +19.8 ps at TT, +20.2 ps at SS | top-signoff-5 (commit 4aa2893) of top-vt-1; -28.9 ps at FF before the ECO (top-signoff-2) |
+| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 39.6 ps; clock slew 60.156 ps at the reset synchronizer's two flops (2 of 8,259 pins), 59.9 ps before the ECO (top-signoff-2) | top-signoff-5 (commit 4aa2893) of top-vt-1 |
+| Top routing markers | none | 27 Rect Only markers and 16 shorts on M4 where the node clock nets, with the trunk's wide rule, meet the node clock pins and at clock_trunk_36_out | top-signoff-5 (commit 4aa2893) of top-vt-1; detailed routing of the ECO ended with none (top-eco-2); none with the stock tree (top-signoff-1) |
 | Channels between nodes | at most 12 um | 10.0 um | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
 | SLVT share | at most 35% | node 19.5%, top 20.7%, both levels 19.6% | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
 | Reduce latency | 17 stages | 17, every node 2 | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
@@ -76,9 +79,7 @@ and described in `runs/*.rst`.
 | Flat timing across both levels | 0 | setup +13.4 ps at SS func, +215.7 ps at FF; hold +20.2 ps at SS, +6.2 ps at FF, in both modes | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4; -11.1 ps of setup before the threshold swaps (checks-eco-2), and setup -96.0 ps and hold -28.9 ps before the ECO (layouts of top-route-7, commit d555284) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
 
-Not yet run: a full sign-off run of the top routed with its trunk and
-column tree (run top-signoff-2 ran its timing and levels checks only), and
-the late change of the basis write-back.
+Not yet run: the late change of the basis write-back.
 Paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -162,8 +163,11 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   checks-eco-2). Global routing put the trunk on M4 and M5 rather than the
   M6 of the floorplan. Equal arrival at the node pins, within about 15 ps,
   and a top tree inside the nodes' window would bring the skew under
-  100 ps, and shorter spans on M6 the insertion under 595 ps. That is the
-  next work on the top.
+  100 ps, and shorter spans on M6 the insertion under 595 ps. The trunk's
+  wide rule, at twice the minimum width and carried into the node clock
+  pins, fails sign-off's routing and DRC checks (run top-signoff-5), so the
+  rule needs an odd multiple of the width and no last span into a pin.
+  That is the next work on the top.
 - The top's ECO (run top-eco-2) met hold in sign-off and in flat timing,
   but one of its hold buffers (`u_basis_fifo/hold20581`, HB4xp67) took
   nine loads of `basis_ready` and costs 14.9 ps of setup at SS. The stage
