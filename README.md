@@ -229,7 +229,10 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   fixes; rerun on the same routed node, the fixed stage writes the
   signed-off layout again (run node-eco-5). In a fresh clone of commit
   341f935 (run signoff-clean-2) it rebuilt the node and signed it off
-  (SIGNOFF PASS, 28 checks); its top stages were stopped unfinished. The
+  (SIGNOFF PASS, 28 checks); its top stages were stopped unfinished.
+  Continued in the same clone at commit 8383218, it reran the node's ECO
+  stage with the script of commit 1abcb69 and wrote the signed-off node's
+  database and netlist again, byte for byte. The
   other layouts and sign-off runs above were made stage by stage with the
   flow of the commits they name.
 
