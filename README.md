@@ -77,7 +77,7 @@ and described in `runs/*.rst`.
 | Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | not met: 648.8 ps at SS, skew 132.2 ps (516.6 to 648.8 ps over 56,211 sinks; node means 553.5 to 618.9 ps); at FF 469.9 ps and 103.5 ps | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4; 1088.7 ps and 402.9 ps with the stock tree (top-route-2) |
 | Scan shift, every chain | all pass | 2 node and 20 top chains pass | make scan-shift-node on node-eco-4 (commit 97df9b1); run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4 |
 | Flat timing across both levels | 0 | setup +13.4 ps at SS func, +215.7 ps at FF; hold +20.2 ps at SS, +6.2 ps at FF, in both modes | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4; -11.1 ps of setup before the threshold swaps (checks-eco-2), and setup -96.0 ps and hold -28.9 ps before the ECO (layouts of top-route-7, commit d555284) |
-| Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit 4e01c2c |
+| Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit c254256 |
 
 Not yet run: the late change of the basis write-back.
 Paths that touch the SRAMs rest on their typical-only views and are
