@@ -25,3 +25,10 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# Outline at the specification's 53% utilization, taken at RTL freeze:
+# cells, taps and macros of the signed-off node (10,313 um2) over a core of
+# 19,460 um2, with the 1.08 um margins of about 63 x 309 um
+[[goal]]
+figure = "die_area_um2"
+max = 20300

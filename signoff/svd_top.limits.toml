@@ -71,3 +71,10 @@ max = 384
 figure = "round_trip_against_400_cycles"
 value = "bench_round_trip_cycles - 200 * max(0, 2 - bench_lanes)"
 max = 400
+
+# Outline taken at RTL freeze: eight nodes at 53% utilization, seven 10 um
+# channels, the 10 um trunk margins and a column for the top's own 7,300 um2
+# of cells at about 45%, in a rectangle of about 2:1 (about 668 x 327 um)
+[[goal]]
+figure = "die_area_um2"
+max = 220000

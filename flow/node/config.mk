@@ -58,9 +58,9 @@ export SYNTH_REPEATABLE_BUILD  = 1
 # =============================================================================
 # Floorplan
 # =============================================================================
-# Outline derived in the floorplan document: core 1037 sites by 1327 rows
-export DIE_AREA  = 0 0 58.158 360.450
-export CORE_AREA = 1.080 1.080 57.078 359.370
+# Outline derived in the floorplan document: core 1167 sites by 1144 rows
+export DIE_AREA  = 0 0 65.178 311.040
+export CORE_AREA = 1.080 1.080 64.098 309.960
 
 export MACRO_PLACEMENT_TCL = $(NODE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(NODE_FLOW)/writeback_region.tcl
