@@ -6,7 +6,7 @@ PYTHON    ?= python3
 SIGNOFF   ?= signoff
 JOBS      ?= 8
 
-.PHONY: all ci ci-function ci-flow signoff-node signoff-top scan-shift-node scan-shift-top reset-four-state lint model cases bench bench-node check-floorplan early signoff clean
+.PHONY: all ci ci-function ci-flow check-floorplan-top signoff-node signoff-top scan-shift-node scan-shift-top reset-four-state lint model cases bench bench-node check-floorplan early signoff clean
 
 all: node-place top-place
 
@@ -62,6 +62,12 @@ check-floorplan: node-place
 	CHECK_LEVEL=svd_node CHECK_ODB=$(NODE_PLACED_ODB) CHECK_CONFIG=flow/node/config.mk \
 	  openroad -exit -no_init scripts/check_floorplan.tcl
 	CHECK_ODB=$(NODE_PLACED_ODB) openroad -exit -no_init scripts/check_placed.tcl
+
+# The top's floorplan on its placed database: outline, aspect ratio,
+# channels, the strip east of node 7 and the pins by budget
+check-floorplan-top: top-place
+	CHECK_LEVEL=svd_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/top/config.mk \
+	  openroad -exit -no_init scripts/check_floorplan.tcl
 
 early: node-place node-abstract top-synth
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) --early $(NODE_PLACED_ODB) --out build/signoff/svd_node.early
@@ -181,7 +187,7 @@ layout-figures-dev:
 	FIGURES_NODE_ODB=$(NODE_DEV_ODB) FIGURES_TOP_ODB=$(TOP_DEV_ODB) FIGURES_UNROUTED=1 \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
-OWN_CHECKS = flat-timing latency-stages layout-figures scan-shift-node scan-shift-top reset-four-state negative
+OWN_CHECKS = check-floorplan-top flat-timing latency-stages layout-figures scan-shift-node scan-shift-top reset-four-state negative
 
 # -----------------------------------------------------------------------------
 # Continuous integration and sign-off

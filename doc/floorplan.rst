@@ -5,37 +5,39 @@ Midships-SVD floorplan derivation
 1 Node outline
 ==============
 
-The node outline follows from the synthesized size of the node at
-``LANES`` = 1 and from the 53% utilization target, counted as cells, taps and
-macros over the core after routing. The figures below come from the first
-full-size synthesis and floorplan of the node.
+The node outline was fixed at RTL freeze from the signed-off node of run
+node-signoff-6 (layout node-eco-4) and from the 53% utilization target,
+counted as cells, taps and macros over the core after routing. The outline
+goal of the specification's limits is 20,300 um2 of die.
 
 =========================================  =============
 Quantity                                   Value
 =========================================  =============
-Cells after synthesis                      35,405
-Standard-cell area after synthesis         4,626 um2
-Flops swapped to scan flops                5,832
-Standard cells and taps after scan         5,150 um2
-Growth assumed for the tree and repair     10%
-Standard cells expected after routing      5,665 um2
-Macros (six 256x64, one 128x64)            4,494 um2
-Core needed at 53%                         19,170 um2
+Cells, taps and macros after routing       10,313 um2
+Core needed at 53%                         19,458 um2
+SRAM column width                          16.72 um
+Central channel                            29.58 um
+Core width (1,167 sites)                   63.018 um
+Core height (1,144 rows)                   308.88 um
+Core area                                  19,465 um2
+Utilization at the signed-off count        52.98%
+Die                                        65.178 x 311.040 um
+Die area                                   20,273 um2
 =========================================  =============
 
 The width is set by the SRAM columns. Two 16.72 um columns stand flush with
-the west and east core edges, and the central channel of 22.56 um carries
-the SRAM pins, their hold buffers and a band of logic. The core is therefore
-1,037 sites (55.998 um) wide.
+the west and east core edges, and the central channel between them carries
+the SRAM pins, their hold buffers and a band of logic. The channel of the
+first routed node was 22.56 um wide at a core of 358.29 um height. The frozen
+outline widens it to 29.58 um and takes the height down to the rows that the
+signed-off cells need at 53%. The SRAM stacks take 84.1 um at the north end
+and 75.7 um at the south end, so the lanes keep a middle band of about
+149 um.
 
-The first height of 1,247 rows (336.69 um) gave a core of 18,854 um2, which
-the node with its clock tree already filled to 53.2% (10,030 um2 of cells
-and macros) before timing and hold repair (run node-cts-1). Repair and hold
-buffers are expected to add about 600 um2, so the core is set to
-10,630 / 0.53 = 20,060 um2, which is 1,327 rows (358.29 um).
-
-A margin of 1.08 um (4 rows, 20 sites) on every side holds the pins and
-the row end caps, so the die is 58.158 um by 360.450 um.
+A margin of 1.08 um (4 rows, 20 sites) on every side holds the pins and the
+row end caps. The rebuilt node is held to 53% within half a point by the
+layout figures of the final layout. The late change adds its cells inside
+the frozen outline, and that node's utilization is reported as it comes.
 
 2 Node placement
 ================
@@ -95,12 +97,57 @@ SRAMs' M4 supply bars are connected to the M5 straps that cross them.
 The eight nodes stand in one row in R0, from node 0 at the west end. The
 south and west margins of 10.08 um hold the clock trunk and the corner pins.
 The node pitch is the node width plus a channel of about 10 um, rounded up
-to the 0.048 um grid of the pin tracks, which gives a pitch of 68.16 um and
-a channel of 10.00 um. Node 7 then ends at x = 545.4 um.
+to the 0.048 um grid of the pin tracks, which gives a pitch of 75.216 um and
+a channel of 10.038 um. Node 7 then ends at x = 601.77 um.
 
-The die height is the node height plus the margins, about 376 um, and a die
-of twice that width (752 um by 376 um) leaves a column of about 200 um east
-of node 7 for the top's own logic, beside the basis output pins on the east
-edge and above the channel and AHB-Lite pins at the east end of the south
-edge. The pins of the two chains of each node stand on the south edge
-directly below that node's own scan pins.
+The top's own cells (7,282 um2 in run top-signoff-5) routed only at a
+placement density of 0.35. They are spread over the whole strip east of
+node 7, beside the basis output pins on the east edge. The outline goal of
+the specification's limits is 220,000 um2 of die, at a width to height of
+1.9 to 2.1. The sizes are given in the following table.
+
+=========================================  =============
+Quantity                                   Value
+=========================================  =============
+Node row (8 nodes, 7 channels)             591.69 um
+Die width                                  671.000 um
+Die height (node, margins 10.08 and 5.88)  327.000 um
+Die area                                   219,417 um2
+Width to height                            2.05
+Strip east of node 7 (to the core edge)    68.15 x 324.84 um
+Top cells over the strip                   33%
+=========================================  =============
+
+The pins of the two chains of each node stand on the south edge directly
+below that node's own scan pins. The other south pins run westward from the
+south-east corner in order of their budget. The channel input (400 ps)
+stands under the strip, nearest the channel slice, then the test pins, then
+AHB-Lite (1,000 ps), which runs on under nodes 7 and 6 and leaves a gap of
+2 um either side of node 7's chain pins.
+
+4 Clock trunk
+=============
+
+The core clock enters at the south-west corner. Its trunk runs along the
+south margin to the middle of the node row and branches there into a tree
+of equal halves, one branch up the west margin or the channel west of each
+node to a buffer beside the node's clock pin. A further branch reaches the
+tree of the top's strip. Trunk buffers are BUFx12f (LVT) at most 140 um
+apart.
+
+The trunk's nets between buffers are routed on M6 and M7 only. The global
+router takes M6 and M7 as the layer range of clock nets that drive no
+register or block clock pin, and a check after global routing stops the flow
+where a trunk net has a guide on another layer away from its own pins. The
+trunk's non-default rule doubles the spacing on M6 and M7 at the minimum
+width of 0.032 um, since the width table of the technology LEF and the DRC
+deck allow only 0.032 or 0.160 um there. The last span from the buffer
+beside each node into the node's clock pin on M4 is an ordinary route.
+
+The trunk's budget at SS, late-derated, is at most 320 ps from the corner
+pin to every node clock pin, equal within 15 ps at SS and at FF. With the
+node's own budget of 265 ps and a spread of 70 ps this gives at most 585 ps
+of insertion and about 85 ps of skew across both levels, against limits of
+595 and 100 ps. The top's registers are padded into the window of the
+nodes' sinks, and the reset synchronizer's two flops hang on a short leaf of
+their own.

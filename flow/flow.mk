@@ -119,7 +119,12 @@ $(eval $(call stage,top,synth,,Design Libraries%and%corners Synthesis,$(TOP_SYNT
 $(eval $(call stage,top,floorplan,synth,Floorplan,$(TOP_FLOOR_INPUTS),do-1_synth do-floorplan))
 $(eval $(call stage,top,place,floorplan,Placement,$(TOP_PLACE_INPUTS),do-place))
 $(eval $(call stage,top,cts,place,Clock%tree%and%repair,$(TOP_CTS_INPUTS),do-cts))
-$(eval $(call stage,top,route,cts,Routing%and%abstract,$(TOP_FLOW)/pre_detail_route.tcl,do-route))
+TOP_GRT_INPUTS   = $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/post_global_route.tcl $(TOP_FLOW)/trunk_layers.tcl
+
+# Global and detailed routing are stages of their own, so that the trunk is
+# judged on the global routes before detailed routing starts
+$(eval $(call stage,top,grt,cts,Routing%and%abstract,$(TOP_GRT_INPUTS),do-5_1_grt))
+$(eval $(call stage,top,route,grt,,/dev/null,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 $(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)_eco/6_final.gds,do-finish do-gds))
 
 # ECO on the routed top with the node's script, as a run of its own, and the

@@ -5,15 +5,21 @@
 """Print signoff/svd_top.power.toml, the [power] sources of the top.
 
 Each rail has a bump every 40 um along its M9 bump straps, and each bump
-is modelled as three points along the strap under its 16 um pad. The bump
-straps follow flow/top/pdn.tcl: 1.6 um wide at a 40 um pitch. The grid
+is modelled as three points along the strap under its 16 um pad. The die
+comes from flow/top/config.mk, and the bump straps follow flow/top/pdn.tcl: 1.6 um wide at a 40 um pitch. The grid
 generator measures the offset of 4.0 um from the core's edge to the first
 strap's centre, and lays VSS there and VDD 20 um east of it. The straps
 10 um east of each bump strap carry no bump.
 """
 
-DIE_WIDTH = 752.0
-DIE_HEIGHT = 376.0
+import pathlib
+import re
+
+CONFIG = pathlib.Path(__file__).resolve().parent.parent / "flow" / "top" / "config.mk"
+DIE_AREA = re.search(r"^export DIE_AREA\s*=\s*(.+)$", CONFIG.read_text(), re.MULTILINE)
+if DIE_AREA is None:
+    raise SystemExit(f"bump_sources.py: no DIE_AREA in {CONFIG}")
+_, _, DIE_WIDTH, DIE_HEIGHT = (float(value) for value in DIE_AREA.group(1).split())
 PITCH = 40.0
 CORE_EDGE = 1.08
 STRAP_OFFSET = 4.0

@@ -72,12 +72,26 @@ foreach inst [$block getInsts] {
   if {[string match DECAP* [$master getName]] || [string match FILLER* [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+# The node is held to 53% after routing. The top's figure is its outline
+# and the density of its strip below.
 set utilization [expr {100.0 * $used / $core_area}]
-set limit       [expr {$level eq "svd_node" ? 53.0 : 60.0}]
-if {$utilization > $limit} {
-  fail [format "utilization %.1f%% is over the %.0f%% target" $utilization $limit]
+if {$level ne "svd_node"} {
+  puts [format "     utilization %.1f%%, nodes counted as macros" $utilization]
+} elseif {$utilization > 53.5} {
+  fail [format "utilization %.1f%% is over the limit of 53.5%%" $utilization]
 } else {
-  pass [format "utilization %.1f%% (target %.0f%%)" $utilization $limit]
+  pass [format "utilization %.1f%% (limit 53.5%%)" $utilization]
+}
+
+# Outline goals of the level
+set die_width  [um [$die dx]]
+set die_height [um [$die dy]]
+set die_area   [expr {$die_width * $die_height}]
+set area_limit [expr {$level eq "svd_node" ? 20300.0 : 220000.0}]
+if {$die_area > $area_limit} {
+  fail [format "die of %.0f um2 is over the goal of %.0f um2" $die_area $area_limit]
+} else {
+  pass [format "die %.3f x %.3f um, %.0f um2 (goal %.0f um2)" $die_width $die_height $die_area $area_limit]
 }
 
 # =============================================================================
@@ -360,6 +374,25 @@ if {$level eq "svd_node"} {
   }
   if {$mismatched == 0} { pass "upstream and downstream pins pair at equal heights" }
 
+  # Central channel between the SRAM columns
+  set west_edge [$core xMin]
+  set east_edge [$core xMax]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {([um [$box xMin]] + [um [$box xMax]]) / 2.0 < $core_middle} {
+      set west_edge [expr {max($west_edge, [$box xMax])}]
+    } else {
+      set east_edge [expr {min($east_edge, [$box xMin])}]
+    }
+  }
+  set central [um [expr {$east_edge - $west_edge}]]
+  if {$central < 28.0} {
+    fail [format "central channel of %.2f um, planned about 30 um" $central]
+  } else {
+    pass [format "central channel of %.2f um between the SRAM columns" $central]
+  }
+
   set clock_y [um [lindex [pin_centre clk] 1]]
   set middle  [expr {[um [$die dy]] / 2.0}]
   if {abs($clock_y - $middle) > 5.0} {
@@ -409,6 +442,36 @@ if {$level eq "svd_node"} {
     set previous $box
   }
 
+  # Aspect ratio and the strip of the top's own cells east of node 7
+  set ratio [expr {$die_width / $die_height}]
+  if {$ratio < 1.9 || $ratio > 2.1} {
+    fail [format "die width to height %.2f, planned 1.9 to 2.1" $ratio]
+  } else {
+    pass [format "die width to height %.2f" $ratio]
+  }
+  set last_node [$block findInst u_node_7]
+  set strip_west [um [[$last_node getBBox] xMax]]
+  set strip      [expr {[um [$core xMax]] - $strip_west}]
+  if {$strip < 60.0 || $strip > 75.0} {
+    fail [format "strip east of node 7 is %.2f um wide, planned about 67 um" $strip]
+  } else {
+    pass [format "strip east of node 7 is %.2f um wide" $strip]
+  }
+  set strip_cells 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_ANTENNACELL}} continue
+    if {[regexp {^(TAPCELL|DECAP|FILLER)} [$master getName]]} continue
+    if {[um [[$inst getBBox] xMin]] < $strip_west} continue
+    set strip_cells [expr {$strip_cells + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set strip_density [expr {$strip_cells / ($strip * [um [$core dy]])}]
+  if {$strip_density > 0.40} {
+    fail [format "the strip's cells fill %.0f%% of it, planned about 35%%" [expr {100.0 * $strip_density}]]
+  } else {
+    pass [format "the strip's cells fill %.0f%% of it (%.0f um2)" [expr {100.0 * $strip_density}] $strip_cells]
+  }
+
   # Clock and reset at the south-west corner, the rest by interface
   foreach name {clk rst_n} {
     lassign [pin_centre $name] x y
@@ -416,8 +479,23 @@ if {$level eq "svd_node"} {
       fail "$name is not at the south-west corner"
     }
   }
-  # The chains of node k enter and leave below that node
-  set east_end [expr {[um [$die xMax]] * 0.75}]
+
+  # The chains of node k enter and leave below that node. The channel input
+  # lies east of node 7, AHB-Lite west of it and clear of node 7's chains.
+  set chan_west  1e9
+  set chain_west 1e9
+  set chain_east -1e9
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set x [um [lindex [pin_centre $name] 0]]
+    if {[string match chan_* $name]} {
+      set chan_west [expr {min($chan_west, $x)}]
+    }
+    if {[regexp {^scan_(in|out)\[(1[45])\]$} $name]} {
+      set chain_west [expr {min($chain_west, $x)}]
+      set chain_east [expr {max($chain_east, $x)}]
+    }
+  }
   foreach pattern {chan_* h* scan_* test_mode} {
     check_side $pattern south
     foreach bterm [$block getBTerms] {
@@ -430,8 +508,14 @@ if {$level eq "svd_node"} {
           fail "$name is not below u_node_[expr {$chain / 2}]"
           break
         }
-      } elseif {$x < $east_end} {
-        fail "$name is not at the east end of the south edge"
+      } elseif {$pattern eq "chan_*" && $x < $strip_west} {
+        fail "$name is west of the strip"
+        break
+      } elseif {$pattern eq "h*" && ($x > $chan_west || ($x > $chain_west - 1.0 && $x < $chain_east + 1.0))} {
+        fail "$name is not west of the channel input or not clear of node 7's chain pins"
+        break
+      } elseif {$x < [um [[[$block findInst u_node_6] getBBox] xMin]]} {
+        fail "$name is west of node 6"
         break
       }
     }

@@ -4,6 +4,9 @@
 
 source $::env(PROJECT_ROOT)/flow/common/pre_cts.tcl
 
+# Trunk wires run on M6 and M7
+set_wire_rc -clock -layer M6
+
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
 set row   [lindex [$block getRows] 0]
@@ -253,6 +256,25 @@ foreach iterm $gate_pins {
   set gate [$iterm getInst]
   lappend heads [build_group $gate $iterm [gate_registers $gate]]
 }
+# The reset synchronizer's flops get a short leaf of their own. Inside a
+# leaf of 24 registers they sat at the far end of its wire, with 60.2 ps of
+# clock slew at TT against the limit of 60 ps (run top-signoff-5).
+set sync_items {}
+set kept_pins  {}
+foreach iterm $register_pins {
+  if {[string match u_reset/u_reset_sync/* [[$iterm getInst] getName]]} {
+    lappend sync_items [pin_item $iterm]
+  } else {
+    lappend kept_pins $iterm
+  }
+}
+if {[llength $sync_items] == 0} {
+  error "clock_trunk: no register of u_reset/u_reset_sync on clk"
+}
+set register_pins $kept_pins
+set sync_pass [add_buffer $column_pass clock_pass_reset_sync [centre $sync_items]]
+lappend heads [build_group $sync_pass [$sync_pass findITerm A] $sync_items]
+
 # Early ungated registers (see the useful skew above) form groups of their
 # own, under pass buffers named clock_pass_early_*
 set early_items {}
@@ -336,22 +358,23 @@ puts [format "clock_trunk: %d trunk buffers; column: %d registers and %d clock g
 # =============================================================================
 # Non-default rule
 # =============================================================================
-# Double width and spacing on every trunk net up to the column buffer. The
-# placement estimate reads the rule only when every layer has it: with
-# M4 to M7 alone, the node pins read 384 ps in place of 311 ps. The
-# column's own nets keep the default: on the node, the wide rule on nets
-# that end at cell pins left an open and spacing markers (run
-# node-signoff-4).
+# Trunk nets between buffers are held to M6 and M7 at global routing
+# (pre_global_route.tcl). Their rule doubles the spacing there and keeps the
+# minimum width, the only width under 0.160 um that both the technology
+# LEF's width table and the DRC deck allow on those layers. Twice the
+# minimum broke M4.W.3 and M5.W.3 (run top-signoff-5). The last span into
+# each node pin and the reset copies' taps end on cell or block pins and
+# keep the default rule.
 set widths  {}
 set spacing {}
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] ne "ROUTING"} continue
-  lappend widths  [$layer getName] [expr {2 * [ord::dbu_to_microns [$layer getWidth]]}]
-  lappend spacing [$layer getName] [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
+foreach name {M6 M7} {
+  set layer [[ord::get_db_tech] findLayer $name]
+  lappend widths  $name [ord::dbu_to_microns [$layer getWidth]]
+  lappend spacing $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacing
 foreach net $::trunk_nets {
-  if {[string match clock_tap_* [$net getName]] || [$net getName] eq "clock_column"} continue
+  if {![string match clock_trunk_* [$net getName]]} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 

@@ -72,9 +72,9 @@ export SYNTH_MEMORY_MAX_BITS   = 8192
 # Floorplan
 # =============================================================================
 # Outline derived in the floorplan document: eight nodes at a pitch of
-# 68.160 um from x 10.08, the top's column east of them
-export DIE_AREA  = 0 0 752.000 376.000
-export CORE_AREA = 1.080 1.080 750.920 374.920
+# 75.216 um from x 10.08, the top's strip east of them
+export DIE_AREA  = 0 0 671.000 327.000
+export CORE_AREA = 1.080 1.080 669.920 325.920
 
 export MACRO_PLACEMENT_TCL  = $(TOP_FLOW)/macros.tcl
 export MACRO_PLACE_HALO     = 1 1
@@ -86,7 +86,6 @@ export SCAN_CHAINS          = clk {16 17 18} hclk {19}
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M7
 
 # =============================================================================
@@ -126,8 +125,9 @@ export CTS_SETUP_MAX_ITERATIONS = 400
 # Routing and abstract
 # =============================================================================
 export SKIP_REPORT_METRICS  = 0
-export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_rc.tcl
-export PRE_DETAIL_ROUTE_TCL = $(TOP_FLOW)/pre_detail_route.tcl
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_rc.tcl
 
 # A pass of detailed routing with a few markers left takes about 5 minutes
 # on one thread at the top; a run that has not converged after 12 passes

@@ -64,21 +64,47 @@ for {set node 0} {$node < 8} {incr node} {
   set x      [expr {0.012 + 0.048 * round(($centre - 2.0 * $step) / 0.048)}]
   set first  [expr {2 * $node}]
   set second [expr {2 * $node + 1}]
-  place_south [list "scan_in\[$first\]" "scan_in\[$second\]" "scan_out\[$first\]" "scan_out\[$second\]"] $x $step
+  set chain_west($node) $x
+  set chain_east($node) [place_south [list "scan_in\[$first\]" "scan_in\[$second\]" "scan_out\[$first\]" "scan_out\[$second\]"] $x $step]
 }
 
 # =============================================================================
-# South edge, east end: test, channel input and AHB-Lite
+# South edge, east end: channel input, test and AHB-Lite
 # =============================================================================
+# Pins are laid westward from the south-east corner in order of their
+# budget: the channel input nearest the top's strip, then the test pins,
+# then AHB-Lite, which runs on under nodes 7 and 6 past a gap left around
+# node 7's chain pins.
+set chain_keepout [list [expr {$chain_west(7) - 2.0}] [expr {$chain_east(7) + 2.0}]]
+
+proc westward_slots {x count step keepout} {
+  lassign $keepout keep_west keep_east
+  set slots {}
+  while {[llength $slots] < $count} {
+    if {$x >= $keep_west && $x <= $keep_east} {
+      set x [expr {$x - $step}]
+      continue
+    }
+    lappend slots $x
+    set x [expr {$x - $step}]
+  }
+  return $slots
+}
+
+proc place_westward {names x step keepout} {
+  set slots [lreverse [westward_slots $x [llength $names] $step $keepout]]
+  foreach name $names slot $slots {
+    place_pin -pin_name $name -layer M5 -location [list $slot 0] -pin_size {0.024 0.240} -force_to_die_boundary
+  }
+  return [expr {[lindex $slots 0] - $step}]
+}
+
 set top_chains {scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
-set count [expr {[llength [port_bits {scan_en test_mode chan_valid chan_ready chan_data
-                                      hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata
-                                      hready hreadyout hresp hrdata}]] + [llength $top_chains]}]
-set x [expr {0.012 + 0.048 * floor(($die_width - 2.0 - $count * $step) / 0.048)}]
-set x [place_south [concat scan_en test_mode $top_chains] $x $step]
-set x [place_south [port_bits {chan_valid chan_ready chan_data}] $x $step]
-set x [place_south [port_bits {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata
-                               hready hreadyout hresp hrdata}] $x $step]
+set x [expr {0.012 + 0.048 * floor(($die_width - 2.0) / 0.048)}]
+set x [place_westward [port_bits {chan_valid chan_ready chan_data}] $x $step $chain_keepout]
+set x [place_westward [concat scan_en test_mode $top_chains] $x $step $chain_keepout]
+set x [place_westward [port_bits {hclk hresetn hsel haddr htrans hwrite hsize hburst hprot hwdata
+                                  hready hreadyout hresp hrdata}] $x $step $chain_keepout]
 
 # =============================================================================
 # East edge: basis output, centred

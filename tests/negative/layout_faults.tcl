@@ -161,6 +161,37 @@ switch $::env(FAULT) {
     puts "layout_faults: [$inst getName] left PLACED"
   }
 
+  trunk_guide_m4 {
+    # The longest M6 or M7 guide of a trunk net copied onto M4, as global
+    # routing left the trunk before the layer range was set
+    set longest ""
+    set length  0
+    foreach net [$block getNets] {
+      if {![string match clock_trunk_* [$net getName]]} continue
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {M6 M7}} continue
+        set box [$guide getBox]
+        if {max([$box dx], [$box dy]) > $length} {
+          set length  [expr {max([$box dx], [$box dy])}]
+          set longest [list $net $box]
+        }
+      }
+    }
+    if {$longest eq ""} {
+      error "layout_faults: no trunk net has a guide on M6 or M7"
+    }
+    lassign $longest net box
+    odb::dbGuide_create $net [[ord::get_db_tech] findLayer M4] $box
+    puts "layout_faults: guide of [$net getName] copied onto M4, [expr {$length / double($units)}] um"
+  }
+
+  top_die_wide {
+    # The die 30 um wider than its outline goal allows
+    set die [$block getDieArea]
+    $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {int([$die xMax] + 30 * $units)}] [$die yMax]]
+    puts "layout_faults: die widened to [expr {[[$block getDieArea] dx] / double($units)}] um"
+  }
+
   default {
     error "layout_faults: no fault named $::env(FAULT)"
   }

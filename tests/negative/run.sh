@@ -11,6 +11,8 @@ cd "$root"
 node_final=${NODE_FINAL:-build/flow/results/asap7/svd_node/base_eco}
 top_final=${TOP_FINAL:-build/flow/results/asap7/svd_top/base_vt}
 node_placed=${NODE_PLACED_ODB:-build/flow/results/asap7/svd_node/base/3_place.odb}
+top_placed=${TOP_PLACED_ODB:-build/flow/results/asap7/svd_top/base/3_place.odb}
+top_routed_global=${TOP_GRT_ODB:-build/flow/results/asap7/svd_top/base/5_1_grt.odb}
 work=${NEGATIVE_WORK:-build/negative}
 selected=${NEGATIVE_CASES:-}
 slow=${NEGATIVE_SLOW:-0}
@@ -278,6 +280,23 @@ case_floorplan_missing() {
   floorplan_check '^FAIL CHECK_CONFIG names' $node_placed $folder/absent.mk
 }
 
+case_floorplan_top_die() {
+  need $top_placed || return 1
+  layout_fault top_die_wide $top_placed $folder/svd_top.odb || return 1
+  expect '^FAIL die of [0-9]+ um2 is over the goal' env CHECK_LEVEL=svd_top CHECK_ODB=$folder/svd_top.odb \
+    CHECK_CONFIG=flow/top/config.mk openroad -exit -no_init scripts/check_floorplan.tcl
+}
+
+# =============================================================================
+# Trunk layers
+# =============================================================================
+case_trunk_layers() {
+  need $top_routed_global || return 1
+  layout_fault trunk_guide_m4 $top_routed_global $folder/svd_top.odb || return 1
+  printf 'read_db %s\nsource %s\n' $folder/svd_top.odb flow/top/trunk_layers.tcl > $folder/check.tcl
+  expect '^trunk_layers: clock_trunk_[0-9]+ runs on M4' openroad -exit -no_init $folder/check.tcl
+}
+
 placed_check() {
   expect "$1" env CHECK_ODB=$2 openroad -exit -no_init scripts/check_placed.tcl
 }
@@ -336,6 +355,7 @@ cases=(figures-channel figures-utilization figures-slvt figures-missing
        scan-node-open scan-node-enable scan-top-swapped scan-missing
        reset-core reset-fabric reset-missing
        floorplan-macro floorplan-clock-pin floorplan-layer floorplan-chain floorplan-missing
+       floorplan-top-die trunk-layers
        placed-supply placed-off-site placed-macro placed-missing
        flat-missing)
 if [[ $slow == 1 || " $selected " == *" flat-scan-inputs "* ]]; then
