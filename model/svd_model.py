@@ -15,6 +15,10 @@ ENTRY_COUNT = USER_COUNT * COLUMN_COUNT
 UNIT_MANTISSA = 0x7FFF
 PIVOT_LIMIT = 1 << 22
 
+# Basis write-back rules, the frozen one and the late change
+TRUNCATION = "truncation"
+HALF_EVEN = "half_even"
+
 
 # -----------------------------------------------------------------------------
 # Integer arithmetic
@@ -28,6 +32,17 @@ def sat(value, width):
 
 def rnd(value, shift):
     return (value + (1 << (shift - 1))) >> shift
+
+
+def rnd_even(value, shift):
+    if shift == 0:
+        return value
+    kept = value >> shift
+    remainder = value - (kept << shift)
+    half = 1 << (shift - 1)
+    if remainder > half or (remainder == half and kept & 1):
+        kept += 1
+    return kept
 
 
 def bitlen(value):
@@ -505,7 +520,56 @@ def parse_factor_beats(beats):
 # Phase C and basis write-back
 # -----------------------------------------------------------------------------
 
-def phase_c(z, factor, statistics=None):
+def count_event(statistics, name):
+    if statistics is not None:
+        statistics[name] = statistics.get(name, 0) + 1
+
+
+def write_back_truncated(accumulator, shift, statistics):
+    shifted = cshift(accumulator, shift)
+
+    # Truncation keeps the low 16 bits, so 1.0 and above wrap
+    if csat(shifted, 16) != shifted:
+        count_event(statistics, "basis_wraps")
+    return (from_field(shifted[0], 16), from_field(shifted[1], 16))
+
+
+def write_back_rounded_part(part, shift, statistics):
+    truncated = part >> shift
+    rounded = rnd_even(part, shift)
+    tie = shift > 0 and part - (truncated << shift) == 1 << (shift - 1)
+
+    # Ties by sign and by parity of the truncated value
+    if tie:
+        sign = "negative" if part < 0 else "positive"
+        parity = "odd" if truncated & 1 else "even"
+        count_event(statistics, "tie_%s_%s" % (sign, parity))
+
+    # Limits of Q1.15, with ties that reach them
+    if rounded > (1 << 15) - 1:
+        count_event(statistics, "saturated_high")
+        if truncated == (1 << 15) - 1:
+            count_event(statistics, "rounded_into_saturation")
+            if tie:
+                count_event(statistics, "tie_at_positive_limit")
+    if rounded == -(1 << 15):
+        count_event(statistics, "most_negative_rounded")
+        if tie:
+            count_event(statistics, "tie_at_negative_limit")
+    if rounded < -(1 << 15):
+        count_event(statistics, "most_negative_saturated")
+    return sat(rounded, 16)
+
+
+def write_back_rounded(accumulator, shift, statistics):
+    return tuple(write_back_rounded_part(part, shift, statistics) for part in accumulator)
+
+
+WRITE_BACK = {TRUNCATION: write_back_truncated, HALF_EVEN: write_back_rounded}
+
+
+def phase_c(z, factor, statistics=None, rounding=TRUNCATION):
+    write_back = WRITE_BACK[rounding]
     scaled = scale_columns(z, factor.exponents)
     basis = zero_matrix(USER_COUNT, COLUMN_COUNT)
     for user in range(USER_COUNT):
@@ -516,12 +580,7 @@ def phase_c(z, factor, statistics=None):
             accumulator = (0, 0)
             for i in range(COLUMN_COUNT):
                 accumulator = cadd(accumulator, cmul(scaled[user][i], factor.f[i][j]))
-            shifted = cshift(accumulator, factor.shift)
-
-            # Truncation keeps the low 16 bits, so 1.0 and above wrap
-            if statistics is not None and csat(shifted, 16) != shifted:
-                statistics["basis_wraps"] = statistics.get("basis_wraps", 0) + 1
-            basis[user][j] = (from_field(shifted[0], 16), from_field(shifted[1], 16))
+            basis[user][j] = write_back(accumulator, factor.shift, statistics)
     return basis
 
 
@@ -550,7 +609,7 @@ def count_factor_limits(statistics, factor):
                 statistics["f_real_low"] = statistics.get("f_real_low", 0) + 1
 
 
-def chain_iteration(rows, exponents, reference, basis, statistics=None):
+def chain_iteration(rows, exponents, reference, basis, statistics=None, rounding=TRUNCATION):
     """One iteration of one group through all eight nodes, the orthonormalizer and phase C."""
     summed = zero_matrix(USER_COUNT, COLUMN_COUNT)
     node_results = []
@@ -564,7 +623,7 @@ def chain_iteration(rows, exponents, reference, basis, statistics=None):
         count_saturation(statistics, "z_saturated", summed, 32)
         node_results.append({"ym": ym, "partial": partial, "upstream": upstream, "output": summed})
     factor = orthonormalize(summed)
-    new_basis = phase_c(summed, factor, statistics)
+    new_basis = phase_c(summed, factor, statistics, rounding)
     count_factor_limits(statistics, factor)
     if statistics is not None:
         statistics["deficient_columns"] = statistics.get("deficient_columns", 0) + bin(factor.deficient).count("1")
@@ -572,9 +631,9 @@ def chain_iteration(rows, exponents, reference, basis, statistics=None):
     return {"nodes": node_results, "z": summed, "factor": factor, "basis": new_basis}
 
 
-def group_iteration(channel, group, basis, statistics=None):
+def group_iteration(channel, group, basis, statistics=None, rounding=TRUNCATION):
     return chain_iteration(channel.mantissa[group], channel.exponent[group], channel.reference[group],
-                           basis, statistics)
+                           basis, statistics, rounding)
 
 
 class TrackerResult:
@@ -588,7 +647,7 @@ class TrackerResult:
         self.statistics = {}
 
 
-def run_tracker(groups, iterations, slots):
+def run_tracker(groups, iterations, slots, rounding=TRUNCATION):
     if not 1 <= groups <= GROUP_COUNT or not 1 <= iterations <= 15:
         raise ValueError("GROUPS %d or ITERS %d out of range" % (groups, iterations))
     result = TrackerResult()
@@ -601,7 +660,7 @@ def run_tracker(groups, iterations, slots):
         # Passes in group order, each from the basis the previous one left
         for _ in range(iterations):
             for group in range(groups):
-                iteration = group_iteration(channel, group, basis[group], result.statistics)
+                iteration = group_iteration(channel, group, basis[group], result.statistics, rounding)
                 basis[group] = iteration["basis"]
                 factor[group] = iteration["factor"]
 
