@@ -6,7 +6,7 @@ PYTHON    ?= python3
 SIGNOFF   ?= signoff
 JOBS      ?= 8
 
-.PHONY: all ci ci-function ci-flow signoff-node signoff-top scan-shift-node scan-shift-top reset-four-state lint model cases bench bench-node check-floorplan early signoff clean
+.PHONY: all ci ci-function ci-flow signoff-node signoff-top scan-shift-node scan-shift-top reset-four-state lint model cases cases-eco bench bench-node check-floorplan early signoff clean
 
 all: node-place top-place
 
@@ -36,6 +36,13 @@ cases:
 	SVD_CASE_ROOT=build/cases $(PYTHON) model/gen_cases.py
 	SVD_CASE_ROOT=build/cases $(PYTHON) model/unit_vectors.py
 	diff -r -x README.rst build/cases tests/cases
+
+# Cases of the rounded basis write-back, kept apart from the frozen bench's
+cases-eco:
+	rm -rf build/cases_eco
+	mkdir -p build/cases_eco
+	SVD_ECO_CASE_ROOT=build/cases_eco $(PYTHON) model/gen_cases_eco.py
+	diff -r -x README.rst build/cases_eco tests/cases_eco
 
 # -----------------------------------------------------------------------------
 # Function sign-off groups
@@ -192,7 +199,7 @@ ci:
 	$(MAKE) --no-print-directory --output-sync=line -j2 ci-function ci-flow
 
 ci-function:
-	$(MAKE) model cases reset-four-state
+	$(MAKE) model cases cases-eco reset-four-state
 	$(MAKE) bench bench-node JOBS=6
 
 # The top's synthesis needs no node view, so it runs beside the node's

@@ -11,6 +11,7 @@ import float_reference
 import svd_model
 
 CASE_ROOT = os.environ.get("SVD_CASE_ROOT", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases"))
+CASE_ROUNDING = svd_model.TRUNCATION
 MANTISSA_RMS_LOG2 = 10
 
 
@@ -140,7 +141,7 @@ def write_case(name, groups, iterations, slots):
     """Runs the model on the ordered slots, writes the case and prints subspace errors."""
     folder = os.path.join(CASE_ROOT, name)
     os.makedirs(folder, exist_ok=True)
-    result = svd_model.run_tracker(groups, iterations, slots)
+    result = svd_model.run_tracker(groups, iterations, slots, CASE_ROUNDING)
     write_lines(os.path.join(folder, "chan.hex"), ["%032x" % beat for slot in slots for beat in slot])
     write_lines(os.path.join(folder, "expect.hex"), [svd_model.expected_line(g, b) for g, b in result.beats])
     write_lines(os.path.join(folder, "config.hex"), ["%x" % groups, "%x" % iterations, "%x" % len(slots)])

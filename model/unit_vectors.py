@@ -199,7 +199,7 @@ def check_ortho(folder=ORTHO_FOLDER):
 # Node groups
 # -----------------------------------------------------------------------------
 
-def node_groups():
+def node_groups(rounding=svd_model.TRUNCATION):
     """Each item is (group, node, rows, exponents, basis, upstream offset)."""
     generator = numpy.random.default_rng(2002)
     items = []
@@ -212,7 +212,7 @@ def node_groups():
         exponents = [exponent for exponent, _ in quantized]
         basis = svd_model.cold_basis()
         for _ in range(3):
-            basis = svd_model.chain_iteration(rows, exponents, max(exponents), basis)["basis"]
+            basis = svd_model.chain_iteration(rows, exponents, max(exponents), basis, rounding=rounding)["basis"]
         items.append((index, index, rows, exponents, basis, None))
 
     # Extreme exponent spread and a cold basis
@@ -247,9 +247,9 @@ def node_groups():
 NODE_FILES = ("node", "command", "chan", "basis", "ym", "zin", "zout", "zsum", "factor", "vnew")
 
 
-def node_vectors(group, node, rows, exponents, basis, offset):
+def node_vectors(group, node, rows, exponents, basis, offset, rounding=svd_model.TRUNCATION):
     reference = max(exponents)
-    iteration = svd_model.chain_iteration(rows, exponents, reference, basis)
+    iteration = svd_model.chain_iteration(rows, exponents, reference, basis, rounding=rounding)
     stage = iteration["nodes"][node]
     upstream = stage["upstream"]
     if offset is not None:
@@ -271,19 +271,19 @@ def node_vectors(group, node, rows, exponents, basis, offset):
     }
 
 
-def write_node():
-    os.makedirs(NODE_FOLDER, exist_ok=True)
+def write_node(folder=NODE_FOLDER, rounding=svd_model.TRUNCATION):
+    os.makedirs(folder, exist_ok=True)
     files = {name: [] for name in NODE_FILES}
-    items = node_groups()
+    items = node_groups(rounding)
     for item in items:
-        for name, lines in node_vectors(*item).items():
+        for name, lines in node_vectors(*item, rounding=rounding).items():
             files[name].extend(lines)
     for name, lines in files.items():
-        gen_cases.write_lines(os.path.join(NODE_FOLDER, name + ".hex"), lines)
+        gen_cases.write_lines(os.path.join(folder, name + ".hex"), lines)
     print("node: %d groups" % len(items))
 
 
-def check_node(folder=NODE_FOLDER):
+def check_node(folder=NODE_FOLDER, rounding=svd_model.TRUNCATION):
     """Recomputes the node's results from its own inputs in the folder."""
     files = {name: read_lines(os.path.join(folder, name + ".hex")) for name in NODE_FILES}
     count = len(files["node"])
@@ -306,7 +306,7 @@ def check_node(folder=NODE_FOLDER):
         output = svd_model.reduce_add(upstream, partial)
         z = svd_model.parse_z_beats([int(line, 16) for line in files["zsum"][32 * index:32 * index + 32]])
         factor = svd_model.parse_factor_beats([int(line, 16) for line in files["factor"][3 * index:3 * index + 3]])
-        new_basis = svd_model.phase_c(z, factor)
+        new_basis = svd_model.phase_c(z, factor, rounding=rounding)
         checks = (
             ("ym", format_ym_lines(ym), 16),
             ("zout", hex_lines(svd_model.format_partial_beats(output)), 16),

@@ -1,0 +1,182 @@
+# -----------------------------------------------------------------------------
+# gen_cases_eco.py : test cases of the rounded basis write-back
+# -----------------------------------------------------------------------------
+
+import os
+import sys
+
+import numpy
+
+import gen_cases
+import svd_model
+import unit_vectors
+
+ECO_ROOT = os.environ.get("SVD_ECO_CASE_ROOT", os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases_eco"))
+FROZEN_TRACKER_CASES = ("workload", "one_group", "exponent_spread", "deficient", "short", "descending", "full_scale",
+                        "ym_limit")
+SEARCH_LIMIT = 20000
+
+# Write-back events that each directed case is made to reach, with the count
+# that its search collects
+DIRECTED_GOALS = {
+    "ties": {"tie_positive_even": 2, "tie_positive_odd": 2, "tie_negative_even": 2, "tie_negative_odd": 2},
+    "saturation": {"rounded_into_saturation": 2, "tie_at_positive_limit": 1, "saturated_high": 4},
+    "most_negative": {"most_negative_rounded": 2, "tie_at_negative_limit": 1, "most_negative_saturated": 1},
+}
+
+DRIFT_GROUPS = 4
+DRIFT_ITERATIONS = 15
+DRIFT_SLOTS = 8
+DRIFT_SINGULAR_VALUES = (1.0, 0.6, 0.36, 0.22)
+
+
+# -----------------------------------------------------------------------------
+# Directed groups
+# -----------------------------------------------------------------------------
+
+PHASES = ((1, 0), (0, 1), (-1, 0), (0, -1))
+
+
+def power_of_two_entry(generator):
+    """An odd multiple of a power of two below 2048 on one axis."""
+    magnitude = int(generator.choice([1, 3, 5, 7])) << int(generator.integers(0, 9))
+    while magnitude > 2047:
+        magnitude >>= 1
+    real, imag = PHASES[int(generator.integers(0, 4))]
+    return (real * magnitude, imag * magnitude)
+
+
+def paired_rows(generator):
+    """Rows in which user j meets only user j + 4, on two antennas of their own.
+
+    The cold start then gives Z a column j with entries in rows j and j + 4
+    only, the columns are orthogonal, the factor is diagonal, and every
+    write-back value is Zs_uj f_jj >>> sh. Entries that are odd multiples of
+    powers of two leave many trailing zeros in that product, so ties and
+    values next to 1.0 in magnitude are frequent.
+    """
+    rows = [(0, [(0, 0)] * svd_model.USER_COUNT) for _ in range(svd_model.ANTENNA_COUNT)]
+    for column in range(svd_model.COLUMN_COUNT):
+        for antenna in (8 * column + 2, 8 * column + 5):
+            row = [(0, 0)] * svd_model.USER_COUNT
+            row[column] = power_of_two_entry(generator)
+            if generator.random() < 0.8:
+                row[column + 4] = power_of_two_entry(generator)
+            rows[antenna] = (0, row)
+    return rows
+
+
+def cold_start_events(slot_rows):
+    statistics = {}
+    rows = [row for _, row in slot_rows]
+    exponents = [exponent for exponent, _ in slot_rows]
+    svd_model.chain_iteration(rows, exponents, max(exponents), svd_model.cold_basis(), statistics,
+                              svd_model.HALF_EVEN)
+    return statistics
+
+
+def search_groups(seed, goals):
+    """Candidate groups in a fixed order, each kept where it adds an event still short of its goal."""
+    generator = numpy.random.default_rng(seed)
+    collected = {name: 0 for name in goals}
+    groups = []
+    for _ in range(SEARCH_LIMIT):
+        candidate = paired_rows(generator)
+        events = cold_start_events(candidate)
+        if any(events.get(name, 0) and collected[name] < goal for name, goal in goals.items()):
+            groups.append(candidate)
+            for name in goals:
+                collected[name] += events.get(name, 0)
+        if all(collected[name] >= goal for name, goal in goals.items()):
+            return groups
+    raise RuntimeError("search %d stopped short of its goals: %s" % (seed, collected))
+
+
+def write_directed_case(name, seed):
+    groups = search_groups(seed, DIRECTED_GOALS[name])
+    slot_rows = [gen_cases.zero_rows() for _ in range(svd_model.GROUP_COUNT)]
+    slot_rows[:len(groups)] = groups
+
+    # The second slot repeats the first, so the rounded basis feeds phase A
+    slot = gen_cases.slot_beats(slot_rows)
+    result = gen_cases.write_case(name, len(groups), 1, [slot, slot])
+    print_events(name, result.statistics)
+
+
+def print_events(name, statistics):
+    names = sorted(key for key in statistics if key.startswith(("tie_", "saturated_", "rounded_", "most_negative")))
+    print("    %s write-back events: %s" % (name, ", ".join("%s %d" % (key, statistics[key]) for key in names)
+                                            or "none"))
+
+
+# -----------------------------------------------------------------------------
+# Drift on a static channel
+# -----------------------------------------------------------------------------
+
+def designed_group(generator):
+    """Rank four with well separated singular values, so that the cold start converges within one slot."""
+    shape = (svd_model.ANTENNA_COUNT, svd_model.COLUMN_COUNT)
+    left, _ = numpy.linalg.qr(generator.standard_normal(shape) + 1j * generator.standard_normal(shape))
+    shape = (svd_model.USER_COUNT, svd_model.COLUMN_COUNT)
+    right, _ = numpy.linalg.qr(generator.standard_normal(shape) + 1j * generator.standard_normal(shape))
+    h = left @ numpy.diag(DRIFT_SINGULAR_VALUES) @ right.conj().T
+    return gen_cases.quantize_matrix(h * 2.0 ** generator.uniform(13.0, 16.0))
+
+
+def basis_drift(result, groups, slot):
+    """Largest change of an I or Q part, in LSB, from the first slot's basis to that of the given slot."""
+    first = result.bases[0]
+    later = result.bases[slot]
+    return max(abs(later[group][user][column][part] - first[group][user][column][part])
+               for group in range(groups) for user in range(svd_model.USER_COUNT)
+               for column in range(svd_model.COLUMN_COUNT) for part in range(2))
+
+
+def case_drift():
+    generator = numpy.random.default_rng(1104)
+    slot_rows = [designed_group(generator) for _ in range(svd_model.GROUP_COUNT)]
+    slots = [gen_cases.slot_beats(slot_rows)] * DRIFT_SLOTS
+    rounded = gen_cases.write_case("drift", DRIFT_GROUPS, DRIFT_ITERATIONS, slots)
+    truncated = svd_model.run_tracker(DRIFT_GROUPS, DRIFT_ITERATIONS, slots, svd_model.TRUNCATION)
+    print_events("drift", rounded.statistics)
+    for rounding, result in ((svd_model.HALF_EVEN, rounded), (svd_model.TRUNCATION, truncated)):
+        print("    drift by slot, %-10s %s LSB" % (rounding, " ".join("%3d" % basis_drift(result, DRIFT_GROUPS, slot)
+                                                                    for slot in range(DRIFT_SLOTS))))
+    print("FIGURE writeback_drift_lsb %d" % basis_drift(rounded, DRIFT_GROUPS, -1))
+    print("FIGURE writeback_drift_truncation_lsb %d" % basis_drift(truncated, DRIFT_GROUPS, -1))
+
+
+# -----------------------------------------------------------------------------
+# Cases
+# -----------------------------------------------------------------------------
+
+def case_frozen_tracker_cases():
+    gen_cases.main(FROZEN_TRACKER_CASES)
+
+
+def case_node():
+    unit_vectors.write_node(os.path.join(ECO_ROOT, "node"), svd_model.HALF_EVEN)
+    print("node: rounded write-back")
+
+
+CASES = {
+    "frozen": case_frozen_tracker_cases,
+    "node": case_node,
+    "ties": lambda: write_directed_case("ties", 1101),
+    "saturation": lambda: write_directed_case("saturation", 1102),
+    "most_negative": lambda: write_directed_case("most_negative", 1103),
+    "drift": case_drift,
+}
+
+
+def main(names):
+    gen_cases.CASE_ROOT = ECO_ROOT
+    gen_cases.CASE_ROUNDING = svd_model.HALF_EVEN
+    for name in names or CASES:
+        if name not in CASES:
+            sys.exit("unknown case %s, known: %s" % (name, " ".join(CASES)))
+        CASES[name]()
+
+
+if __name__ == "__main__":
+    main(sys.argv[1:])
