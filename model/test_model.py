@@ -10,6 +10,7 @@ import numpy
 
 import float_reference
 import gen_cases
+import gen_cases_eco
 import svd_model
 import unit_vectors
 
@@ -20,12 +21,22 @@ ORTHONORMALITY_LIMIT_LSB = 12.0
 SUBSPACE_LIMIT = 1e-3
 CONVERGENCE_ITERATIONS = 15
 
+ECO_TRACKER_CASES = TRACKER_CASES + ("ties", "saturation", "most_negative", "drift")
+
 # Limits that a case is made to reach, as model statistics
 CASE_REACHES = {
-    "deficient": "f_real_low",
-    "full_scale": "z_saturated",
-    "ym_limit": "ym_saturated",
+    "deficient": ["f_real_low"],
+    "full_scale": ["z_saturated"],
+    "ym_limit": ["ym_saturated"],
 }
+
+# Under the rounded write-back, ym_limit no longer wraps a column to -1-1j
+ECO_CASE_REACHES = {
+    "deficient": ["f_real_low"],
+    "full_scale": ["z_saturated"],
+}
+for name, goals in gen_cases_eco.DIRECTED_GOALS.items():
+    ECO_CASE_REACHES[name] = list(goals)
 
 failures = []
 
@@ -114,6 +125,34 @@ def test_ortho_tiny():
 
 
 # -----------------------------------------------------------------------------
+# Rounded write-back
+# -----------------------------------------------------------------------------
+
+def test_rounding():
+    # Values in LSB of Q1.15 at sh 13, each with the result of the new rule
+    shift = 13
+    values = (
+        (2.5, 2), (3.5, 4), (-2.5, -2), (-3.5, -4), (0.5, 0), (-0.5, 0), (2.5 + 2 ** -13, 3), (-2.5 - 2 ** -13, -3),
+        (32766.5, 32766), (32767.4, 32767), (32767.5, 32767), (32768.0, 32767), (40000.0, 32767),
+        (-32767.4, -32767), (-32767.5, -32768), (-32768.0, -32768), (-32768.5, -32768), (-32769.5, -32768),
+        (-50000.0, -32768),
+    )
+    results = [svd_model.write_back_rounded_part(int(value * 2 ** shift), shift, None) for value, _ in values]
+    wrong = ["%s gives %d" % (value, result) for (value, expected), result in zip(values, results) if result != expected]
+    check(not wrong, "rounded write-back of %d values by hand: %s" % (len(values), ", ".join(wrong) or "all match"))
+
+    # The diagonal Z of the tiny orthonormalizer test gives 32765.5, kept as 32765 by truncation and raised to 32766
+    z = svd_model.zero_matrix(8, 4)
+    for j in range(4):
+        z[j][j] = (1 << 20, 0)
+    factor = svd_model.orthonormalize(z)
+    truncated = svd_model.phase_c(z, factor)
+    rounded = svd_model.phase_c(z, factor, rounding=svd_model.HALF_EVEN)
+    check(truncated[0][0] == (32765, 0) and rounded[0][0] == (32766, 0) and rounded[1][0] == (0, 0),
+          "diagonal Z basis 32765 truncated and 32766 rounded")
+
+
+# -----------------------------------------------------------------------------
 # Reciprocal square root
 # -----------------------------------------------------------------------------
 
@@ -175,24 +214,25 @@ def test_convergence():
 # Stored cases
 # -----------------------------------------------------------------------------
 
-def check_case(folder):
+def check_case(folder, rounding=svd_model.TRUNCATION, reaches=CASE_REACHES):
     name = os.path.basename(os.path.normpath(folder))
+    label = name if rounding == svd_model.TRUNCATION else "%s (%s)" % (name, rounding)
     try:
         config = [int(line, 16) for line in unit_vectors.read_lines(os.path.join(folder, "config.hex"))]
         chan = unit_vectors.read_lines(os.path.join(folder, "chan.hex"))
         expect = unit_vectors.read_lines(os.path.join(folder, "expect.hex"))
     except (OSError, ValueError) as error:
-        check(False, "case %s unreadable: %s" % (name, error))
+        check(False, "case %s unreadable: %s" % (label, error))
         return
     groups, iterations, slot_count = config
     widths_ok = all(len(line) == 32 for line in chan) and all(len(line) == 34 for line in expect)
-    check(len(chan) == slot_count * svd_model.SLOT_BEATS and widths_ok, "case %s line counts and widths" % name)
+    check(len(chan) == slot_count * svd_model.SLOT_BEATS and widths_ok, "case %s line counts and widths" % label)
     beats = [int(line, 16) for line in chan]
     slots = [beats[index:index + svd_model.SLOT_BEATS] for index in range(0, len(beats), svd_model.SLOT_BEATS)]
     try:
-        result = svd_model.run_tracker(groups, iterations, slots)
+        result = svd_model.run_tracker(groups, iterations, slots, rounding)
     except ValueError as error:
-        check(False, "case %s rejected by the model: %s" % (name, error))
+        check(False, "case %s rejected by the model: %s" % (label, error))
         return
     computed = [svd_model.expected_line(group, beat) for group, beat in result.beats]
     mismatches = [index for index in range(max(len(computed), len(expect)))
@@ -203,15 +243,15 @@ def check_case(folder):
         detail = ", first at line %d: file %s model %s" % (
             first + 1, expect[first] if first < len(expect) else "none",
             computed[first] if first < len(computed) else "none")
-    check(not mismatches, "case %s: %d expected beats, %d differ%s" % (name, len(expect), len(mismatches), detail))
-    if name in CASE_REACHES:
-        reached = result.statistics.get(CASE_REACHES[name], 0)
-        check(reached > 0, "case %s reaches %s %d times" % (name, CASE_REACHES[name], reached))
+    check(not mismatches, "case %s: %d expected beats, %d differ%s" % (label, len(expect), len(mismatches), detail))
+    for event in reaches.get(name, []):
+        reached = result.statistics.get(event, 0)
+        check(reached > 0, "case %s reaches %s %d times" % (label, event, reached))
 
 
-def test_cases(folders):
+def test_cases(folders, rounding=svd_model.TRUNCATION, reaches=CASE_REACHES):
     for folder in folders:
-        check_case(folder)
+        check_case(folder, rounding, reaches)
 
 
 def test_unit_vectors():
@@ -219,22 +259,32 @@ def test_unit_vectors():
     check(count > 0 and not errors, "ortho vectors: %d groups, %s" % (count, errors[:3] or "all match"))
     count, errors = unit_vectors.check_node()
     check(count > 0 and not errors, "node vectors: %d groups, %s" % (count, errors[:3] or "all match"))
+    count, errors = unit_vectors.check_node(os.path.join(gen_cases_eco.ECO_ROOT, "node"), svd_model.HALF_EVEN)
+    check(count > 0 and not errors, "rounded node vectors: %d groups, %s" % (count, errors[:3] or "all match"))
 
 
 def main(arguments):
+    usage = "usage: test_model.py [--cases FOLDER ... | --rounded-cases FOLDER ...]"
     if arguments[:1] == ["--cases"]:
         if len(arguments) < 2:
-            sys.exit("usage: test_model.py [--cases FOLDER ...]")
+            sys.exit(usage)
         test_cases(arguments[1:])
+    elif arguments[:1] == ["--rounded-cases"]:
+        if len(arguments) < 2:
+            sys.exit(usage)
+        test_cases(arguments[1:], svd_model.HALF_EVEN, ECO_CASE_REACHES)
     elif arguments:
-        sys.exit("usage: test_model.py [--cases FOLDER ...]")
+        sys.exit(usage)
     else:
         test_beats()
         test_node_tiny()
         test_ortho_tiny()
         test_rsqrt()
         test_convergence()
+        test_rounding()
         test_cases([os.path.join(gen_cases.CASE_ROOT, name) for name in TRACKER_CASES])
+        test_cases([os.path.join(gen_cases_eco.ECO_ROOT, name) for name in ECO_TRACKER_CASES], svd_model.HALF_EVEN,
+                   ECO_CASE_REACHES)
         test_unit_vectors()
     print("%d failures" % len(failures))
     sys.exit(1 if failures else 0)
