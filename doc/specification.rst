@@ -617,3 +617,118 @@ to rtl/ needs a reason from a timing or sign-off report, a review finding or
 a failing test, and its commit names that reason. The late change of the
 basis write-back is made as an ECO on the frozen design's database, with its
 RTL as a patch applied to a copy.
+
+14 Late change: rounded basis write-back
+========================================
+
+The late change replaces the truncation of the basis write-back by rounding
+half to even with saturation. Truncation lowers every stored part by half an
+LSB on average, and over many warm-started slots this bias turns the basis
+away from the place where the exact iteration would hold it. The change is
+made as an ECO on the frozen node (section 13).
+
+14.1 Rule
+---------
+
+Phase C forms Cacc_uj and takes sh from the factor as in section 3.6. The
+frozen write-back keeps bits sh + 15 down to sh of each part of Cacc_uj,
+which is the truncated value Cacc_uj >>> sh taken modulo 2^16. The new
+write-back cuts at the same bit sh and treats the I and Q parts separately.
+For each part x,
+
+    q = x >>> sh
+
+    r = x - q x 2^sh                                 (0 <= r < 2^sh)
+
+    n = q + 1 where r > 2^(sh-1), or where r = 2^(sh-1) and q is odd,
+    and n = q otherwise
+
+    V'_uj = sat16(n)
+
+A value exactly halfway between two codes therefore goes to the even one. In
+bits of x, n = q + 1 where bit sh - 1 is set and either bit sh or a bit below
+sh - 1 is set. The factor gives sh from 12 to 20 (section 3.4), so bit
+sh - 1 always exists.
+
+The saturation follows the rounding and clamps n to the range -32768 to
+32767, so every part of 32767.5 LSB or more is stored as 0x7FFF. The most
+negative code 0x8000 (-1.0) is a valid result. A part that rounds to -32768
+is stored as 0x8000, and so is every part that rounds below it. No result
+wraps.
+
+The following table gives examples under both rules, with the value
+x / 2^sh in LSB of Q1.15.
+
+==========  ===================  ===================
+x / 2^sh    Truncation (frozen)  New rule
+==========  ===================  ===================
+2.5         2                    2
+3.5         3                    4
+-2.5        -3                   -2
+-3.5        -4                   -4
+32767.5     32767 (0x7FFF)       32767 (0x7FFF)
+32768.25    -32768 (0x8000)      32767 (0x7FFF)
+-32767.5    -32768 (0x8000)      -32768 (0x8000)
+-32768.5    32767 (0x7FFF)       -32768 (0x8000)
+-32769.5    32766 (0x7FFE)       -32768 (0x8000)
+==========  ===================  ===================
+
+14.2 Unchanged behaviour
+------------------------
+
+The rule applies to every use of the new basis. That is the word written to
+the basis store, and the rows that phase A takes from the write-back where
+c_group equals ab_group (section 5.4). A deficient column is still written as
+the unit vector of section 3.6, and a cold start still loads the unit matrix.
+Neither is rounded.
+
+Everything else stays as specified for the frozen design. The number formats,
+the computation of Cacc_uj and sh, the beat formats and the node's ports are
+unchanged. Basis words are written and read out in the same cycles as
+before, so the latency and throughput of section 10 hold. No other unit
+changes.
+
+Because no column wraps, the path of section 3.2 that drives Ym to its limit
+no longer occurs. Under the new rule the second slot of the case ym_limit
+saturates basis entries at both limits instead, and Ym stays below its limit
+in every case.
+
+14.3 Drift on a static channel
+------------------------------
+
+On a static channel the exact iteration holds a converged basis fixed except
+for the phase of each column, which no iteration corrects, so rounding errors
+add up in the phases. Under truncation every error has the same sign on
+average and the basis turns steadily. Under the new rule the errors have no
+bias and largely cancel.
+
+The case drift runs four groups of a static channel of rank four for eight
+slots with ITERS 15. Its generator prints ``FIGURE writeback_drift_lsb``,
+the largest difference in LSB between the basis read out in the first slot
+and the one read out in the last slot, over the I and Q parts of every entry
+of every active group. The same figure under truncation is printed as
+``FIGURE writeback_drift_truncation_lsb``. The figure follows from the
+expected basis beats, so a testbench that passes the case finds the same
+value. Both are given in the following table, with the figure after each
+slot.
+
+================================  =====  =================================
+Figure                            Value  After slots 0 to 7
+================================  =====  =================================
+writeback_drift_lsb               9      0, 5, 5, 8, 8, 10, 9, 9
+writeback_drift_truncation_lsb    90     0, 13, 24, 38, 47, 60, 73, 90
+================================  =====  =================================
+
+Truncation moves the basis by about 13 LSB in every slot of 15 iterations,
+while the new rule keeps it within 10 LSB of the first slot's basis.
+
+14.4 Verification
+-----------------
+
+The reference model takes the rule as an option, with truncation for the
+frozen cases. The cases of the new rule are kept apart from the frozen ones,
+so the frozen testbench never reads them (Midships-SVD test cases of the late
+change). They repeat every frozen tracker case and the node vectors with the
+bases of the new rule. Directed cases add ties of both signs and both
+parities of q, values that round up into saturation, values at and below the
+most negative code, and the drift case.
