@@ -40,8 +40,6 @@ PHASES = ((1, 0), (0, 1), (-1, 0), (0, -1))
 def power_of_two_entry(generator):
     """An odd multiple of a power of two below 2048 on one axis."""
     magnitude = int(generator.choice([1, 3, 5, 7])) << int(generator.integers(0, 9))
-    while magnitude > 2047:
-        magnitude >>= 1
     real, imag = PHASES[int(generator.integers(0, 4))]
     return (real * magnitude, imag * magnitude)
 
@@ -49,11 +47,9 @@ def power_of_two_entry(generator):
 def paired_rows(generator):
     """Rows in which user j meets only user j + 4, on two antennas of their own.
 
-    The cold start then gives Z a column j with entries in rows j and j + 4
-    only, the columns are orthogonal, the factor is diagonal, and every
-    write-back value is Zs_uj f_jj >>> sh. Entries that are odd multiples of
-    powers of two leave many trailing zeros in that product, so ties and
-    values next to 1.0 in magnitude are frequent.
+    The cold start then gives a diagonal factor, so every write-back value is
+    a single product Zs_uj f_jj, and power-of-two entries leave it with many
+    trailing zeros. Ties and values next to 1.0 in magnitude are then frequent.
     """
     rows = [(0, [(0, 0)] * svd_model.USER_COUNT) for _ in range(svd_model.ANTENNA_COUNT)]
     for column in range(svd_model.COLUMN_COUNT):
@@ -156,7 +152,6 @@ def case_frozen_tracker_cases():
 
 def case_node():
     unit_vectors.write_node(os.path.join(ECO_ROOT, "node"), svd_model.HALF_EVEN)
-    print("node: rounded write-back")
 
 
 CASES = {
