@@ -690,8 +690,8 @@ changes.
 
 Because no column wraps, the path of section 3.2 that drives Ym to its limit
 no longer occurs. Under the new rule the second slot of the case ym_limit
-saturates basis entries at both limits instead, and Ym stays below its limit
-in every case.
+saturates basis entries at both limits instead, and no case of the new rule
+reaches the limit of Ym.
 
 14.3 Drift on a static channel
 ------------------------------
