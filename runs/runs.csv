@@ -61,3 +61,5 @@ top-signoff-4,28b5fd9,svd_top,signoff,-14.9,n/a,n/a,n/a,n/a,n/a,n/a,full sign-of
 top-vt-1,63b6bc5,svd_top,6_final,8.1,0.0,9.6,n/a,0,n/a,n/a,SLVT twins for 2 cells on the basis_ready paths of top-eco-2; no wire changed; flow report at SS
 checks-vt-1,5eefff0,both,checks,13.4,0.0,6.2,n/a,n/a,n/a,n/a,own checks on top-vt-1 and node-eco-4: flat setup and hold met at every corner and mode; insertion 648.8 ps and skew 132.2 ps at SS; latency 17 and 18; figures and all top chains pass
 top-signoff-5,4aa2893,svd_top,signoff,9.6,0.0,10.3,n/a,17,7282,n/a,full sign-off of top-vt-1 (--record): SIGNOFF FAIL with 26 checks passing; routing fails (27 Rect Only and 16 shorts at the node clock pins on the trunk's wide rule); DRC fails (17 markers in M4.AUX.3 and M4.W.3 and M5.W.3); clock slew 60.156 ps at TT open; setup +9.6 ps; hold +10.3 ps; power 433.0 mW; IR 2.21%
+bench-eco-1,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late change on the frozen RTL with the testbench patch alone: 0 of 12 runs pass at each level; first miss ties beat 3 where 7ffc is stored and the rule gives 7ffd
+bench-eco-2,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late change on the patched RTL: 12 of 12 runs pass at each level; writeback_drift_lsb 9; every write-back event of the directed cases reached; coverage and mutants not run
