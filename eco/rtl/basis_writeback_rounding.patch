@@ -8,16 +8,16 @@
    end
  
 -  // Truncated entries, unit vectors in deficient columns
-+  // Rounding masks, shared by every part
-+  logic [29:0] sticky_mask;
-+  logic [23:0] range_mask;
++  // The factor gives sh from 12 to 20, so the shift starts at bit 11, the
++  // round bit of sh = 12. Bits below 11 are then always sticky and bits from
++  // 35 up always lie above the kept field.
++  logic [3:0] extra_shift;
++  logic [7:0] below_round;
 +
-+  for (genvar position = 0; position < 30; position++) begin : g_sticky_mask
-+    assign sticky_mask[position] = 5'(position + 1) < shift;
-+  end
++  assign extra_shift = 4'(shift - 5'd12);
 +
-+  for (genvar position = 0; position < 24; position++) begin : g_range_mask
-+    assign range_mask[position] = shift <= 5'(position);
++  for (genvar position = 0; position < 8; position++) begin : g_below_round
++    assign below_round[position] = 5'(position + 12) < shift;
 +  end
 +
 +  // Rounded entries, unit vectors in deficient columns
@@ -51,15 +51,15 @@
 +      logic               saturate;
 +
 +      assign total    = accumulators[80*lane + 40*part +: 40];
-+      assign shifted  = 17'($signed({total, 1'b0}) >>> shift);
-+      assign sticky   = |(total[29:0] & sticky_mask);
++      assign shifted  = 17'($signed(total[39:11]) >>> extra_shift);
++      assign sticky   = |{total[18:11] & below_round, total[10:0]};
 +      assign round_up = shifted[0] & (sticky | shifted[1]);
 +      assign nearest  = shifted[16:1] + 16'(round_up);
 +
-+      // Bits from sh + 15 up that differ from the sign. A positive part in
-+      // range that reaches bit 15 has rounded up to 32768.
-+      assign out_of_range = |((total[38:15] ^ {24{total[39]}}) & range_mask);
-+      assign saturate     = out_of_range | (~total[39] & nearest[15]);
++      // Limits where bits from sh + 15 up differ from the sign, or where
++      // 0x7FFF rounds up
++      assign out_of_range = |((total[38:27] ^ {12{total[39]}}) & {4'hF, ~below_round});
++      assign saturate     = out_of_range | (~total[39] & round_up & (&shifted[15:1]));
 +
 +      assign rounded[16*part +: 16] = saturate ? {total[39], {15{~total[39]}}} : nearest;
 +    end
