@@ -59,6 +59,7 @@ bench-node:
 # Implementation
 # -----------------------------------------------------------------------------
 include flow/flow.mk
+include eco/eco.mk eco/bench.mk
 
 NODE_RESULTS    = build/flow/results/asap7/svd_node/base
 TOP_RESULTS     = build/flow/results/asap7/svd_top/base
@@ -207,6 +208,7 @@ ci:
 ci-function:
 	$(MAKE) model cases cases-eco reset-four-state
 	$(MAKE) bench bench-node JOBS=6
+	$(MAKE) bench-eco bench-node-eco JOBS=6
 
 # The top's synthesis needs no node view, so it runs beside the node's
 # placement
