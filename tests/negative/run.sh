@@ -348,6 +348,36 @@ case_flat_scan_inputs() {
 }
 
 # =============================================================================
+# Hand-off SDC
+# =============================================================================
+handoff_script=(sta -no_init -no_splash -threads 2 -exit scripts/handoff_sdc.tcl)
+
+# The node's functional SDC in the case folder, against the SPEF given
+handoff_settings() {
+  handoff=(env HANDOFF_NETLIST=$node_final/6_final.v HANDOFF_SPEF=$1
+           HANDOFF_SDC=constraints/svd_node.func.sdc HANDOFF_TOP=svd_node HANDOFF_CORNER=ss
+           HANDOFF_OUT=$folder/svd_node.func.sdc HANDOFF_REPORTS=$folder/reports)
+}
+
+# The node's functional SDC is written and passes its own check, then the
+# setup budget of one input is made 10 ps later in the written copy
+case_handoff_delay() {
+  need $node_final/6_final.v $node_final/6_final.spef || return 1
+  handoff_settings $node_final/6_final.spef
+  make_input "${handoff[@]}" "${handoff_script[@]}" || return 1
+  text_fault shift-delay $folder/svd_node.func.sdc $folder/shifted.sdc \
+    --command set_input_delay --side max --port 'bcast_in_data[5]' --by 10 || return 1
+  expect '^FAIL input bcast_in_data\[5\] setup slack' \
+    "${handoff[@]}" HANDOFF_CHECK=$folder/shifted.sdc "${handoff_script[@]}"
+}
+
+case_handoff_missing() {
+  need $node_final/6_final.v || return 1
+  handoff_settings $folder/absent.spef
+  expect '^FAIL HANDOFF_SPEF names' "${handoff[@]}" "${handoff_script[@]}"
+}
+
+# =============================================================================
 # Cases
 # =============================================================================
 cases=(figures-channel figures-utilization figures-slvt figures-missing
@@ -357,7 +387,7 @@ cases=(figures-channel figures-utilization figures-slvt figures-missing
        floorplan-macro floorplan-clock-pin floorplan-layer floorplan-chain floorplan-missing
        floorplan-top-die trunk-layers
        placed-supply placed-off-site placed-macro placed-missing
-       flat-missing)
+       flat-missing handoff-delay handoff-missing)
 if [[ $slow == 1 || " $selected " == *" flat-scan-inputs "* ]]; then
   cases+=(flat-scan-inputs)
 fi

@@ -109,6 +109,22 @@ def replace(arguments):
           f"in {arguments.output}")
 
 
+# One port delay of an SDC moved by some picoseconds
+def shift_delay(arguments):
+    text = read(arguments.input)
+    pattern = re.compile(rf"^({arguments.command} )(-?[0-9.]+)( .* -{arguments.side} .*"
+                         rf"\[get_ports \{{{re.escape(arguments.port)}\}}\])$", re.MULTILINE)
+    found = list(pattern.finditer(text))
+    if len(found) != 1:
+        fail(f"{arguments.input} holds {len(found)} {arguments.command} -{arguments.side} "
+             f"lines of {arguments.port}, not one")
+    line = found[0]
+    delay = float(line.group(2)) + arguments.by
+    shifted = f"{line.group(1)}{delay:.4f}{line.group(3)}"
+    write(arguments.output, text[:line.start()] + shifted + text[line.end():])
+    print(f"text_faults: '{line.group(0)}' became '{shifted}' in {arguments.output}")
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -133,6 +149,15 @@ command.add_argument("output")
 command.add_argument("--old", required=True)
 command.add_argument("--new", required=True)
 command.set_defaults(function=replace)
+
+command = commands.add_parser("shift-delay")
+command.add_argument("input")
+command.add_argument("output")
+command.add_argument("--command", choices=["set_input_delay", "set_output_delay"], required=True)
+command.add_argument("--side", choices=["min", "max"], required=True)
+command.add_argument("--port", required=True)
+command.add_argument("--by", type=float, required=True)
+command.set_defaults(function=shift_delay)
 
 arguments = parser.parse_args()
 arguments.function(arguments)
