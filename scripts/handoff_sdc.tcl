@@ -169,32 +169,48 @@ proc slack_text {slack} {
   return [format "%.4f ps" $slack]
 }
 
-proc slack_value {object side} {
-  set slack [get_property $object slack_$side]
-  if {![string is double -strict $slack] || abs($slack) >= 1e6} {
-    return INF
+# The worst path to every endpoint. OpenSTA's own list of endpoints depends
+# on the order in which the session was built, and can miss an endpoint of a
+# path delay exception that a constant cuts off.
+sta::redirect_file_begin $reports/[expr {$checked eq "" ? "mode_sdc" : "written_sdc"}].paths.log
+set slacks {}
+foreach {side index} {max 0 min 1} {
+  set paths [find_timing_paths -path_delay $side -group_path_count 1000000 -endpoint_path_count 1 \
+               -unique_paths_to_endpoint]
+  foreach path $paths {
+    set name "endpoint [get_full_name [get_property $path endpoint]]"
+    set slack [get_property $path slack]
+    if {![dict exists $slacks $name]} {
+      dict set slacks $name {INF INF}
+    }
+    set values [dict get $slacks $name]
+    if {[lindex $values $index] eq "INF" || $slack < [lindex $values $index]} {
+      dict set slacks $name [lreplace $values $index $index $slack]
+    }
   }
-  return $slack
 }
 
-# OpenSTA's list of endpoints depends on the order in which the session was
-# built, so only constrained endpoints are kept. A port held by case analysis
-# may still read a slack, and is left out.
-set slacks {}
-foreach pin [sta::endpoints] {
-  set values [list [slack_value $pin max] [slack_value $pin min]]
-  if {$values ne {INF INF}} {
-    dict set slacks "endpoint [get_full_name $pin]" $values
-  }
-}
-foreach port [all_inputs] {
+# The worst path from every input port but a clock or a port held by case
+# analysis
+foreach port [all_inputs -no_clocks] {
   set pin [[sta::top_instance] find_pin [get_full_name $port]]
   if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
-  set values [list [slack_value $port max] [slack_value $port min]]
+  set values {}
+  foreach side {max min} {
+    set worst_path INF
+    foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst_path eq "INF" || $slack < $worst_path} {
+        set worst_path $slack
+      }
+    }
+    lappend values $worst_path
+  }
   if {$values ne {INF INF}} {
     dict set slacks "input [get_full_name $port]" $values
   }
 }
+sta::redirect_file_end
 
 # Worst slacks
 set worst {}
