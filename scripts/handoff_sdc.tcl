@@ -197,14 +197,14 @@ foreach port [all_inputs -no_clocks] {
   if {[sta::pin_sim_logic_value $pin] in {0 1}} continue
   set values {}
   foreach side {max min} {
-    set worst_path INF
+    set port_worst INF
     foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
       set slack [get_property $path slack]
-      if {$worst_path eq "INF" || $slack < $worst_path} {
-        set worst_path $slack
+      if {$port_worst eq "INF" || $slack < $port_worst} {
+        set port_worst $slack
       }
     }
-    lappend values $worst_path
+    lappend values $port_worst
   }
   if {$values ne {INF INF}} {
     dict set slacks "input [get_full_name $port]" $values
