@@ -187,7 +187,7 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   clock arrival. `scripts/handoff_sdc.tcl` writes it with those budgets as
   numbers for one layout at one corner, and proves in a second sta session
   that the written SDC alone gives the same slack at every endpoint and
-  input port. On the routed node before its ECO, with extracted
+  input port. On the routed node before and after its ECO, with extracted
   parasitics, both modes agree within 0.001 ps. `make views` does not run
   it yet.
 - The top's ECO reroutes about 3,000 nets, and its detailed routing peaks
