@@ -122,11 +122,12 @@ if {$checked ne ""} {
   set handle [open $checked]
   set lines [split [read $handle] "\n"]
   close $handle
-  set number 0
+  set foreign_pattern {/opt/signoff|sdc\.tcl|(^|[^-\w])source\M|clock_arrival|at_mean_arrival|clock_tree_built|-reference_pin}
+  set number  0
   set foreign 0
   foreach line $lines {
     incr number
-    if {[regexp {/opt/signoff|sdc\.tcl|(^|[^-\w])source\M|at_mean_arrival|mean_clock_arrival|clock_arrival|clock_tree_built|-reference_pin} $line word]} {
+    if {[regexp $foreign_pattern $line word]} {
       fail "[file tail $checked] line $number refers to '$word': [string trim $line]"
       incr foreign
     }
@@ -243,6 +244,7 @@ if {$checked ne ""} {
   }
 
   # Worst slack and constrained endpoints
+  set tolerance 0.1
   foreach {check index} {setup 0 hold 1} {
     set before [dict get $reference_worst $check]
     set after  [dict get $worst $check]
@@ -254,9 +256,9 @@ if {$checked ne ""} {
     dict for {name values} $slacks {
       if {[lindex $values $index] ne "INF" && [string match endpoint* $name]} { incr count_after }
     }
-    set message [format "%s worst slack %.4f ps with the mode SDC, %.4f ps written; %d constrained endpoints with the mode SDC, %d written" \
-                   $check $before $after $count_before $count_after]
-    if {abs($after - $before) > 0.1 || $count_before != $count_after} {
+    set message [format "%s worst slack %.4f ps with the mode SDC, %.4f ps written;" $check $before $after]
+    append message " $count_before constrained endpoints with the mode SDC, $count_after written"
+    if {abs($after - $before) > $tolerance || $count_before != $count_after} {
       fail $message
     } else {
       pass $message
@@ -275,9 +277,10 @@ if {$checked ne ""} {
     if {[dict exists $reference_slacks $name]} { set values_before [dict get $reference_slacks $name] }
     if {[dict exists $slacks $name]}           { set values_after  [dict get $slacks $name] }
     foreach check {setup hold} before $values_before after $values_after {
+      set message "$name $check slack [slack_text $before] with the mode SDC, [slack_text $after] written"
       if {$before eq "INF" || $after eq "INF"} {
         if {$before ne $after} {
-          lappend differences "$name $check slack [slack_text $before] with the mode SDC, [slack_text $after] written"
+          lappend differences $message
         }
         continue
       }
@@ -286,8 +289,8 @@ if {$checked ne ""} {
         set largest $difference
         set largest_name "$name $check"
       }
-      if {$difference > 0.1} {
-        lappend differences "$name $check slack [slack_text $before] with the mode SDC, [slack_text $after] written"
+      if {$difference > $tolerance} {
+        lappend differences $message
       }
     }
   }
@@ -296,10 +299,10 @@ if {$checked ne ""} {
     foreach difference [lrange $differences 0 9] {
       fail $difference
     }
-    fail "[llength $differences] slacks of $compared endpoints and input ports differ by more than 0.1 ps"
+    fail "[llength $differences] slacks of $compared endpoints and input ports differ by more than $tolerance ps"
   } else {
-    pass [format "%d endpoints and input ports within 0.1 ps, largest difference %.4f ps (%s)" \
-            $compared $largest $largest_name]
+    pass [format "%d endpoints and input ports within %.1f ps, largest difference %.4f ps (%s)" \
+            $compared $tolerance $largest $largest_name]
   }
 
   # Verdict
@@ -402,7 +405,8 @@ dict for {reference times} $arrivals {
 puts $handle ""
 puts $handle [join $body "\n"]
 close $handle
-puts "handoff_sdc: $converted port delays of [file tail $::env(HANDOFF_SDC)] written as numbers, counted from [join $counted {, }]"
+puts "handoff_sdc: $converted port delays of [file tail $::env(HANDOFF_SDC)] written as numbers,\
+  counted from [join $counted {, }]"
 
 # =============================================================================
 # Check in a session of its own
