@@ -155,8 +155,20 @@ pictures: node-eco top-vt
 # Hand-off views
 # -----------------------------------------------------------------------------
 # Both levels' GDS, LEF, Liberty, netlist and SPEF from their final layouts,
-# with the SDC of each mode. The top's GDS holds the node's.
+# with a standalone SDC of each mode and corner. The top's GDS holds the
+# node's.
 VIEWS = build/views
+
+# One standalone SDC of a level, mode and corner, with the port budgets
+# written as numbers for that layout and checked in an sta session of its
+# own. The reference arrival differs by about 70 ps between SS and FF, so
+# each corner has its file.
+define handoff_sdc
+	HANDOFF_TOP=$(1) HANDOFF_SDC=constraints/$(1).$(2).sdc HANDOFF_NETLIST=$(4) HANDOFF_SPEF=$(5) \
+	  HANDOFF_EXTRA_LIBS="$(6)" HANDOFF_CORNER=$(3) HANDOFF_OUT=$(7)/$(1).$(2).$(3).sdc \
+	  HANDOFF_REPORTS=$(STA_WORK)/handoff/$(1).$(2).$(3) \
+	  sta -no_init -no_splash -threads 2 -exit scripts/handoff_sdc.tcl
+endef
 
 .PHONY: views
 views: node-abstract top-abstract
@@ -167,12 +179,18 @@ views: node-abstract top-abstract
 	cp $(NODE_FINAL)/6_final.spef $(VIEWS)/svd_node/svd_node.spef
 	cp $(NODE_RESULTS)/svd_node.lef $(NODE_RESULTS)/svd_node_slow.lib \
 	   $(NODE_RESULTS)/svd_node_typical.lib $(NODE_RESULTS)/svd_node_fast.lib $(VIEWS)/svd_node/
-	cp constraints/svd_node.func.sdc constraints/svd_node.shift.sdc $(VIEWS)/svd_node/
+	$(call handoff_sdc,svd_node,func,ss,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
+	$(call handoff_sdc,svd_node,func,ff,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
+	$(call handoff_sdc,svd_node,shift,ss,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
+	$(call handoff_sdc,svd_node,shift,ff,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
 	cp $(TOP_FINAL)/6_final.gds  $(VIEWS)/svd_top/svd_top.gds
 	cp $(TOP_FINAL)/6_final.v    $(VIEWS)/svd_top/svd_top.v
 	cp $(TOP_FINAL)/6_final.spef $(VIEWS)/svd_top/svd_top.spef
 	cp $(TOP_FINAL)/svd_top.lef $(TOP_FINAL)/svd_top_slow.lib $(TOP_FINAL)/svd_top_fast.lib $(VIEWS)/svd_top/
-	cp constraints/svd_top.func.sdc constraints/svd_top.shift.sdc $(VIEWS)/svd_top/
+	$(call handoff_sdc,svd_top,func,ss,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_slow.lib,$(VIEWS)/svd_top)
+	$(call handoff_sdc,svd_top,func,ff,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_fast.lib,$(VIEWS)/svd_top)
+	$(call handoff_sdc,svd_top,shift,ss,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_slow.lib,$(VIEWS)/svd_top)
+	$(call handoff_sdc,svd_top,shift,ff,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_fast.lib,$(VIEWS)/svd_top)
 
 # Development on the placed or clock-tree databases, with placement estimates
 sta-views-dev:

@@ -76,6 +76,26 @@ One remark was not taken up. Choosing ``LANES`` by the cell count was held to
 be logic added to reach a size, but every lane serves the function, and the
 throughput and round-trip targets follow the lane count.
 
+The amendment at RTL freeze, which fixed the outlines of both levels and the
+clock trunk, drew three further findings. They are listed in the following
+table.
+
+==  ==============================================  ====  ==============================  ===================
+#   Failing case                                    Sev.  Fix                             Covered by
+==  ==============================================  ====  ==============================  ===================
+19  The node's tree reaches its latest sink 262 to  high  Node budget 265 ps with a       trunk layer check and
+    272 ps after its pin at SS, so a 335 ps trunk         spread of 70 ps, trunk 320 ps   arrivals at global
+    gave 607 ps of insertion against 595 ps               to every node pin within 15 ps  routing, ``make
+                                                          on M6 and M7                    flat-timing`` at SS
+                                                                                          and FF
+20  At a 19,460 um2 core the frozen node had under  high  53% within half a point at      layout figures of the
+    15 um2 of room, so the late change failed the         freeze, the late change's       frozen and the late
+    node's own utilization check                          utilization reported            node
+21  A 52 um column held the top's cells at 45%,     med.  A die of 671 x 327 um and the   floorplan check of
+    but the top routes only at a placement                whole strip east of node 7      the top, routing
+    density of 0.35                                       for the top's cells             markers of the top
+==  ==============================================  ====  ==============================  ===================
+
 2 Open points
 =============
 
