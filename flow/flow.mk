@@ -74,9 +74,12 @@ $(eval $(call stage,node,final,route,,/dev/null,do-finish do-gds))
 # ECO on the routed node, as a run of its own: slew, setup and hold repair,
 # and the nets of the routing markers rerouted. Views and sign-off read it.
 NODE_ECO_DIR = $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)
-NODE_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-               ECO_SOURCE_DIR=$(NODE_ECO_DIR) ECO_DRC_REPORT=$(WORK_HOME)/reports/asap7/svd_node/$(FLOW_VARIANT)/5_route_drc.rpt && \
-               $(call ORFS,node) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
+# A first run that stops on a pin without an access point names its cell,
+# and the second run reroutes that cell's nets too (see eco.tcl).
+NODE_ECO_ARGS = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+                ECO_SOURCE_DIR=$(NODE_ECO_DIR) ECO_DRC_REPORT=$(WORK_HOME)/reports/asap7/svd_node/$(FLOW_VARIANT)/5_route_drc.rpt
+NODE_ECO_RUN  = $(NODE_ECO_ARGS) ECO_FIRST_RUN=1 || $(call ORFS,node) $(NODE_ECO_ARGS) && \
+                $(call ORFS,node) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
 
 $(eval $(call stage,node,eco,final,,$(COMMON_FLOW)/eco.tcl,$(NODE_ECO_RUN)))
 
@@ -135,9 +138,10 @@ $(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/resul
 # trunk's nets as they were before the final stage renamed them, and they lie
 # on its wide wires, which the ECO leaves as routed.
 TOP_ECO_DIR = $(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)
-TOP_ECO_RUN = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-              ECO_SOURCE_DIR=$(TOP_ECO_DIR) ECO_DRC_REPORT= HOLD_SLACK_MARGIN=15 && \
-              $(call ORFS,top) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
+TOP_ECO_ARGS = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
+               ECO_SOURCE_DIR=$(TOP_ECO_DIR) ECO_DRC_REPORT= HOLD_SLACK_MARGIN=15
+TOP_ECO_RUN  = $(TOP_ECO_ARGS) ECO_FIRST_RUN=1 || $(call ORFS,top) $(TOP_ECO_ARGS) && \
+               $(call ORFS,top) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
 $(eval $(call stage,top,eco,final,,$(COMMON_FLOW)/eco.tcl,$(TOP_ECO_RUN)))
 
 # Threshold swaps on the setup misses that the ECO leaves, with no wire

@@ -149,6 +149,51 @@ repair_timing -setup -setup_margin 20 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 10
 
 # =============================================================================
+# Wire load of the new nets
+# =============================================================================
+# Nets that the repair adds have no parasitics in the routed run's SPEF, so
+# a new buffer's wire did not count: an HB4xp67 on nine loads cost 16.3 ps
+# of setup after routing that the repair never saw (run top-eco-2). Each
+# new or reconnected net takes a wire capacitance from its pins' half
+# perimeter, twice the M2 and M3 average of 0.17 fF/um for detours and
+# vias, and the checks below run on those loads.
+set wire_cap_per_um 0.34
+proc load_new_nets {} {
+  global before_net wire_cap_per_um
+  set block  [ord::get_db_block]
+  set loaded 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[info exists before_net($name)] && $before_net($name) eq [net_signature $net]} continue
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} continue
+    set length [ord::dbu_to_microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                                           + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    set sta_net [get_nets -quiet $name]
+    if {$sta_net eq ""} continue
+    set_load [expr {$wire_cap_per_um * max($length, 1.0)}] $sta_net
+    incr loaded
+  }
+  return $loaded
+}
+puts "eco: wire load set on [load_new_nets] new nets"
+eco_report "after hold repair, new nets loaded"
+repair_timing -setup -setup_margin 20 -repair_tns 100
+puts "eco: wire load set on [load_new_nets] new nets"
+
+# =============================================================================
 # Hold endpoints left by repair
 # =============================================================================
 # repair_timing -hold stops (RSZ-0064) on input ports into registers of the
@@ -187,6 +232,7 @@ for {set round 0} {$round < 3} {incr round} {
   puts "eco: round $round, [expr {[llength $endpoints] / 2}] hold endpoints, $added delay cells"
   if {$added == 0} break
 }
+puts "eco: wire load set on [load_new_nets] new nets"
 eco_report "after the hold endpoints"
 
 # =============================================================================
@@ -285,6 +331,29 @@ foreach net [$block getNets] {
   }
 }
 
+# Cells whose pins had no access point in the stage's first run
+set access_file $::env(RESULTS_DIR)/eco_access.txt
+set access_nets 0
+if {[info exists ::env(ECO_FIRST_RUN)] && $::env(ECO_FIRST_RUN) eq "1"} {
+  file delete $access_file
+}
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  foreach name [split [string trim [read $handle]] "\n"] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: cell $name of $access_file not found"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      dict set reroute [$net getName] 1
+      incr access_nets
+    }
+  }
+  close $handle
+}
+
 set markers 0
 if {[info exists ::env(ECO_DRC_REPORT)] && $::env(ECO_DRC_REPORT) ne ""} {
   set report [open $::env(ECO_DRC_REPORT)]
@@ -312,7 +381,7 @@ foreach name [dict keys $reroute] {
     incr destroyed
   }
 }
-puts "eco: [dict size $reroute] nets to reroute ($markers from markers), $destroyed wires removed"
+puts "eco: [dict size $reroute] nets to reroute ($markers from markers, $access_nets for pin access), $destroyed wires removed"
 
 global_route -end_incremental
 estimate_parasitics -global_routing
@@ -326,8 +395,34 @@ set route_args {}
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)] && $::env(DETAILED_ROUTE_END_ITERATION) ne ""} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args
+# The router can stop with DRT-1231 on a pin without an access point, on a
+# net that the ECO did not touch, and a second routing in the same session
+# kept 122 markers that no pass removed. The pins' cells are written to
+# eco_access.txt and the stage runs again from the routed source: the nets
+# of those cells then lose their wires with the others. The pin is named
+# only in the log, which the run writes as it goes.
+set log_file    $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+set log_start   [expr {[file exists $log_file] ? [file size $log_file] : 0}]
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+              -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1 {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  after 2000
+  set handle [open $log_file]
+  seek $handle $log_start
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  if {![llength $pins]} {
+    error "eco: DRT-1231 without a pin named in $log_file"
+  }
+  set handle [open $access_file a]
+  foreach {line pin} $pins {
+    puts $handle [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  }
+  close $handle
+  error "eco: DRT-1231, cells written to $access_file for the next run"
+}
 if {![design_is_routed]} {
   error "eco: unrouted nets after detailed routing"
 }
