@@ -100,9 +100,12 @@ The node pitch is the node width plus a channel of about 10 um, rounded up
 to the 0.048 um grid of the pin tracks, which gives a pitch of 75.216 um and
 a channel of 10.038 um. Node 7 then ends at x = 601.77 um.
 
-The top's own cells (7,282 um2 in run top-signoff-5) routed only at a
-placement density of 0.35. They are spread over the whole strip east of
-node 7, beside the basis output pins on the east edge. The outline goal of
+The top's own cells (7,282 um2 in run top-signoff-5) are placed in the
+strip east of node 7, beside the basis output pins on the east edge. At a
+placement density of 0.35 they spread over the strip's whole height of
+325 um, and the reciprocal square root's paths missed setup by 131 ps after
+the tree. The placement density is 0.50, which leaves them about two thirds
+of the strip. The outline goal of
 the specification's limits is 220,000 um2 of die, at a width to height of
 1.9 to 2.1. The sizes are given in the following table.
 
@@ -115,7 +118,7 @@ Die height (node, margins 10.08 and 5.88)  327.000 um
 Die area                                   219,417 um2
 Width to height                            2.05
 Strip east of node 7 (to the core edge)    68.15 x 324.84 um
-Top cells over the strip                   33%
+Top cells over the strip                   33% (placement density 0.50)
 =========================================  =============
 
 The pins of the two chains of each node stand on the south edge directly
@@ -132,16 +135,18 @@ The core clock enters at the south-west corner. Its trunk runs along the
 south margin to the middle of the node row and branches there into a tree
 of equal halves, one branch up the west margin or the channel west of each
 node to a buffer beside the node's clock pin. A further branch reaches the
-tree of the top's strip. Trunk buffers are BUFx12f (LVT) at most 140 um
+tree of the top's strip. Trunk buffers are BUFx12f (LVT) at most 250 um
 apart.
 
 The trunk's nets between buffers are routed on M6 and M7 only. The global
 router takes M6 and M7 as the layer range of clock nets that drive no
 register or block clock pin, and a check after global routing stops the flow
-where a trunk net has a guide on another layer away from its own pins. The
-trunk's non-default rule doubles the spacing on M6 and M7 at the minimum
-width of 0.032 um, since the width table of the technology LEF and the DRC
-deck allow only 0.032 or 0.160 um there. The last span from the buffer
+where such a net has a guide on another layer away from its own pins. The
+trunk's non-default rule gives these nets a width of 0.160 um on M6 and M7,
+one of the two widths under 0.2 um that both the width table of the
+technology LEF and the DRC deck allow, with the wide-metal spacing of
+0.072 um. At that width a wire has about a fifth of the minimum width's
+resistance (2.4 against 11.9 ohm/um on M6). The last span from the buffer
 beside each node into the node's clock pin on M4 is an ordinary route.
 
 The trunk's budget at SS, late-derated, is at most 320 ps from the corner

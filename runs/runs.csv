@@ -63,3 +63,6 @@ checks-vt-1,5eefff0,both,checks,13.4,0.0,6.2,n/a,n/a,n/a,n/a,own checks on top-v
 top-signoff-5,4aa2893,svd_top,signoff,9.6,0.0,10.3,n/a,17,7282,n/a,full sign-off of top-vt-1 (--record): SIGNOFF FAIL with 26 checks passing; routing fails (27 Rect Only and 16 shorts at the node clock pins on the trunk's wide rule); DRC fails (17 markers in M4.AUX.3 and M4.W.3 and M5.W.3); clock slew 60.156 ps at TT open; setup +9.6 ps; hold +10.3 ps; power 433.0 mW; IR 2.21%
 bench-eco-1,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late change on the frozen RTL with the testbench patch alone: 0 of 12 runs pass at each level; first miss ties beat 3 where 7ffc is stored and the rule gives 7ffd
 bench-eco-2,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late change on the patched RTL: 12 of 12 runs pass at each level; writeback_drift_lsb 9; every write-back event of the directed cases reached; coverage and mutants not run
+node-route-5,b9b321f,svd_node,6_final,-10.5,-10.5,n/a,0,0,19465,n/a,node rebuilt at the frozen outline (65.178 x 311.040 um die); 0 violations after detailed routing; flow final report at SS before the ECO
+node-eco-6,105aef6,svd_node,6_final,20.5,0.0,n/a,0,0,19465,n/a,ECO of node-route-5 with wire loads on new nets; first run stopped on DRT-1231 and named its cell; second run 671 nets rerouted and 0 violations; flow final report at SS
+node-signoff-7,105aef6,svd_node,signoff,25.3,0.0,6.4,0,0,5718,n/a,full sign-off of node-eco-6 with --record: SIGNOFF PASS with 28 checks passing and the die area goal met (20273 um2); utilization 52.95%; power 52.4 mW

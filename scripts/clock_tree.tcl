@@ -131,6 +131,67 @@ if {$skew > $skew_limit} {
 puts "     $sram_count SRAM clock pins among the sinks, $fabric sinks on hclk left out (clock.rpt)"
 
 # =============================================================================
+# Trunk and node budgets
+# =============================================================================
+# The trunk reaches every node's root buffer within 15 ps, at most 320 ps
+# after the corner pin at SS. Inside a node, its latest sink lies at most
+# 265 ps after the root buffer's input and its sinks span at most 70 ps, at
+# SS. The top's registers lie inside the window of the nodes' sinks.
+set node_roots {}
+set node_low   1e9
+set node_high  -1e9
+for {set index 0} {$index < 8} {incr index} {
+  set root [get_pins -quiet u_node_$index/clock_root/A]
+  if {$root eq ""} {
+    stop "no root buffer u_node_$index/clock_root"
+  }
+  set arrival [get_property $root arrival_max_rise]
+  lappend node_roots $arrival
+  set values {}
+  foreach entry $latencies {
+    if {[string match u_node_$index/* [lindex $entry 1]]} {
+      lappend values [lindex $entry 0]
+    }
+  }
+  set low  [tcl::mathfunc::min {*}$values]
+  set high [tcl::mathfunc::max {*}$values]
+  set node_low  [expr {min($node_low, $low)}]
+  set node_high [expr {max($node_high, $high)}]
+  if {$corner eq "ss"} {
+    set message [format "node %d tree: latest sink %.1f ps after its root, sinks span %.1f ps (budgets 265 and 70 ps)" \
+      $index [expr {$high - $arrival}] [expr {$high - $low}]]
+    if {$high - $arrival > 265.0 || $high - $low > 70.0} {
+      fail $message
+    } else {
+      pass $message
+    }
+  }
+}
+set root_low  [tcl::mathfunc::min {*}$node_roots]
+set root_high [tcl::mathfunc::max {*}$node_roots]
+set message [format "trunk: node roots %.1f to %.1f ps, spread %.1f ps (budgets %s15 ps)" $root_low $root_high \
+  [expr {$root_high - $root_low}] [expr {$corner eq "ss" ? "320 ps and " : ""}]]
+if {$root_high - $root_low > 15.0 || ($corner eq "ss" && $root_high > 320.0)} {
+  fail $message
+} else {
+  pass $message
+}
+set top_values {}
+foreach entry $latencies {
+  if {![string match u_node_* [lindex $entry 1]]} {
+    lappend top_values [lindex $entry 0]
+  }
+}
+set top_low  [tcl::mathfunc::min {*}$top_values]
+set top_high [tcl::mathfunc::max {*}$top_values]
+set message [format "top sinks %.1f to %.1f ps within the nodes' %.1f to %.1f ps" $top_low $top_high $node_low $node_high]
+if {$top_low < $node_low || $top_high > $node_high} {
+  fail $message
+} else {
+  pass $message
+}
+
+# =============================================================================
 # Clock slew
 # =============================================================================
 # Every pin of the tree, from the clock port through buffers and gates to the

@@ -4,8 +4,9 @@
 
 source $::env(PROJECT_ROOT)/flow/common/pre_cts.tcl
 
-# Trunk wires run on M6 and M7
-set_wire_rc -clock -layer M6
+# Trunk wires run on M6 and M7 at 0.160 um, about a fifth of the minimum
+# width's resistance. The column's leaves run lower and shorter.
+set_wire_rc -clock -resistance 2.4e-3 -capacitance 0.23
 
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
@@ -18,10 +19,11 @@ set ::trunk_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set ::trunk_count  0
 set ::trunk_nets   {}
 
-# Longest wire between two trunk buffers. On the M5 estimate the buffers'
-# own delay outweighs the wire's, so few buffers reach the nodes soonest:
-# 140 um with BUFx12f took 313 ps, 70 um with BUFx16f 378 ps.
-set ::trunk_span [ord::microns_to_dbu 140.0]
+# Longest wire between two trunk buffers. The buffers' own delay outweighs
+# the wide wire's, so few buffers reach the nodes soonest. At the minimum
+# width, spans of 140 um put the node pins 350 ps after the corner pin on
+# placement estimates.
+set ::trunk_span [ord::microns_to_dbu 250.0]
 
 # =============================================================================
 # Sinks of the core clock
@@ -109,12 +111,15 @@ foreach entry $::trunk_node_pins {
 # =============================================================================
 # Buffers stand on the nearest row, turned as the row is, and the detailed
 # placement after the tree legalizes them with the rest
-proc trunk_buffer {input x y {name ""}} {
+proc trunk_buffer {input x y {name ""} {master ""}} {
   if {$name eq ""} {
     set name "clock_trunk_[incr ::trunk_count]"
   }
+  if {$master eq ""} {
+    set master $::trunk_master
+  }
   set block  [ord::get_db_block]
-  set buffer [odb::dbInst_create $block $::trunk_master $name]
+  set buffer [odb::dbInst_create $block $master $name]
   set output [odb::dbNet_create $block $name]
   $output setSigType CLOCK
   [$buffer findITerm A] connect $input
@@ -124,7 +129,7 @@ proc trunk_buffer {input x y {name ""}} {
   set x [expr {$::trunk_row_x + int(round(double($x - $::trunk_row_x) / $::trunk_site_width)) * $::trunk_site_width}]
   set y [expr {$::trunk_row_y + $row_index * $::trunk_site_height}]
   $buffer setOrient [expr {$row_index % 2 ? "MX" : "R0"}]
-  $buffer setLocation [expr {$x - [$::trunk_master getWidth] / 2}] $y
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
   $buffer setPlacementStatus PLACED
   lappend ::trunk_nets $output
   return $output
@@ -220,17 +225,19 @@ set column_y [expr {$sum_y / ([llength $register_pins] + [llength $gate_pins])}]
 
 set net [trunk_buffer $root_net $middle_x $::trunk_margin_y]
 set net [trunk_run $net [list $middle_x $::trunk_margin_y] [list $column_x $column_y]]
-set column_net [trunk_buffer $net $column_x $column_y clock_column]
+set column_net [trunk_buffer $net $column_x $column_y clock_column [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]]
 
 source $::env(PROJECT_ROOT)/flow/common/clock_groups.tcl
 namespace import -force clock_groups::*
 
-# Ungated registers are grouped like the node's (144 registers), and taps
-# take about seven heads, as in the node
+# Ungated registers are grouped like the node's (144 registers). In the
+# strip, 325 um tall, a tap of seven heads reached them over 51 fF of wire
+# and its heads' slew made their groups 80 ps late (placement estimates), so
+# a tap takes four.
 set column_wide  BUFx24_ASAP7_75t_L
 set column_pass  BUFx12f_ASAP7_75t_L
 set column_group 144
-set column_heads 7
+set column_heads 4
 set column_taps  4
 
 # Useful skew: the multiply-accumulate's operand registers launch the
@@ -358,25 +365,28 @@ puts [format "clock_trunk: %d trunk buffers; column: %d registers and %d clock g
 # =============================================================================
 # Non-default rule
 # =============================================================================
-# Trunk nets between buffers are held to M6 and M7 at global routing
-# (pre_global_route.tcl). Their rule doubles the spacing there and keeps the
-# minimum width, the only width under 0.160 um that both the technology
-# LEF's width table and the DRC deck allow on those layers. Twice the
-# minimum broke M4.W.3 and M5.W.3 (run top-signoff-5). The last span into
-# each node pin and the reset copies' taps end on cell or block pins and
-# keep the default rule.
-set widths  {}
-set spacing {}
-foreach name {M6 M7} {
-  set layer [[ord::get_db_tech] findLayer $name]
-  lappend widths  $name [ord::dbu_to_microns [$layer getWidth]]
-  lappend spacing $name [expr {2 * [ord::dbu_to_microns [$layer getSpacing]]}]
+# Clock nets that drive only buffers are held to M6 and M7 at global routing
+# (pre_global_route.tcl). There they take 0.160 um, a width that both the
+# technology LEF's width table and the DRC deck allow, with the wide-metal
+# spacing of 0.072 um. Twice the minimum width broke M4.W.3 and M5.W.3 (run
+# top-signoff-5). Nets into a register, a clock gate or a node pin keep the
+# default rule, the last span into each node pin among them.
+create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.072 M7 0.072}
+set wide_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clock_* [$net getName]]} continue
+  set buffers_only 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffers_only 0
+    }
+  }
+  if {$buffers_only} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr wide_nets
+  }
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacing
-foreach net $::trunk_nets {
-  if {![string match clock_trunk_* [$net getName]]} continue
-  assign_ndr -ndr clock_trunk -net [$net getName]
-}
+puts "clock_trunk: $wide_nets nets between clock buffers on the wide rule"
 
 # =============================================================================
 # Builder's nets

@@ -91,11 +91,13 @@ export MAX_ROUTING_LAYER     = M7
 # =============================================================================
 # Placement
 # =============================================================================
-# The top's own cells fill about a tenth of its column. At a density of 0.60
-# they packed into a block of 50 to 62% local utilization, where the
-# detailed router left nine tenths of its markers (run top-route-2); 0.35
-# spreads them to at most 38%.
-export PLACE_DENSITY         = 0.35
+# At a density of 0.60 the top's cells packed into a block of 50 to 62%
+# local utilization, where the detailed router left nine tenths of its
+# markers (run top-route-2, in the wider column of the first pass). In the
+# strip east of node 7, 0.35 spread them over its whole height, and the
+# reciprocal square root's paths read -131 ps after the tree and -299 ps on
+# global routes. At 0.50 they take about two thirds of the strip.
+export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/post_global_place.tcl
 export PRE_RESIZE_TCL        = $(TOP_FLOW)/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl

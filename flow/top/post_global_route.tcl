@@ -15,7 +15,12 @@ if {[catch {source $::env(PROJECT_ROOT)/flow/top/trunk_layers.tcl} message]} {
 # =============================================================================
 # Late arrivals at the slow corner with the SDC's derates, on the global
 # routes' parasitics, against the trunk's budget of 320 ps to every node pin
-# within 15 ps
+# within 15 ps. The layer values are the minimum width's, so M6 and M7 take
+# those of the trunk's 0.160 um wires for this report, as the tree's
+# placement estimate does.
+set_layer_rc -layer M6 -resistance 2.4e-3 -capacitance 0.23
+set_layer_rc -layer M7 -resistance 2.5e-3 -capacitance 0.20
+estimate_parasitics -global_routing
 set node_arrivals {}
 for {set node 0} {$node < 8} {incr node} {
   set pin [get_pins u_node_$node/clk]
@@ -36,3 +41,6 @@ foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
   set register_high [expr {max($register_high, $arrival)}]
 }
 puts [format "trunk_arrivals: top registers %.1f to %.1f ps" $register_low $register_high]
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -global_routing

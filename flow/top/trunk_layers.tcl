@@ -2,8 +2,8 @@
 # trunk_layers.tcl : trunk routing layers and node pin arrivals
 # -----------------------------------------------------------------------------
 # Reads the global routing guides of the loaded block. A trunk net is the
-# clock port's net or a net named clock_trunk_* or clock_column. Its guides
-# on other layers than M6 and M7 may only reach its own pins, within one
+# clock port's net or a net on the trunk's rule clock_trunk. Its guides on
+# other layers than M6 and M7 may only reach its own pins, within one
 # routing cell. Any other guide stops the flow.
 
 set block   [ord::get_db_block]
@@ -34,7 +34,8 @@ proc near_pin {guide boxes margin} {
 set trunk_nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[string match clock_trunk_* $name] || $name eq "clock_column" || $name eq [[$block findBTerm clk] getNet] getName]} {
+  set rule [$net getNonDefaultRule]
+  if {($rule ne "NULL" && [$rule getName] eq "clock_trunk") || $name eq [[[$block findBTerm clk] getNet] getName]} {
     lappend trunk_nets $net
   }
 }
