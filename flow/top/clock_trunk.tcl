@@ -366,27 +366,29 @@ puts [format "clock_trunk: %d trunk buffers; column: %d registers and %d clock g
 # Non-default rule
 # =============================================================================
 # Clock nets that drive only buffers are held to M6 and M7 at global routing
-# (pre_global_route.tcl). There they take 0.160 um, a width that both the
-# technology LEF's width table and the DRC deck allow, with the wide-metal
-# spacing of 0.072 um. Twice the minimum width broke M4.W.3 and M5.W.3 (run
-# top-signoff-5). Nets into a register, a clock gate or a node pin keep the
-# default rule, the last span into each node pin among them.
+# (pre_global_route.tcl). The trunk's own nets take 0.160 um there, a width
+# that both the technology LEF's width table and the DRC deck allow, with
+# the wide-metal spacing of 0.072 um. Twice the minimum width broke M4.W.3
+# and M5.W.3 (run top-signoff-5). The column's nets keep the default rule:
+# with the wide rule on its 41 nets between buffers as well, global routing
+# stalled in the strip, dropping the rule from one net after each 30 rounds.
+# Nets into a register, a clock gate or a node pin keep the default too, the
+# last span into each node pin among them.
 create_ndr -name clock_trunk -width {M6 0.160 M7 0.160} -spacing {M6 0.072 M7 0.072}
 set wide_nets 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || ![string match clock_* [$net getName]]} continue
-  set buffers_only 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set buffers_only 0
-    }
-  }
-  if {$buffers_only} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr wide_nets
-  }
+foreach net $::trunk_nets {
+  if {![string match clock_trunk_* [$net getName]] && [$net getName] ne "clock_column"} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr wide_nets
 }
-puts "clock_trunk: $wide_nets nets between clock buffers on the wide rule"
+puts "clock_trunk: $wide_nets trunk nets on the wide rule"
+
+# Clock net repair after the tree buffered the left half's first branch net
+# and not the right half's, though both span 150 um, and the left nodes' pins
+# read 13 ps later on global routes. The trunk's nets are left untouched.
+foreach net [concat [list $clock_net] $::trunk_nets] {
+  set_dont_touch [get_nets [$net getName]]
+}
 
 # =============================================================================
 # Builder's nets
@@ -405,7 +407,9 @@ foreach clock [all_clocks] {
 if {[llength $tree_nets] == 0} {
   error "clock_trunk: no other clock found for the tree builder"
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+# The builder's clock net repair would buffer the trunk's nets too, which
+# are dont_touch, and stops there (RSZ-3006)
+set ::env(CTS_ARGS) [list -sink_clustering_enable \
   -buf_list $::env(CTS_BUF_LIST) -clk_nets [join $tree_nets]]
 puts "clock_trunk: tree builder on [llength $tree_nets] nets"
 estimate_parasitics -placement

@@ -123,11 +123,18 @@ proc add_pads {inputs count} {
     set buffer [odb::dbInst_create $block $::pad_master $name]
     set net    [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[lindex $inputs 0] getNet]
+
+    # A trunk net is dont_touch for repair, which the database enforces on
+    # every connection too
+    set upstream [[lindex $inputs 0] getNet]
+    set held     [$upstream isDoNotTouch]
+    $upstream setDoNotTouch 0
+    [$buffer findITerm A] connect $upstream
     foreach input $inputs {
       $input disconnect
       $input connect $net
     }
+    $upstream setDoNotTouch $held
     [$buffer findITerm Y] connect $net
     $buffer setLocation {*}[[[lindex $inputs 0] getInst] getLocation]
     $buffer setPlacementStatus PLACED

@@ -33,8 +33,8 @@ puts [format "trunk_arrivals: node pins %.1f to %.1f ps, spread %.1f ps" $node_l
 
 set register_low  1e9
 set register_high -1e9
-foreach pin [all_registers -clock_pins -clock [get_clocks clk]] {
-  if {[get_property [get_property $pin lib_pin] is_register_clock] eq "false"} continue
+foreach pin [all_registers -edge_triggered -clock_pins -clock [get_clocks clk]] {
+  if {[string match u_node_* [get_full_name $pin]]} continue
   set arrival [get_property $pin arrival_max_rise]
   if {$arrival eq "" || $arrival < -1e8} continue
   set register_low  [expr {min($register_low, $arrival)}]
