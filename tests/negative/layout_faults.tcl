@@ -181,7 +181,8 @@ switch $::env(FAULT) {
       error "layout_faults: no trunk net has a guide on M6 or M7"
     }
     lassign $longest net box
-    odb::dbGuide_create $net [[ord::get_db_tech] findLayer M4] $box
+    set m4 [[ord::get_db_tech] findLayer M4]
+    odb::dbGuide_create $net $m4 $m4 $box 0
     puts "layout_faults: guide of [$net getName] copied onto M4, [expr {$length / double($units)}] um"
   }
 
