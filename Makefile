@@ -147,9 +147,9 @@ PICTURE_HIDE = (FILLER|TAPCELL|DECAP).*
 .PHONY: pictures
 pictures: node-eco top-vt
 	PNG_DEF=$(NODE_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS)" PNG_OUT=runs/svd_node_route.png \
-	  PNG_WIDTH=260 PNG_HEIGHT=900 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
+	  PNG_WIDTH=200 PNG_HEIGHT=900 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
 	PNG_DEF=$(TOP_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS) $(NODE_RESULTS)/svd_node.lef" PNG_OUT=runs/svd_top_route.png \
-	  PNG_WIDTH=760 PNG_HEIGHT=380 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
+	  PNG_WIDTH=760 PNG_HEIGHT=370 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
 
 # -----------------------------------------------------------------------------
 # Hand-off views
