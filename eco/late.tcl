@@ -146,13 +146,6 @@ foreach line $cone_lines {
         error "late: input $key is on no frozen cell"
       }
     }
-    constant {
-      lassign $line kind key value
-      set tie_cell [expr {$value ? $::env(TIEHI_CELL_AND_PORT) : $::env(TIELO_CELL_AND_PORT)}]
-      set tie [odb::dbInst_create $block [$db findMaster [lindex $tie_cell 0]] "$prefix/late_tie_$value"]
-      dict set nets $key [odb::dbNet_create $block "$prefix/late_tie_${value}_net"]
-      [$tie findITerm [lindex $tie_cell 1]] connect [dict get $nets $key]
-    }
   }
 }
 
@@ -171,13 +164,15 @@ foreach line $cone_lines {
     [$inst findITerm $pin] connect [dict get $nets $key]
   }
 }
-# New cells join the region's group and start at its middle
-set middle_x [expr {([$region_box xMin] + [$region_box xMax]) / 2}]
-set middle_y [expr {([$region_box yMin] + [$region_box yMax]) / 2}]
+# New cells join the region's group and start at the core's corner, far
+# from the region. Placement then moves every pin of a new net to another
+# routing cell, which is what makes the incremental router route the net: a
+# new net whose pins stayed in their cells got no guide and no wire.
+set core [$block getCoreArea]
 foreach inst [$block getInsts] {
   if {[string match $prefix/late* [$inst getName]]} {
     $group addInst $inst
-    $inst setLocation $middle_x $middle_y
+    $inst setLocation [$core xMin] [$core yMin]
     $inst setPlacementStatus PLACED
   }
 }
@@ -318,7 +313,8 @@ proc route_changes {} {
       }
     }
   }
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
+    orfs_write_db $::env(RESULTS_DIR)/5_late_unrouted.odb
     error "late: unrouted nets after detailed routing"
   }
   record_routed

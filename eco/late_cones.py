@@ -202,10 +202,10 @@ while pending:
         continue
     seen.add(net)
 
-    constant = CONSTANT.match(net)
-    if constant:
-        boundary[net] = ("constant", constant.group(1))
-        continue
+    # The flow ties constants after synthesis, and a cone that reads one
+    # would need its own tie cell
+    if CONSTANT.match(net):
+        sys.exit(f"late_cones: a cone reads the constant {net}")
     if patched_ports.get(net) == "input":
         loads = port_loads(net)
         if not loads:
@@ -234,9 +234,7 @@ while pending:
 instance = arguments.instance
 with open(arguments.output, "w") as handle:
     for net, (kind, *detail) in sorted(boundary.items()):
-        if kind == "constant":
-            handle.write(tcl_list("constant", net, detail[0]) + "\n")
-        elif kind == "register":
+        if kind == "register":
             handle.write(tcl_list("register", net, database_name(instance, detail[0]), detail[1]) + "\n")
         else:
             loads = []
@@ -257,5 +255,4 @@ with open(arguments.output, "w") as handle:
 
 kinds = [kind for kind, *detail in boundary.values()]
 print(f"late_cones: {len(changed)} registers, {len(cone)} cells in their cones, "
-      f"{kinds.count('input')} inputs, {kinds.count('register')} register outputs, "
-      f"{kinds.count('constant')} constants")
+      f"{kinds.count('input')} inputs, {kinds.count('register')} register outputs")
