@@ -29,6 +29,12 @@ def number(word):
         return word
 
 
+def text(shape_list):
+    """Shapes as LEF writes them, in microns"""
+    return "; ".join(f"{layer} {kind} " + " ".join(f"{value / 1000:g}" for value in values)
+                     for layer, kind, values in shape_list)
+
+
 def shapes(body):
     """Layer and geometry of each shape, in database units"""
     found = []
@@ -92,8 +98,7 @@ def read_abstract(path):
         elif words[:2] == ["END", macro["name"]]:
             break
         else:
-            macro["properties"].append(tuple(number(word) for word in words))
-    macro["properties"].sort()
+            macro["properties"].append((tuple(number(word) for word in words), " ".join(words)))
     return macro
 
 
@@ -121,9 +126,22 @@ if patched["name"] != frozen["name"]:
     fail(f"macro is {patched['name']}, frozen {frozen['name']}")
 if patched["header"] != frozen["header"]:
     fail(f"header {patched['header']} differs from the frozen {frozen['header']}")
-for statement in sorted(set(frozen["properties"]) ^ set(patched["properties"])):
-    side = "frozen only" if statement in frozen["properties"] else "new"
-    fail(f"outline statement {' '.join(str(word) for word in statement)} ({side})")
+def outline(macro):
+    """Statements of the macro by keyword, such as SIZE or CLASS"""
+    result = {}
+    for values, written in macro["properties"]:
+        result.setdefault(values[0], []).append((values, written))
+    return {keyword: sorted(entries) for keyword, entries in result.items()}
+
+
+frozen_outline = outline(frozen)
+patched_outline = outline(patched)
+for keyword in sorted(set(frozen_outline) | set(patched_outline)):
+    frozen_entries = frozen_outline.get(keyword, [])
+    patched_entries = patched_outline.get(keyword, [])
+    if [values for values, written in frozen_entries] != [values for values, written in patched_entries]:
+        fail(f"outline statement {', '.join(written for values, written in patched_entries) or keyword + ' missing'}, "
+             f"frozen {', '.join(written for values, written in frozen_entries) or 'none'}")
 
 # Pins
 for name in sorted(set(frozen["pins"]) - set(patched["pins"])):
@@ -139,7 +157,8 @@ for name in sorted(set(frozen["pins"]) & set(patched["pins"])):
     if frozen_ports != patched_ports:
         moved += 1
         if moved <= 10:
-            fail(f"pin {name} has shapes {patched_ports}, frozen {frozen_ports}")
+            fail(f"pin {name} has shapes " + " | ".join(text(port) for port in patched_ports)
+                 + ", frozen " + " | ".join(text(port) for port in frozen_ports))
 if moved > 10:
     fail(f"{moved} pins have other shapes")
 
@@ -147,7 +166,7 @@ if moved > 10:
 if frozen["obstructions"] != patched["obstructions"]:
     only_frozen = sorted(set(frozen["obstructions"]) - set(patched["obstructions"]))
     only_patched = sorted(set(patched["obstructions"]) - set(frozen["obstructions"]))
-    fail(f"obstructions differ: frozen only {only_frozen[:5]}, new {only_patched[:5]}")
+    fail(f"obstructions differ: frozen only {text(only_frozen[:5])}, new {text(only_patched[:5])}")
 
 if failures:
     print(f"check_abstract: FAILED with {failures} findings")
