@@ -13,6 +13,8 @@ top_final=${TOP_FINAL:-build/flow/results/asap7/svd_top/base_vt}
 node_placed=${NODE_PLACED_ODB:-build/flow/results/asap7/svd_node/base/3_place.odb}
 top_placed=${TOP_PLACED_ODB:-build/flow/results/asap7/svd_top/base/3_place.odb}
 top_routed_global=${TOP_GRT_ODB:-build/flow/results/asap7/svd_top/base/5_1_grt.odb}
+frozen_lef=${FROZEN_LEF:-build/flow/results/asap7/svd_node/base/svd_node.lef}
+late_lef=${LATE_LEF:-build/flow/results/asap7/svd_node/base_late/svd_node.lef}
 work=${NEGATIVE_WORK:-build/negative}
 selected=${NEGATIVE_CASES:-}
 slow=${NEGATIVE_SLOW:-0}
@@ -348,6 +350,32 @@ case_flat_scan_inputs() {
 }
 
 # =============================================================================
+# Abstract of the late change
+# =============================================================================
+abstract_check() {
+  expect "$1" python3 scripts/check_abstract.py $frozen_lef $2
+}
+
+case_abstract_pin() {
+  need $frozen_lef $late_lef || return 1
+  text_fault replace $late_lef $folder/svd_node.lef \
+    --old 'RECT  0 155.52 0.24 155.544 ;' --new 'RECT  0 155.556 0.24 155.58 ;' || return 1
+  abstract_check '^FAIL pin clk has shapes' $folder/svd_node.lef
+}
+
+case_abstract_outline() {
+  need $frozen_lef $late_lef || return 1
+  text_fault replace $late_lef $folder/svd_node.lef \
+    --old 'SIZE 65.178 BY 311.04 ;' --new 'SIZE 65.178 BY 311.58 ;' || return 1
+  abstract_check '^FAIL outline statement SIZE 65.178 BY 311.58' $folder/svd_node.lef
+}
+
+case_abstract_missing() {
+  need $frozen_lef || return 1
+  abstract_check '^FAIL no abstract' $folder/absent.lef
+}
+
+# =============================================================================
 # Cases
 # =============================================================================
 cases=(figures-channel figures-utilization figures-slvt figures-missing
@@ -357,7 +385,8 @@ cases=(figures-channel figures-utilization figures-slvt figures-missing
        floorplan-macro floorplan-clock-pin floorplan-layer floorplan-chain floorplan-missing
        floorplan-top-die trunk-layers
        placed-supply placed-off-site placed-macro placed-missing
-       flat-missing)
+       flat-missing
+       abstract-pin abstract-outline abstract-missing)
 if [[ $slow == 1 || " $selected " == *" flat-scan-inputs "* ]]; then
   cases+=(flat-scan-inputs)
 fi
