@@ -164,6 +164,7 @@ foreach line $cone_lines {
     [$inst findITerm $pin] connect [dict get $nets $key]
   }
 }
+
 # New cells join the region's group and start at the core's corner, far
 # from the region. Placement then moves every pin of a new net to another
 # routing cell, which is what makes the incremental router route the net: a
@@ -247,16 +248,13 @@ foreach inst $locked {
 check_placement -verbose
 
 # =============================================================================
-# Routing of the changed nets
+# Global routing of the changed nets
 # =============================================================================
 set rerouted [dict create]
 
 # Nets whose pins changed or whose cells are new, resized or moved lose their
-# wires and are routed again. A pin without access point (DRT-1231) stops
-# the router, also on a net that was not touched. The nets of that pin's
-# cell then lose their wires too and routing starts again, up to three
-# times. The pin is named only in the log, which the run writes as it goes.
-proc route_changes {} {
+# wires, and the incremental router gives them new guides
+proc unroute_changes {} {
   global block routed_cell routed_net rerouted
   set changed {}
   foreach net [$block getNets] {
@@ -283,55 +281,18 @@ proc route_changes {} {
   }
   puts "late: [llength $changed] nets to route"
   global_route -end_incremental
-
-  set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
-  for {set attempt 1} {1} {incr attempt} {
-    set log_start [file size $log_file]
-    if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
-                   -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]} {
-      break
-    }
-    if {$attempt > 3 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    after 2000
-    set handle [open $log_file]
-    seek $handle $log_start
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
-    close $handle
-    foreach {line pin} $pins {
-      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-      if {$inst eq "NULL"} {
-        error "late: no cell for pin $pin of DRT-1231"
-      }
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted [$net getName] 1
-        puts "late: wire of [$net getName] removed for [$inst getName] after DRT-1231"
-      }
-    }
-  }
-  if {![design_is_routed -verbose]} {
-    orfs_write_db $::env(RESULTS_DIR)/5_late_unrouted.odb
-    error "late: unrouted nets after detailed routing"
-  }
   record_routed
 }
-route_changes
+unroute_changes
 
-# =============================================================================
-# Timing of the changed registers
-# =============================================================================
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(OBJECTS_DIR)/late_routed.spef
-read_spef $::env(OBJECTS_DIR)/late_routed.spef
-lassign [report_changed "routed"] setup hold
+# Parasitics from the global routes. OpenRCX in this session would order
+# every wire of the block and drop the router's min-area patches, so the
+# routed timing comes from the flow's final report.
+estimate_parasitics -global_routing
+lassign [report_changed "global routing estimates"] setup hold
 if {$setup < 0.0} {
   report_checks -path_delay max -scenes slow -to $sink_pins -fields {capacitance slew fanout}
-  error "late: setup of the changed registers missed after routing"
+  error "late: setup of the changed registers missed"
 }
 
 # =============================================================================
@@ -344,7 +305,7 @@ set hold_margin $::env(HOLD_SLACK_MARGIN)
 if {$hold < $hold_margin} {
   global_route -start_incremental
   set hold_master [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
-  set hold_count  0
+  set hold_cells  {}
   foreach pin $sink_pins {
     set slack [get_property $pin slack_min]
     if {$slack >= $hold_margin} continue
@@ -352,21 +313,25 @@ if {$hold < $hold_margin} {
     if {[get_property $pin slack_max] < 28.0 * $count} {
       error "late: hold at [get_full_name $pin] needs $count delay cells that setup does not cover"
     }
-    set location [[sta::sta_to_db_pin $pin] getInst]
-    lassign [$location getLocation] x y
+    # The new cell is found as the driver of the D pin, since the tool may
+    # extend the name that it is given
+    set d_pin [sta::sta_to_db_pin $pin]
+    lassign [[$d_pin getInst] getLocation] x y
     for {set cell 0} {$cell < $count} {incr cell} {
-      set name "$prefix/late_hold_[incr hold_count]"
-      insert_buffer -buffer_cell $hold_master -net [get_nets -of_objects $pin] -load_pins $pin \
+      set name "$prefix/late_hold_[expr {[llength $hold_cells] + 1}]"
+      insert_buffer -buffer_cell $hold_master -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
         -buffer_name $name -net_name "${name}_net"
-      $group addInst [$block findInst $name]
+      set delay_cell [[[$d_pin getNet] getFirstOutput] getInst]
+      $group addInst $delay_cell
+      lappend hold_cells $delay_cell
     }
   }
-  puts "late: $hold_count delay cells for hold"
+  puts "late: [llength $hold_cells] delay cells for hold"
 
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![string match $prefix/late_hold_* [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $hold_cells} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -376,12 +341,51 @@ if {$hold < $hold_margin} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  route_changes
 
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(OBJECTS_DIR)/late_routed.spef
-  read_spef $::env(OBJECTS_DIR)/late_routed.spef
-  report_changed "routed with delay cells"
+  unroute_changes
+  estimate_parasitics -global_routing
+  lassign [report_changed "with delay cells"] setup hold
+}
+
+# =============================================================================
+# Detailed routing
+# =============================================================================
+# A pin without access point (DRT-1231) stops the router, also on a net
+# that was not touched. The nets of that pin's cell then lose their wires
+# too and routing starts again, up to three times. The pin is named only in
+# the log, which the run writes as it goes.
+set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
+for {set attempt 1} {1} {incr attempt} {
+  set log_start [file size $log_file]
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
+                 -output_maze $::env(RESULTS_DIR)/maze.log -verbose 1} message]} {
+    break
+  }
+  if {$attempt > 3 || ![string match *DRT-1231* $message]} {
+    error $message
+  }
+  after 2000
+  set handle [open $log_file]
+  seek $handle $log_start
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} [read $handle]]
+  close $handle
+  foreach {line pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "late: no cell for pin $pin of DRT-1231"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+      odb::dbWire_destroy [$net getWire]
+      dict set rerouted [$net getName] 1
+      puts "late: wire of [$net getName] removed for [$inst getName] after DRT-1231"
+    }
+  }
+}
+if {![design_is_routed -verbose]} {
+  orfs_write_db $::env(RESULTS_DIR)/5_late_unrouted.odb
+  error "late: unrouted nets after detailed routing"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 
@@ -422,7 +426,6 @@ foreach name [array names frozen_cell] {
   }
 }
 set late_fill [region_fill]
-lassign [report_changed "final"] final_setup final_hold
 
 set report [open $::env(REPORTS_DIR)/late_changes.rpt w]
 foreach channel [list stdout $report] {
@@ -434,8 +437,8 @@ foreach channel [list stdout $report] {
   puts $channel [format "%-28s %s" "Nets rerouted"        [dict size $rerouted]]
   puts $channel [format "%-28s %s" "Region fill, frozen"  $frozen_fill]
   puts $channel [format "%-28s %s" "Region fill, patched" $late_fill]
-  puts $channel [format "%-28s %.1f / %.1f ps" "Setup / hold, frozen"  {*}$frozen_slack]
-  puts $channel [format "%-28s %.1f / %.1f ps" "Setup / hold, patched" $final_setup $final_hold]
+  puts $channel [format "%-28s %.1f / %.1f ps" "Setup / hold, frozen SPEF"   {*}$frozen_slack]
+  puts $channel [format "%-28s %.1f / %.1f ps" "Setup / hold, global routes" $setup $hold]
 }
 close $report
 
