@@ -354,6 +354,18 @@ if {$hold < $hold_margin} {
 # that was not touched. The nets of that pin's cell then lose their wires
 # too and routing starts again, up to three times. The pin is named only in
 # the log, which the run writes as it goes.
+# The router did not keep the wide spacing of the clock spine's existing
+# wire: two new nets passed 24 nm from its 120 nm M5 wire, which needs
+# 72 nm (run node-late-4). Nets with a non-default rule are therefore
+# routed again with the changed nets, as the router laid them out at first.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    dict set rerouted [$net getName] 1
+    puts "late: wire of [$net getName] removed for its non-default rule"
+  }
+}
+
 set log_file $::env(LOG_DIR)/$::env(RUN_LOG_NAME_STEM).log
 for {set attempt 1} {1} {incr attempt} {
   set log_start [file size $log_file]
