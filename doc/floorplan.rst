@@ -37,7 +37,8 @@ and 75.7 um at the south end, so the lanes keep a middle band of about
 A margin of 1.08 um (4 rows, 20 sites) on every side holds the pins and the
 row end caps. The rebuilt node is held to 53% within half a point by the
 layout figures of the final layout. The late change adds its cells inside
-the frozen outline, and that node's utilization is reported as it comes.
+the frozen outline, and that node's utilization is reported as it comes:
+53.02% against 52.95% frozen (run node-late-5).
 
 2 Node placement
 ================
@@ -61,7 +62,9 @@ row segment beside a macro starts and ends with a tap cell.
 The basis write-back is placed in an exclusive region between the basis
 SRAMs, at the south core edge. The region spans the channel between the
 SRAMs and is as many rows tall as its cells need at a fill of 70%, so that
-about 30% of it stays free for the later change of the rounding.
+about 30% of it stays free for the later change of the rounding. The
+frozen node fills its 208.5 um2 to 66.2% with tap cells, and the late
+change to 73.6% (run node-late-5).
 
 2.3 Pins
 --------

@@ -14,8 +14,8 @@ session to time the changed registers, filled the rows and wrote the
 database. The flow's final report, the views and the abstract check
 followed, and the LEF was the frozen one byte for byte.
 
-The partial sign-off of the layout (``signoff run signoff/svd_node_eco.toml
---only timing,layout,logic``) passed 19 checks, frozen and equiv among
+The partial sign-off of the layout (run node-late-signoff-1, ``signoff run
+signoff/svd_node_eco.toml --only timing,layout,logic``) passed 19 checks, frozen and equiv among
 them, and failed routing on 18,000 markers all over the node:
 
 .. code-block:: text

@@ -63,3 +63,11 @@ checks-vt-1,5eefff0,both,checks,13.4,0.0,6.2,n/a,n/a,n/a,n/a,own checks on top-v
 top-signoff-5,4aa2893,svd_top,signoff,9.6,0.0,10.3,n/a,17,7282,n/a,full sign-off of top-vt-1 (--record): SIGNOFF FAIL with 26 checks passing; routing fails (27 Rect Only and 16 shorts at the node clock pins on the trunk's wide rule); DRC fails (17 markers in M4.AUX.3 and M4.W.3 and M5.W.3); clock slew 60.156 ps at TT open; setup +9.6 ps; hold +10.3 ps; power 433.0 mW; IR 2.21%
 bench-eco-1,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late change on the frozen RTL with the testbench patch alone: 0 of 12 runs pass at each level; first miss ties beat 3 where 7ffc is stored and the rule gives 7ffd
 bench-eco-2,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late change on the patched RTL: 12 of 12 runs pass at each level; writeback_drift_lsb 9; every write-back event of the directed cases reached; coverage and mutants not run
+node-late-1,35c5a46,svd_node,5_late,n/a,n/a,n/a,n/a,n/a,n/a,n/a,late ECO script on the routed node before its timing ECO while the frozen node was finished: 965 cone cells built in and 798 dead cells removed; signal 11 in global_route -end_incremental with the edits made after the incremental router started
+node-late-2,8d6dfda,svd_node,5_late,n/a,n/a,n/a,n/a,0,n/a,n/a,late ECO on the frozen node with the edits before the incremental router and the new cells starting mid-region: 1164 nets routed to no violation in 6 min 17 s but late_0179_ (D of word[32]) had no guide and no wire
+node-late-3,8d6dfda,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO complete with new cells from the core's corner; in-session OpenRCX ordered every wire and dropped the router's 62197 min-area patches; LEF equal to the frozen one
+node-late-signoff-1,8d6dfda,svd_node,signoff,25.2,n/a,6.4,n/a,18064,5733,n/a,partial sign-off (timing layout logic) of node-late-3: 19 pass; routing fails on 18064 markers over the whole node (13182 Min_Area on M2) from the lost patches
+node-late-4,7f25f2a,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO timed on global routes before detailed routing; no hold repair needed; 62505 patches kept; 6 min 49 s of detailed routing; LEF equal to the frozen one
+node-late-signoff-2,7f25f2a,svd_node,signoff,25.2,n/a,6.4,n/a,2,5733,n/a,partial sign-off of node-late-4: 19 pass; routing fails on 2 M5 spacing markers where net6446 and net6511 pass 24 nm from the clock spine's 120 nm wire
+node-late-5,c35d061,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO with the clock spine routed again: 965 cells added; 798 removed; none resized or moved; 1165 nets rerouted; region 66.2% to 73.6%; utilization 53.02%; 16 min 43 s with views; LEF equal to the frozen one
+node-late-signoff-3,c35d061,svd_node,signoff,25.2,n/a,6.4,n/a,0,5733,n/a,partial sign-off (timing layout logic) of node-late-5: SIGNOFF PARTIAL with 20 passing; frozen passes with no exception; setup +25.2 ps at SS; hold +6.4 ps at FF; power 52.43 mW; IR 0.38%

@@ -79,7 +79,10 @@ and described in `runs/*.rst`.
 | Flat timing across both levels | 0 | setup +13.4 ps at SS func, +215.7 ps at FF; hold +20.2 ps at SS, +6.2 ps at FF, in both modes | run checks-vt-1, own checks of commit 5eefff0 on the final layouts of top-vt-1 and node-eco-4; -11.1 ps of setup before the threshold swaps (checks-eco-2), and setup -96.0 ps and hold -28.9 ps before the ECO (layouts of top-route-7, commit d555284) |
 | Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit c254256 |
 
-Not yet run: the late change of the basis write-back.
+The late change of the basis write-back (specification, section 14) is
+built as an ECO of the frozen node (run node-late-5) and passes the timing,
+layout and logic checks of its sign-off configuration (run
+node-late-signoff-3). The top is not yet reassembled on the patched node.
 Paths that touch the SRAMs rest on their typical-only views and are
 estimates.
 
@@ -126,7 +129,12 @@ then gives the cells on the top's remaining setup misses their SLVT twins,
 which have the same footprint, so no wire changes
 (`flow/common/vt_swap.tcl`). `make node-abstract` and `make top-abstract`
 write each level's LEF and its Liberty views from the final layout, one
-corner a session. `make views`
+corner a session. `make node-late` applies the late change to the frozen
+node's final layout (`eco/late.mk`, `eco/late.tcl`): it synthesizes the
+patched RTL, copies the fan-in cones of the changed registers from that
+netlist into the database (`eco/late_cones.py`), places them in the
+write-back region with every other cell locked and routes the changed
+nets. `make node-late-abstract` writes that node's views. `make views`
 collects the hand-off views of both levels (GDS, LEF, Liberty, netlist,
 SPEF and the SDC of each mode) in `build/views`. Each stage reruns only
 when the content of its inputs changes. `make signoff` builds both levels
@@ -138,6 +146,7 @@ project's own checks, which are also targets of their own.
 | `flat-timing` | setup, hold, insertion delay, skew and clock slew across both levels in sta, at SS and FF in both modes; in the functional mode, that every path from the core clock's scan inputs ends on a scan input whose enable is held low |
 | `latency-stages` | register stages of the reduce and broadcast chains |
 | `layout-figures` | node utilization, channel widths, SLVT share |
+| `node-late-abstract-check` | the patched node's LEF against the frozen one: outline, pins and obstructions (`scripts/check_abstract.py`) |
 | `scan-shift-node`, `scan-shift-top` | a random pattern through every scan chain of the final netlists |
 | `reset-four-state` | no unknown control output after both resets, in Icarus |
 | `negative` | every check above on genuine bad inputs, each expected to fail (`tests/negative/README.rst`) |
