@@ -66,3 +66,11 @@ bench-eco-2,a383208,both,bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a,bench of the late cha
 node-route-5,b9b321f,svd_node,6_final,-10.5,-10.5,n/a,0,0,19465,n/a,node rebuilt at the frozen outline (65.178 x 311.040 um die); 0 violations after detailed routing; flow final report at SS before the ECO
 node-eco-6,105aef6,svd_node,6_final,20.5,0.0,n/a,0,0,19465,n/a,ECO of node-route-5 with wire loads on new nets; first run stopped on DRT-1231 and named its cell; second run 671 nets rerouted and 0 violations; flow final report at SS
 node-signoff-7,105aef6,svd_node,signoff,25.3,0.0,6.4,0,0,5718,n/a,full sign-off of node-eco-6 with --record: SIGNOFF PASS with 28 checks passing and the die area goal met (20273 um2); utilization 52.95%; power 52.4 mW
+node-late-1,35c5a46,svd_node,5_late,n/a,n/a,n/a,n/a,n/a,n/a,n/a,late ECO script on the routed node before its timing ECO while the frozen node was finished: 965 cone cells built in and 798 dead cells removed; signal 11 in global_route -end_incremental with the edits made after the incremental router started
+node-late-2,8d6dfda,svd_node,5_late,n/a,n/a,n/a,n/a,0,n/a,n/a,late ECO on the frozen node with the edits before the incremental router and the new cells starting mid-region: 1164 nets routed to no violation in 6 min 17 s but late_0179_ (D of word[32]) had no guide and no wire
+node-late-3,8d6dfda,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO complete with new cells from the core's corner; in-session OpenRCX ordered every wire and dropped the router's 62197 min-area patches; LEF equal to the frozen one
+node-late-signoff-1,8d6dfda,svd_node,signoff,25.2,n/a,6.4,n/a,18064,5733,n/a,partial sign-off (timing layout logic) of node-late-3: 19 pass; routing fails on 18064 markers over the whole node (13182 Min_Area on M2) from the lost patches
+node-late-4,7f25f2a,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO timed on global routes before detailed routing; no hold repair needed; 62505 patches kept; 6 min 49 s of detailed routing; LEF equal to the frozen one
+node-late-signoff-2,7f25f2a,svd_node,signoff,25.2,n/a,6.4,n/a,2,5733,n/a,partial sign-off of node-late-4: 19 pass; routing fails on 2 M5 spacing markers where net6446 and net6511 pass 24 nm from the clock spine's 120 nm wire
+node-late-5,c35d061,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO with the clock spine routed again: 965 cells added; 798 removed; none resized or moved; 1165 nets rerouted; region 66.2% to 73.6%; utilization 53.02%; 16 min 43 s with views; LEF equal to the frozen one
+node-late-signoff-3,c35d061,svd_node,signoff,25.2,n/a,6.4,n/a,0,5733,n/a,partial sign-off (timing layout logic) of node-late-5: SIGNOFF PARTIAL with 20 passing; frozen passes with no exception; setup +25.2 ps at SS; hold +6.4 ps at FF; power 52.43 mW; IR 0.38%
