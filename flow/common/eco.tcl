@@ -433,5 +433,23 @@ global_connect
 check_placement -verbose
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
-file copy -force $::env(RESULTS_DIR)/6_1_fill.sdc $::env(RESULTS_DIR)/6_final.sdc
+# The wire loads on the new nets served the repair only. Written out, they
+# entered the final report and the node's views on top of the extracted
+# parasitics (611 nets in run node-eco-6).
+set sdc_file $::env(RESULTS_DIR)/6_1_fill.sdc
+write_sdc -no_timestamp $sdc_file.repair
+set sdc_in  [open $sdc_file.repair]
+set sdc_out [open $sdc_file w]
+set dropped 0
+foreach line [split [read $sdc_in] "\n"] {
+  if {[string match "set_load *get_nets*" $line]} {
+    incr dropped
+    continue
+  }
+  puts $sdc_out $line
+}
+close $sdc_in
+close $sdc_out
+file delete $sdc_file.repair
+puts "eco: $dropped wire loads of the repair left out of the SDC"
+file copy -force $sdc_file $::env(RESULTS_DIR)/6_final.sdc
