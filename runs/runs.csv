@@ -74,3 +74,10 @@ node-late-4,7f25f2a,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO timed
 node-late-signoff-2,7f25f2a,svd_node,signoff,25.2,n/a,6.4,n/a,2,5733,n/a,partial sign-off of node-late-4: 19 pass; routing fails on 2 M5 spacing markers where net6446 and net6511 pass 24 nm from the clock spine's 120 nm wire
 node-late-5,c35d061,svd_node,6_final,25.2,0.0,7.6,n/a,0,10320,n/a,late ECO with the clock spine routed again: 965 cells added; 798 removed; none resized or moved; 1165 nets rerouted; region 66.2% to 73.6%; utilization 53.02%; 16 min 43 s with views; LEF equal to the frozen one
 node-late-signoff-3,c35d061,svd_node,signoff,25.2,n/a,6.4,n/a,0,5733,n/a,partial sign-off (timing layout logic) of node-late-5: SIGNOFF PARTIAL with 20 passing; frozen passes with no exception; setup +25.2 ps at SS; hold +6.4 ps at FF; power 52.43 mW; IR 0.38%
+top-place-11,12f6340,svd_top,3_place,-186.3,-38318.6,n/a,n/a,n/a,219417,n/a,top at the frozen outline on early node views; placement density 0.35 spread the top's cells over the whole strip; trial
+top-cts-9,177449d,svd_top,4_cts,-131.5,-1597.2,7.0,n/a,n/a,219417,n/a,trial at density 0.35 on the node's final views: reciprocal square root paths 150 ps of column skew; -299 ps on global routes; stopped
+top-grt-1,f4b3034,svd_top,5_1_grt,8.3,0.0,n/a,0,n/a,219417,n/a,density 0.50 and the trunk on the 0.160 um rule with 250 um spans; layer check passes (28 trunk nets on M6 and M7); node pins 276.0 to 278.3 ps; top registers 435.0 to 505.6 ps
+top-route-8,f4b3034,svd_top,6_final,13.0,0.0,n/a,0,0,219417,n/a,detailed routing of top-grt-1: 0 violations after 7 passes in 37 min 44 s (20.2 GB); flow final report at SS
+top-eco-3,f4b3034,svd_top,6_final,17.2,0.0,n/a,0,0,219417,n/a,ECO of top-route-8 with wire loads on new nets: 2200 hold buffers and 15 ties; 7386 nets rerouted to 0 violations in 5 passes
+top-vt-2,f4b3034,svd_top,6_final,15.8,0.0,n/a,n/a,0,219417,n/a,threshold swap stage on top-eco-3: no setup miss and no swap; flow report at SS
+checks-vt-2,f4b3034,both,checks,15.9,0.0,4.4,n/a,n/a,n/a,n/a,own checks on top-vt-2 and node-eco-6: flat setup and hold met at SS and FF in both modes; insertion 539.9 ps; skew 103.0 ps at SS (74.2 at FF); node spans 74.8 ps; figures latency floorplan scan pass
