@@ -135,7 +135,7 @@ layout-figures: node-eco top-vt
 
 # Every own check on a genuine bad input, each expected to fail
 .PHONY: negative
-negative: node-eco top-vt node-place
+negative: node-eco top-vt node-place node-late-abstract
 	NODE_FINAL=$(NODE_FINAL) TOP_FINAL=$(TOP_FINAL) NODE_PLACED_ODB=$(NODE_PLACED_ODB) tests/negative/run.sh
 
 # Layout pictures of the final layouts for runs/, without filler and tap cells

@@ -7,7 +7,7 @@ Run node-late-1: late ECO stopped in the incremental router
 
 Run node-late-1 ran the late ECO script (``eco/late.tcl`` of commit
 35c5a46, 4 threads) on the routed node before its timing ECO (variant
-``base``), while the frozen node was still being finished. The helper found
+``base``), while the frozen node was still being finished. The cone script found
 the cones of the 64 changed registers in the patched netlist: 965 cells,
 86 write-back inputs and 73 register outputs at their edge. The script then
 built them into the database, removed 798 dead cells and placed the new

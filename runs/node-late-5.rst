@@ -16,7 +16,7 @@ as built. With the Makefile of that commit, the stage runs as:
    make -f Makefile -f eco/eco.mk -f eco/late.mk node-late-abstract-check NUM_CORES=4
 
 The patched RTL was synthesized by the flow's own synthesis into variant
-``base_late``. The helper ``eco/late_cones.py`` found in it the fan-in
+``base_late``. The script ``eco/late_cones.py`` found in it the fan-in
 cones of the 64 changed registers (``g_one_lane.even_entry[31:0]`` and
 ``word[63:32]`` of the write-back), cut at register outputs and at the
 write-back's inputs. The script ``eco/late.tcl`` then worked on the frozen
