@@ -81,3 +81,4 @@ top-route-8,f4b3034,svd_top,6_final,13.0,0.0,n/a,0,0,219417,n/a,detailed routing
 top-eco-3,f4b3034,svd_top,6_final,17.2,0.0,n/a,0,0,219417,n/a,ECO of top-route-8 with wire loads on new nets: 2200 hold buffers and 15 ties; 7386 nets rerouted to 0 violations in 5 passes
 top-vt-2,f4b3034,svd_top,6_final,15.8,0.0,n/a,n/a,0,219417,n/a,threshold swap stage on top-eco-3: no setup miss and no swap; flow report at SS
 checks-vt-2,f4b3034,both,checks,15.9,0.0,4.4,n/a,n/a,n/a,n/a,own checks on top-vt-2 and node-eco-6: flat setup and hold met at SS and FF in both modes; insertion 539.9 ps; skew 103.0 ps at SS (74.2 at FF); node spans 74.8 ps; figures latency floorplan scan pass
+top-signoff-6,fd0f33a,svd_top,signoff,15.3,0.0,9.8,0,0,n/a,n/a,full sign-off of top-vt-2: SIGNOFF FAIL with 25 checks passing; the only failures were four pending rows with nothing failing under them (clocks routing drc goals); DRC 0 on 449 windows; IR 2.48%; power 430.3 mW

@@ -17,18 +17,18 @@ svd_node,wire_length_um,251898
 svd_top,bench_iteration_cycles,384
 svd_top,bench_lanes,1
 svd_top,bench_round_trip_cycles,568
-svd_top,cell_area_um2,7281.67
-svd_top,core_area_um2,280182
-svd_top,die_area_um2,282752
+svd_top,cell_area_um2,7266.76
+svd_top,core_area_um2,217230
+svd_top,die_area_um2,219417
 svd_top,excepted_endpoints,106
 svd_top,exceptions,17
-svd_top,hold_slack_ns,0.010334
+svd_top,hold_slack_ns,0.009813
 svd_top,lane_cycles_per_iteration,384
 svd_top,max_delays_ns,12.778
 svd_top,period_ns,0.889
-svd_top,power_mw,433.033
+svd_top,power_mw,430.272
 svd_top,round_trip_against_400_cycles,368
-svd_top,setup_slack_ns,0.009593
+svd_top,setup_slack_ns,0.015261
 svd_top,synth_cells,39980
 svd_top,timed_endpoints,37427
-svd_top,wire_length_um,387194
+svd_top,wire_length_um,287252

@@ -30,7 +30,11 @@ with its views (run top-vt-2). Flat timing across both levels meets setup
 and hold at SS and FF in both modes and the insertion delay (539.9 ps at
 SS), and misses the skew at SS by 3.0 ps (103.0 ps), where the top's
 multiply-accumulate registers run 45 ps early by design (run checks-vt-2).
-The top's sign-off run on that layout is recorded in run top-signoff-6.
+Its full sign-off run on that layout (run top-signoff-6) passed every
+check, setup +15.3 ps at SS, hold +9.8 ps at FF, no routing marker, no
+DRC violation and 2.48% of IR drop, and failed only on four pending rows
+that no longer had a miss under them. Those rows are gone, and the run
+with `--record` is run top-signoff-7.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
