@@ -58,9 +58,9 @@ and described in `runs/*.rst`.
 | Node routing | no marker, no open | 0 violations, 0 shorts, 0 opens | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
 | Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass (IR drop 0.38%) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
 | Node power at the workload, TT | estimate | 52.4 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Top power at the workload, TT | estimate | 433.0 mW, each node at 52.7 mW | top-signoff-5 (commit 4aa2893) of top-vt-1 |
-| Top static IR drop at the bumps | 2.5% | 1.75% (VDD), 2.21% (VSS) | top-signoff-5 (commit 4aa2893) of top-vt-1; 7.8% and 9.5% on the grid before commit b27dbec (top-route-2) |
-| Top DRC, LVS | pass | DRC fails: 17 markers in 3 rules (M4.AUX.3, M4.W.3, M5.W.3) on the trunk's wide wires, on 578 sampled windows; LVS by trace passes | top-signoff-5 (commit 4aa2893) of top-vt-1; both passed with the stock tree (top-signoff-1) |
+| Top power at the workload, TT | estimate | 430.3 mW, each node at 52.4 mW | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
+| Top static IR drop at the bumps | 2.5% | 2.48% | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034); 2.21% at the first outline (top-signoff-5) |
+| Top DRC, LVS | pass | both pass (DRC on 449 sampled windows, LVS by trace) | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034); 17 DRC markers on the trunk's wide wires at the first outline (top-signoff-5) |
 | Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
 | Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | run top-route-8 (commit f4b3034), floorplan check in run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
@@ -68,10 +68,10 @@ and described in `runs/*.rst`.
 | Node utilization | 53% within half a point | 52.95% | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS, routed, extracted | 0 | +9.6 ps (chan_data[20] into its input register); +8.1 ps in the flow's report | top-signoff-5 (commit 4aa2893) of top-vt-1; -14.9 ps before the threshold swaps (top-signoff-4), -102.8 ps before the ECO and the scan inputs' false paths (top-signoff-2) |
-| Top hold WNS, routed, extracted | 0 | +10.3 ps at FF, +19.8 ps at TT, +20.2 ps at SS | top-signoff-5 (commit 4aa2893) of top-vt-1; -28.9 ps at FF before the ECO (top-signoff-2) |
-| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 39.6 ps; clock slew 60.156 ps at the reset synchronizer's two flops (2 of 8,259 pins), 59.9 ps before the ECO (top-signoff-2) | top-signoff-5 (commit 4aa2893) of top-vt-1 |
-| Top routing markers | none | 27 Rect Only markers and 16 shorts on M4 where the node clock nets, with the trunk's wide rule, meet the node clock pins and at clock_trunk_36_out | top-signoff-5 (commit 4aa2893) of top-vt-1; detailed routing of the ECO ended with none (top-eco-2); none with the stock tree (top-signoff-1) |
+| Top setup WNS at SS, routed, extracted | 0 | +15.3 ps | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
+| Top hold WNS, routed, extracted | 0 | +9.8 ps at FF, +20.3 ps at TT, +35.6 ps at SS | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
+| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 15.7 ps; 35.4 ps | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
+| Top routing markers | none | none | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034); 43 at the first outline (top-signoff-5) |
 | Channels between nodes | at most 12 um | 10.038 um | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | SLVT share | at most 35% | node 19.4%, top 20.6%, both levels 19.5% | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | Reduce latency | 17 stages | 17, every node 2 | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
