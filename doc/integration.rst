@@ -1,0 +1,122 @@
+====================================
+Midships-SVD integration notes
+====================================
+
+1 Views
+=======
+
+Both levels are handed off as hardened blocks. ``make views`` builds the
+following files under ``build/views/svd_node`` and ``build/views/svd_top``
+from the final layouts (node: run node-eco-6, top: run top-vt-2).
+
+=====================  ===========================================================
+View                   Contents
+=====================  ===========================================================
+GDS                    the final layout; the top's GDS holds the node's
+LEF                    outline, pins and obstructions
+Liberty                node at SS, TT and FF; top at SS and FF; each corner
+                       written in a session of its own, without driving cells
+Netlist                the final Verilog netlist
+SPEF                   extracted parasitics of the final layout
+SDC                    one file for each mode (func, shift) and corner (ss, ff),
+                       standing alone, with the port budgets as numbers
+=====================  ===========================================================
+
+The SDC of a mode sets its port budgets against the mean clock arrival of
+the level's registers. The standalone files carry that arrival as a number
+for the layout and corner they were written from, and each was proved in an
+sta session of its own to give every endpoint's slack within 0.001 ps of
+the mode SDC's (run checks-vt-2). A file is valid only for the layout it was
+written from.
+
+2 Clocks
+========
+
+The core clock ``clk`` enters at the south-west corner of the top. A trunk
+on M6 and M7 branches in equal halves to a buffer beside each node's clock
+pin, and a further branch feeds the tree of the top's own registers. The
+late arrivals below come from flat timing across both levels with each
+level's extracted parasitics (run checks-vt-2).
+
+=================================  =================  =================
+Arrival (late)                     SS                 FF
+=================================  =================  =================
+Node root buffers                  292.4 to 294.1 ps  205.3 to 206.5 ps
+Node sinks                         463.5 to 539.9 ps  316.8 to 365.9 ps
+Top sinks                          436.8 to 525.3 ps  291.8 to 357.1 ps
+Insertion delay, both levels       539.9 ps           365.9 ps
+Skew, both levels                  103.0 ps           74.2 ps
+=================================  =================  =================
+
+Inside a node the latest sink lies 245.9 ps after the root buffer at SS,
+and its sinks span 74.8 ps. The node's views give a clock tree path of
+156.0 to 232.8 ps at SS and 103.0 to 152.6 ps at FF. The top's earliest
+sinks are the multiply-accumulate's operand registers, which run 45 ps
+ahead of the top's other registers by design. The AHB-Lite clock ``hclk``
+has a tree of its own in the top.
+
+3 Port budgets
+==============
+
+The top's budgets are given against the mean arrival of its registers.
+Drivers are BUFx2_ASAP7_75t_R (BUFx4_ASAP7_75t_R on the clocks) and loads
+5 fF.
+
+===========================  ========  ==========  ==========
+Ports                        Clock     Input max   Output max
+===========================  ========  ==========  ==========
+``chan_*``                   clk       400 ps      400 ps
+``basis_*``                  clk       360 ps      360 ps
+``scan_*``, ``test_mode``    clk       400 ps      400 ps
+AHB-Lite                     hclk      1,000 ps    1,000 ps
+===========================  ========  ==========  ==========
+
+Minimum delays are 0 ps. In the standalone SDC of run checks-vt-2 the
+reference register of ``clk`` arrives at 431.9 to 501.7 ps at SS (early to
+late) and at 296.7 to 341.1 ps at FF.
+
+The node has one set of budgets for all eight placements. Its outputs
+leave 600 ps to the neighbour, and its inputs arrive at most 450 ps and at
+least -60 ps after the node's mean clock arrival, so that two nodes that
+each pass their own sign-off also close the hop between them. In the
+standalone SDC the node's reference register arrives at 186.5 to 222.5 ps
+at SS and 119.8 to 140.3 ps at FF.
+
+4 Power and IR drop
+===================
+
+Power is the sign-off figure at TT with the workload's activity, the SRAMs
+at their stated 2.0 and 1.0 mW. Static IR drop is the worst rail's.
+
+=========  ============  ========  =========  ==========================
+Level      Power         IR drop   Limit      Run
+=========  ============  ========  =========  ==========================
+Node       52.4 mW       0.38%     0.5%       node-signoff-7
+Top        430.3 mW      2.48%     2.5%       top-signoff-6
+=========  ============  ========  =========  ==========================
+
+The top's figure holds the eight nodes. Its drop is measured from bump
+pads on M9 at a pitch of 40 um for each rail.
+
+5 Resets and test
+=================
+
+``rst_n`` resets the core. It is asserted asynchronously and released
+through the reset synchronizer, whose output reaches each node through a
+register beside the node's reset pin. ``hresetn`` resets the AHB-Lite
+fabric and is synchronous to ``hclk``. ``test_mode`` bypasses the reset
+synchronizer, and ``scan_en`` selects the scan path of every flop.
+
+Each node has two scan chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
+(2,996 and 2,997 flops). At the top, node k's chains are on
+``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]``, and the top's own flops
+form chains 16 to 19 (2,733, 2,734 and 2,734 flops on ``clk``, 56 on
+``hclk``). Every chain shifts a random pattern through the final netlists
+(run checks-vt-2). The chains invert, since the scan flops have only QN.
+
+6 Estimates
+===========
+
+The SRAM macros have typical views only. Both corners read those views
+with a cell derate of 0.90 and 1.10 in place of 0.95 and 1.05, so every
+path that starts or ends at an SRAM is an estimate, at SS and at FF alike.
