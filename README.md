@@ -18,7 +18,8 @@ node-eco-6), 65.2 by 311.0 um, with its channel SRAMs at the north end, the
 basis SRAMs and the summed-result buffer at the south end and the logic
 between them.
 
-**Status: not signed off.** The RTL is frozen (specification, section 13),
+**Status: both levels signed off at their frozen outlines; skew across
+both levels open.** The RTL is frozen (specification, section 13),
 and both outlines are fixed by the goals of the specification's limits. The
 node partition, rebuilt at its frozen outline (run node-route-5) and
 patched by its ECO stage (run node-eco-6), passes its full sign-off run
@@ -30,11 +31,10 @@ with its views (run top-vt-2). Flat timing across both levels meets setup
 and hold at SS and FF in both modes and the insertion delay (539.9 ps at
 SS), and misses the skew at SS by 3.0 ps (103.0 ps), where the top's
 multiply-accumulate registers run 45 ps early by design (run checks-vt-2).
-Its full sign-off run on that layout (run top-signoff-6) passed every
-check, setup +15.3 ps at SS, hold +9.8 ps at FF, no routing marker, no
-DRC violation and 2.48% of IR drop, and failed only on four pending rows
-that no longer had a miss under them. Those rows are gone, and the run
-with `--record` is run top-signoff-7.
+Its full sign-off run on that layout passes with its outline goal:
+SIGNOFF PASS with 29 checks (run top-signoff-7, commit efb90a8), setup
++15.3 ps at SS, hold +9.8 ps at FF, no routing marker, no DRC violation and
+2.48% of IR drop.
 The open items are listed below and in `signoff/pending`.
 
 ## Targets and results
@@ -58,9 +58,9 @@ and described in `runs/*.rst`.
 | Node routing | no marker, no open | 0 violations, 0 shorts, 0 opens | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
 | Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass (IR drop 0.38%) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
 | Node power at the workload, TT | estimate | 52.4 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Top power at the workload, TT | estimate | 430.3 mW, each node at 52.4 mW | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
-| Top static IR drop at the bumps | 2.5% | 2.48% | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034); 2.21% at the first outline (top-signoff-5) |
-| Top DRC, LVS | pass | both pass (DRC on 449 sampled windows, LVS by trace) | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034); 17 DRC markers on the trunk's wide wires at the first outline (top-signoff-5) |
+| Top power at the workload, TT | estimate | 430.3 mW, each node at 52.4 mW | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
+| Top static IR drop at the bumps | 2.5% | 2.48% | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034); 2.21% at the first outline (top-signoff-5) |
+| Top DRC, LVS | pass | both pass (DRC on 449 sampled windows, LVS by trace) | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034); 17 DRC markers on the trunk's wide wires at the first outline (top-signoff-5) |
 | Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
 | Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | run top-route-8 (commit f4b3034), floorplan check in run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
@@ -68,10 +68,10 @@ and described in `runs/*.rst`.
 | Node utilization | 53% within half a point | 52.95% | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS, routed, extracted | 0 | +15.3 ps | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
-| Top hold WNS, routed, extracted | 0 | +9.8 ps at FF, +20.3 ps at TT, +35.6 ps at SS | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
-| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 15.7 ps; 35.4 ps | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034) |
-| Top routing markers | none | none | top-signoff-6 (configuration of commit fd0f33a) of top-vt-2 (commit f4b3034); 43 at the first outline (top-signoff-5) |
+| Top setup WNS at SS, routed, extracted | 0 | +15.3 ps | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
+| Top hold WNS, routed, extracted | 0 | +9.8 ps at FF, +20.3 ps at TT, +35.6 ps at SS | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
+| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 15.7 ps; 35.4 ps | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
+| Top routing markers | none | none | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034); 43 at the first outline (top-signoff-5) |
 | Channels between nodes | at most 12 um | 10.038 um | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | SLVT share | at most 35% | node 19.4%, top 20.6%, both levels 19.5% | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
 | Reduce latency | 17 stages | 17, every node 2 | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
