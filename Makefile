@@ -6,7 +6,7 @@ PYTHON    ?= python3
 SIGNOFF   ?= signoff
 JOBS      ?= 8
 
-.PHONY: all ci ci-function ci-flow check-floorplan-top signoff-node signoff-top scan-shift-node scan-shift-top reset-four-state lint model cases cases-eco bench bench-node check-floorplan early signoff clean
+.PHONY: all ci ci-function ci-flow check-floorplan-top signoff-node signoff-top signoff-node-eco signoff-top-eco scan-shift-node scan-shift-top reset-four-state lint model cases cases-eco bench bench-node check-floorplan early signoff clean
 
 all: node-place top-place
 
@@ -125,6 +125,14 @@ endef
 flat-timing: node-eco top-vt
 	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,)
 
+# The same on the top reassembled on the node of the late ECO
+NODE_LATE = build/flow/results/asap7/svd_node/base_late
+TOP_LATE  = build/flow/results/asap7/svd_top/base_late
+
+.PHONY: flat-timing-late
+flat-timing-late: node-late top-late
+	$(call flat_runs,late,$(TOP_LATE)/6_final.v,$(NODE_LATE)/6_final.v,$(TOP_LATE)/6_final.spef,$(NODE_LATE)/6_final.spef,)
+
 latency-stages: node-eco top-vt
 	LATENCY_TOP_NETLIST=$(TOP_FINAL)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \
 	  sta -no_init -no_splash -threads 2 -exit scripts/latency_stages.tcl
@@ -151,6 +159,9 @@ pictures: node-eco top-vt
 	  PNG_WIDTH=200 PNG_HEIGHT=900 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
 	PNG_DEF=$(TOP_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS) $(NODE_RESULTS)/svd_node.lef" PNG_OUT=runs/svd_top_route.png \
 	  PNG_WIDTH=760 PNG_HEIGHT=370 PNG_HIDE_CELLS='$(PICTURE_HIDE)' klayout -zz -r scripts/layout_png.py
+	PNG_DEF=$(TOP_FINAL)/6_final.def PNG_LEFS="$(PICTURE_LEFS) $(NODE_RESULTS)/svd_node.lef" PNG_OUT=runs/svd_top_trunk.png \
+	  PNG_WIDTH=760 PNG_HEIGHT=370 PNG_HIDE_CELLS='$(PICTURE_HIDE)' PNG_HIGHLIGHT_NETS='clock_(trunk|column).*' \
+	  klayout -zz -r scripts/layout_png.py
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -171,27 +182,35 @@ define handoff_sdc
 	  sta -no_init -no_splash -threads 2 -exit scripts/handoff_sdc.tcl
 endef
 
+# The views of one build of both levels: $(1) folder, $(2) node results of
+# the final layout, $(3) node views, $(4) top results of the final layout
+# (which hold its views too)
+define level_views
+	mkdir -p $(1)/svd_node $(1)/svd_top
+	cp $(2)/6_final.gds  $(1)/svd_node/svd_node.gds
+	cp $(2)/6_final.v    $(1)/svd_node/svd_node.v
+	cp $(2)/6_final.spef $(1)/svd_node/svd_node.spef
+	cp $(3)/svd_node.lef $(3)/svd_node_slow.lib $(3)/svd_node_typical.lib $(3)/svd_node_fast.lib $(1)/svd_node/
+	$(call handoff_sdc,svd_node,func,ss,$(2)/6_final.v,$(2)/6_final.spef,,$(1)/svd_node)
+	$(call handoff_sdc,svd_node,func,ff,$(2)/6_final.v,$(2)/6_final.spef,,$(1)/svd_node)
+	$(call handoff_sdc,svd_node,shift,ss,$(2)/6_final.v,$(2)/6_final.spef,,$(1)/svd_node)
+	$(call handoff_sdc,svd_node,shift,ff,$(2)/6_final.v,$(2)/6_final.spef,,$(1)/svd_node)
+	cp $(4)/6_final.gds  $(1)/svd_top/svd_top.gds
+	cp $(4)/6_final.v    $(1)/svd_top/svd_top.v
+	cp $(4)/6_final.spef $(1)/svd_top/svd_top.spef
+	cp $(4)/svd_top.lef $(4)/svd_top_slow.lib $(4)/svd_top_fast.lib $(1)/svd_top/
+	$(call handoff_sdc,svd_top,func,ss,$(4)/6_final.v,$(4)/6_final.spef,$(3)/svd_node_slow.lib,$(1)/svd_top)
+	$(call handoff_sdc,svd_top,func,ff,$(4)/6_final.v,$(4)/6_final.spef,$(3)/svd_node_fast.lib,$(1)/svd_top)
+	$(call handoff_sdc,svd_top,shift,ss,$(4)/6_final.v,$(4)/6_final.spef,$(3)/svd_node_slow.lib,$(1)/svd_top)
+	$(call handoff_sdc,svd_top,shift,ff,$(4)/6_final.v,$(4)/6_final.spef,$(3)/svd_node_fast.lib,$(1)/svd_top)
+endef
+
+# Frozen under build/views/frozen, after the late ECO under build/views/eco
 .PHONY: views
-views: node-abstract top-abstract
+views: node-abstract top-abstract node-late-abstract top-late-abstract
 	rm -rf $(VIEWS)
-	mkdir -p $(VIEWS)/svd_node $(VIEWS)/svd_top
-	cp $(NODE_FINAL)/6_final.gds  $(VIEWS)/svd_node/svd_node.gds
-	cp $(NODE_FINAL)/6_final.v    $(VIEWS)/svd_node/svd_node.v
-	cp $(NODE_FINAL)/6_final.spef $(VIEWS)/svd_node/svd_node.spef
-	cp $(NODE_RESULTS)/svd_node.lef $(NODE_RESULTS)/svd_node_slow.lib \
-	   $(NODE_RESULTS)/svd_node_typical.lib $(NODE_RESULTS)/svd_node_fast.lib $(VIEWS)/svd_node/
-	$(call handoff_sdc,svd_node,func,ss,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
-	$(call handoff_sdc,svd_node,func,ff,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
-	$(call handoff_sdc,svd_node,shift,ss,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
-	$(call handoff_sdc,svd_node,shift,ff,$(NODE_FINAL)/6_final.v,$(NODE_FINAL)/6_final.spef,,$(VIEWS)/svd_node)
-	cp $(TOP_FINAL)/6_final.gds  $(VIEWS)/svd_top/svd_top.gds
-	cp $(TOP_FINAL)/6_final.v    $(VIEWS)/svd_top/svd_top.v
-	cp $(TOP_FINAL)/6_final.spef $(VIEWS)/svd_top/svd_top.spef
-	cp $(TOP_FINAL)/svd_top.lef $(TOP_FINAL)/svd_top_slow.lib $(TOP_FINAL)/svd_top_fast.lib $(VIEWS)/svd_top/
-	$(call handoff_sdc,svd_top,func,ss,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_slow.lib,$(VIEWS)/svd_top)
-	$(call handoff_sdc,svd_top,func,ff,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_fast.lib,$(VIEWS)/svd_top)
-	$(call handoff_sdc,svd_top,shift,ss,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_slow.lib,$(VIEWS)/svd_top)
-	$(call handoff_sdc,svd_top,shift,ff,$(TOP_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_RESULTS)/svd_node_fast.lib,$(VIEWS)/svd_top)
+	$(call level_views,$(VIEWS)/frozen,$(NODE_FINAL),$(NODE_RESULTS),$(TOP_FINAL))
+	$(call level_views,$(VIEWS)/eco,$(NODE_LATE),$(NODE_LATE),$(TOP_LATE))
 
 # Development on the placed or clock-tree databases, with placement estimates
 sta-views-dev:
@@ -237,7 +256,7 @@ ci-flow:
 # Every level to GDS, the whole sign-off of each and the own checks. Each part
 # runs even when another fails, and any failure fails the target.
 signoff:
-	$(MAKE) -k signoff-node signoff-top views $(OWN_CHECKS)
+	$(MAKE) -k signoff-node signoff-top signoff-node-eco signoff-top-eco views $(OWN_CHECKS) flat-timing-late
 
 # SIGNOFF_ARGS=--record writes the figures of a full run to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -247,6 +266,14 @@ signoff-node: node-eco node-abstract
 
 signoff-top: top-vt signoff-node
 	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top
+
+# After the late ECO. The top's two sign-off runs take about 20 GB each, so
+# they run one after the other.
+signoff-node-eco: node-late node-late-abstract
+	$(SIGNOFF) run signoff/svd_node_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_node_eco
+
+signoff-top-eco: top-late signoff-node-eco signoff-top
+	$(SIGNOFF) run signoff/svd_top_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top_eco
 
 clean:
 	rm -rf build/*

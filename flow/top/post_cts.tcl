@@ -8,7 +8,8 @@ set block [ord::get_db_block]
 # Node latency from its slow view
 # =============================================================================
 # The target for the top's registers is the nodes' mean pin arrival plus the
-# middle of the internal latency that the node's view gives for its clock pin
+# middle of the internal latency that the node's view gives for its clock
+# pin, and an offset (below)
 set node_net [$block findNet clock_node_0]
 if {$node_net eq "NULL"} {
   error "post_cts: net clock_node_0 of the clock trunk not found"
@@ -102,7 +103,15 @@ for {set node 0} {$node < 8} {incr node} {
   set node_low  [expr {min($node_low, $arrival)}]
   set node_high [expr {max($node_high, $arrival)}]
 }
-set target [expr {$node_sum / 8 + $node_latency}]
+# The top's groups spread 88.5 ps with the column's early group 45 ps ahead
+# of the rest, wider than the nodes' 76.4 ps, so a target on the nodes'
+# middle put that group 26.7 ps before the nodes' first sinks and the top's
+# last ones 14.6 ps before the nodes' last (flat timing of run checks-vt-2:
+# 436.8 to 525.3 ps against 463.5 to 539.9 ps at SS, 103.0 ps of skew).
+# 12 ps later puts both ends of the top's window within the skew limit,
+# at about 91 ps, and its last sinks about 3 ps inside the nodes' window.
+set target_offset 12.0
+set target [expr {$node_sum / 8 + $node_latency + $target_offset}]
 puts [format "post_cts: node pins %.1f to %.1f ps, internal latency %.1f ps, target %.1f ps" \
   $node_low $node_high $node_latency $target]
 
