@@ -254,9 +254,14 @@ ci-flow:
 	$(MAKE) -j3 check-floorplan early NODE_ABSTRACT_SOURCE=3_place
 
 # Every level to GDS, the whole sign-off of each and the own checks. Each part
-# runs even when another fails, and any failure fails the target.
+# runs even when another fails, and any failure fails the target. The top's
+# detailed routing, its ECO after the late change and its two sign-off runs
+# take about 20 GB each, so the ECO is done before the top's sign-off starts.
 signoff:
-	$(MAKE) -k signoff-node signoff-top signoff-node-eco signoff-top-eco views $(OWN_CHECKS) flat-timing-late
+	status=0; \
+	$(MAKE) -k signoff-node signoff-node-eco top-late top-late-abstract || status=1; \
+	$(MAKE) -k signoff-top signoff-top-eco views $(OWN_CHECKS) flat-timing-late || status=1; \
+	exit $$status
 
 # SIGNOFF_ARGS=--record writes the figures of a full run to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -267,8 +272,7 @@ signoff-node: node-eco node-abstract
 signoff-top: top-vt signoff-node
 	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top
 
-# After the late ECO. The top's two sign-off runs take about 20 GB each, so
-# they run one after the other.
+# After the late ECO, the top's second sign-off run after its first
 signoff-node-eco: node-late node-late-abstract
 	$(SIGNOFF) run signoff/svd_node_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_node_eco
 
