@@ -331,13 +331,13 @@ case_placed_missing() {
 flat_check() {
   expect "$1" env FLAT_CORNER=ss FLAT_MODE=func FLAT_SDC=$2 \
     FLAT_TOP_NETLIST=$top_final/6_final.v FLAT_NODE_NETLIST=$node_final/6_final.v \
-    FLAT_TOP_SPEF=$top_final/6_final.spef FLAT_NODE_SPEF=$3 FLAT_REPORTS=$folder/reports \
+    FLAT_TOP_SPEF=$3 FLAT_NODE_SPEF=$4 FLAT_REPORTS=$folder/reports \
     sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
 }
 
 case_flat_missing() {
   need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef || return 1
-  flat_check '^FAIL FLAT_NODE_SPEF names' constraints/svd_top.func.sdc $folder/absent.spef
+  flat_check '^FAIL FLAT_NODE_SPEF names' constraints/svd_top.func.sdc $top_final/6_final.spef $folder/absent.spef
 }
 
 # About seven minutes and 6 GB: functional mode without its scan enable case
@@ -346,7 +346,19 @@ case_flat_scan_inputs() {
   need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef $node_final/6_final.spef || return 1
   text_fault replace constraints/svd_top.func.sdc $folder/svd_top.func.sdc \
     --old $'set_case_analysis 0 [get_ports scan_en]\n' --new '' || return 1
-  flat_check 'paths from the scan inputs are functional' $folder/svd_top.func.sdc $node_final/6_final.spef
+  flat_check 'paths from the scan inputs are functional' $folder/svd_top.func.sdc \
+    $top_final/6_final.spef $node_final/6_final.spef
+}
+
+# About four minutes and 5 GB. The last span into u_node_3/clk at 35 times
+# its resistance puts that root about 20 ps behind the others, so the spread
+# fails while the latest root stays under 320 ps.
+case_flat_trunk() {
+  need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef $node_final/6_final.spef || return 1
+  text_fault scale-resistance $top_final/6_final.spef $folder/svd_top.spef \
+    --net clock_node_3_out --by 35 || return 1
+  flat_check '^FAIL trunk: node roots [0-9.]+ to [0-9.]+ ps, spread (1[6-9]|[2-9][0-9])\.[0-9] ps' \
+    constraints/svd_top.func.sdc $folder/svd_top.spef $node_final/6_final.spef
 }
 
 # =============================================================================
@@ -417,9 +429,11 @@ cases=(figures-channel figures-utilization figures-slvt figures-missing
        placed-supply placed-off-site placed-macro placed-missing
        flat-missing handoff-delay handoff-missing
        abstract-pin abstract-outline abstract-missing)
-if [[ $slow == 1 || " $selected " == *" flat-scan-inputs "* ]]; then
-  cases+=(flat-scan-inputs)
-fi
+for case_name in flat-scan-inputs flat-trunk; do
+  if [[ $slow == 1 || " $selected " == *" $case_name "* ]]; then
+    cases+=($case_name)
+  fi
+done
 
 for case_name in "${cases[@]}"; do
   run_case $case_name

@@ -125,6 +125,41 @@ def shift_delay(arguments):
     print(f"text_faults: '{line.group(0)}' became '{shifted}' in {arguments.output}")
 
 
+# Resistances of one SPEF net multiplied
+def scale_resistance(arguments):
+    text = read(arguments.input)
+    mapped = re.search(rf"^\*(\d+) {re.escape(arguments.net)}$", text, re.MULTILINE)
+    key = f"*{mapped.group(1)}" if mapped else arguments.net
+    net = re.search(rf"^\*D_NET {re.escape(key)} .*?^\*END$", text, re.MULTILINE | re.DOTALL)
+    if not net:
+        fail(f"{arguments.input} holds no net {arguments.net}")
+    section = net.group(0)
+    first = section.find("\n*RES\n")
+    if first < 0:
+        fail(f"net {arguments.net} has no *RES section")
+    first += len("\n*RES\n")
+    last = section.rfind("\n*END")
+
+    lines = []
+    before = 0.0
+    after = 0.0
+    for line in section[first:last].splitlines():
+        fields = line.split()
+        if len(fields) != 4:
+            fail(f"net {arguments.net} has the resistor line '{line}'")
+        value = float(fields[3])
+        before += value
+        after += value * arguments.by
+        lines.append(" ".join(fields[:3] + [f"{value * arguments.by:g}"]))
+    if not lines or after == before:
+        fail(f"net {arguments.net} keeps its {before:g} ohm in {len(lines)} resistors")
+
+    section = section[:first] + "\n".join(lines) + section[last:]
+    write(arguments.output, text[:net.start()] + section + text[net.end():])
+    print(f"text_faults: {len(lines)} resistors of {arguments.net} ({key}) scaled by {arguments.by:g}, "
+          f"{before:.1f} to {after:.1f} ohm, in {arguments.output}")
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -158,6 +193,13 @@ command.add_argument("--side", choices=["min", "max"], required=True)
 command.add_argument("--port", required=True)
 command.add_argument("--by", type=float, required=True)
 command.set_defaults(function=shift_delay)
+
+command = commands.add_parser("scale-resistance")
+command.add_argument("input")
+command.add_argument("output")
+command.add_argument("--net", required=True)
+command.add_argument("--by", type=float, required=True)
+command.set_defaults(function=scale_resistance)
 
 arguments = parser.parse_args()
 arguments.function(arguments)
