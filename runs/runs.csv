@@ -84,4 +84,4 @@ checks-vt-2,f4b3034,both,checks,15.9,0.0,4.4,n/a,n/a,n/a,n/a,own checks on top-v
 top-signoff-6,fd0f33a,svd_top,signoff,15.3,0.0,9.8,0,0,n/a,n/a,full sign-off of top-vt-2: SIGNOFF FAIL with 25 checks passing; the only failures were four pending rows with nothing failing under them (clocks routing drc goals); DRC 0 on 449 windows; IR 2.48%; power 430.3 mW
 top-signoff-7,efb90a8,svd_top,signoff,15.3,0.0,9.8,0,0,n/a,n/a,full sign-off of top-vt-2 with --record after the stale pending rows went: SIGNOFF PASS with 29 checks and the die area goal (219417 um2); DRC 0 on 449 windows; IR 2.48%; power 430.3 mW
 top-late-1,d691712,svd_top,6_final,24.4,0.0,15.0,n/a,0,219417,n/a,top-vt-2 reassembled on node-late-5 by the top's ECO script: 36 hold endpoints under 15 ps inside the top; 34 cells placed; 72 nets rerouted to 0 violations; flow report at SS
-node-tree-1,695a07a,svd_node,signoff,20.6,0.0,5.1,n/a,0,20273,n/a,trial of one more BUFx12f ahead of each SRAM's pass buffer (uncommitted): sinks span 58.0 ps after the root at SS (74.8 in node-eco-6); sign-off fails electrical with 8 data pins over 0.32 ns slew at SS
+node-tree-1,d691712,svd_node,signoff,20.6,0.0,5.1,n/a,0,20273,n/a,trial of one more BUFx12f ahead of each SRAM's pass buffer (uncommitted): sinks span 58.0 ps after the root at SS (74.8 in node-eco-6); sign-off fails electrical with 8 data pins over 0.32 ns slew at SS
