@@ -279,5 +279,16 @@ signoff-node-eco: node-late node-late-abstract
 signoff-top-eco: top-late signoff-node-eco signoff-top
 	$(SIGNOFF) run signoff/svd_top_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top_eco
 
+# The release bars, each level's run compared with its record in
+# runs/signoff.csv. signoff takes no record in a release run, so this
+# follows a make signoff with SIGNOFF_ARGS=--record, on the same build.
+.PHONY: release
+release:
+	status=0; \
+	for config in svd_node svd_node_eco svd_top svd_top_eco; do \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(JOBS) --release --out build/signoff/$$config.release || status=1; \
+	done; \
+	exit $$status
+
 clean:
 	rm -rf build/*

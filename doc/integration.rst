@@ -5,9 +5,12 @@ Midships-SVD integration notes
 1 Views
 =======
 
-Both levels are handed off as hardened blocks. ``make views`` builds the
-following files under ``build/views/svd_node`` and ``build/views/svd_top``
-from the final layouts (node: run node-eco-6, top: run top-vt-2).
+Both levels are handed off as hardened blocks, as frozen and after the late
+change of the basis write-back (specification, section 14). ``make views``
+builds the following files for each level from its final layouts, under
+``build/views/frozen`` for the frozen design and ``build/views/eco`` for
+the design after the ECO. The figures in these notes come from the clean
+build of run signoff-clean-3.
 
 =====================  ===========================================================
 View                   Contents

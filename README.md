@@ -137,17 +137,30 @@ node's final layout (`eco/late.mk`, `eco/late.tcl`): it synthesizes the
 patched RTL, copies the fan-in cones of the changed registers from that
 netlist into the database (`eco/late_cones.py`), places them in the
 write-back region with every other cell locked and routes the changed
-nets. `make node-late-abstract` writes that node's views. `make views`
-collects the hand-off views of both levels (GDS, LEF, Liberty, netlist,
-SPEF, and a standalone SDC of each mode at SS and FF with the port budgets
-written as numbers, `scripts/handoff_sdc.tcl`) in `build/views`. Each stage reruns only
-when the content of its inputs changes. `make signoff` builds both levels
-to GDS and their views, and runs the whole sign-off of each level and the
-project's own checks, which are also targets of their own.
+nets. `make node-late-abstract` writes that node's views. `make top-late`
+reassembles the top on the patched node: the top's ECO script times the
+frozen top's final layout against the patched node's views, repairs what
+falls under its margins and merges the patched node's GDS, and
+`make top-late-abstract` writes its views. `make views` collects the
+hand-off views of both levels, frozen in `build/views/frozen` and after the
+ECO in `build/views/eco` (GDS, LEF, Liberty, netlist, SPEF, and a
+standalone SDC of each mode at SS and FF with the port budgets written as
+numbers, `scripts/handoff_sdc.tcl`). Each stage reruns only when the
+content of its inputs changes. `make signoff` builds both levels to GDS,
+frozen and after the ECO, with their views, and runs the whole sign-off of
+each of the four configurations in `signoff/` and the project's own checks,
+which are also targets of their own. The top's detailed routing, its ECO
+after the late change and its two sign-off runs take about 20 GB each, so
+`make signoff` finishes the ECO before the top's sign-off runs start, and
+runs those one after the other. The release run is
+`make -j3 signoff SIGNOFF_ARGS=--record` followed by `make release`, which
+runs each configuration again with the release bars and compares its
+figures with the record that the first run wrote to `runs/signoff.csv`.
 
 | Target | Check |
 |---|---|
 | `flat-timing` | setup, hold, insertion delay, skew and clock slew across both levels in sta, at SS and FF in both modes; in the functional mode, that every path from the core clock's scan inputs ends on a scan input whose enable is held low |
+| `flat-timing-late` | the same on the top reassembled on the patched node |
 | `latency-stages` | register stages of the reduce and broadcast chains |
 | `layout-figures` | node utilization, channel widths, SLVT share |
 | `node-late-abstract-check` | the patched node's LEF against the frozen one: outline, pins and obstructions (`scripts/check_abstract.py`) |
