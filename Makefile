@@ -260,7 +260,7 @@ ci-flow:
 signoff:
 	status=0; \
 	$(MAKE) -k signoff-node signoff-node-eco top-late top-late-abstract || status=1; \
-	$(MAKE) -k signoff-top signoff-top-eco views $(OWN_CHECKS) flat-timing-late || status=1; \
+	$(MAKE) -k -o signoff-node -o signoff-node-eco signoff-top signoff-top-eco views $(OWN_CHECKS) flat-timing-late || status=1; \
 	exit $$status
 
 # SIGNOFF_ARGS=--record writes the figures of a full run to runs/signoff.csv
@@ -273,17 +273,17 @@ signoff-top: top-vt signoff-node
 	$(SIGNOFF) run signoff/svd_top.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top
 
 # After the late ECO, the top's second sign-off run after its first
-signoff-node-eco: node-late node-late-abstract
+signoff-node-eco: node-late node-late-abstract eco-writeback
 	$(SIGNOFF) run signoff/svd_node_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_node_eco
 
-signoff-top-eco: top-late signoff-node-eco signoff-top
+signoff-top-eco: top-late signoff-node-eco signoff-top eco-writeback
 	$(SIGNOFF) run signoff/svd_top_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top_eco
 
 # The release bars, each level's run compared with its record in
 # runs/signoff.csv. signoff takes no record in a release run, so this
 # follows a make signoff with SIGNOFF_ARGS=--record, on the same build.
 .PHONY: release
-release:
+release: eco-writeback
 	status=0; \
 	for config in svd_node svd_node_eco svd_top svd_top_eco; do \
 	  $(SIGNOFF) run signoff/$$config.toml -j $(JOBS) --release --out build/signoff/$$config.release || status=1; \
