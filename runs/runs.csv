@@ -85,3 +85,4 @@ top-signoff-6,fd0f33a,svd_top,signoff,15.3,0.0,9.8,0,0,n/a,n/a,full sign-off of 
 top-signoff-7,efb90a8,svd_top,signoff,15.3,0.0,9.8,0,0,n/a,n/a,full sign-off of top-vt-2 with --record after the stale pending rows went: SIGNOFF PASS with 29 checks and the die area goal (219417 um2); DRC 0 on 449 windows; IR 2.48%; power 430.3 mW
 top-late-1,d691712,svd_top,6_final,24.4,0.0,15.0,n/a,0,219417,n/a,top-vt-2 reassembled on node-late-5 by the top's ECO script: 36 hold endpoints under 15 ps inside the top; 34 cells placed; 72 nets rerouted to 0 violations; flow report at SS
 node-tree-1,d691712,svd_node,signoff,20.6,0.0,5.1,n/a,0,20273,n/a,trial of one more BUFx12f ahead of each SRAM's pass buffer (uncommitted): sinks span 58.0 ps after the root at SS (74.8 in node-eco-6); sign-off fails electrical with 8 data pins over 0.32 ns slew at SS
+top-tree-1,695a07a,svd_top,5_1_grt,-1.9,-1.9,n/a,0,n/a,219417,n/a,trials on the placement of signoff-clean-3 (uncommitted): A early skew 37 ps with early heads sized moves the early registers 6.7 ps later (global routes 441.8 to 508.9 ps) for -1.9 ps on cmac partial products; B every head sized leaves the latest groups; C pads to the floor narrows both ends but costs 13 ps of setup after the tree
