@@ -29,7 +29,7 @@ The SDC of a mode sets its port budgets against the mean clock arrival of
 the level's registers. The standalone files carry that arrival as a number
 for the layout and corner they were written from, and each was proved in an
 sta session of its own to give every endpoint's slack within 0.001 ps of
-the mode SDC's (run checks-vt-2). A file is valid only for the layout it was
+the mode SDC's (run signoff-clean-3). A file is valid only for the layout it was
 written from.
 
 2 Clocks
@@ -39,24 +39,28 @@ The core clock ``clk`` enters at the south-west corner of the top. A trunk
 on M6 and M7 branches in equal halves to a buffer beside each node's clock
 pin, and a further branch feeds the tree of the top's own registers. The
 late arrivals below come from flat timing across both levels with each
-level's extracted parasitics (run checks-vt-2).
+level's extracted parasitics, on the frozen layouts of release 1.0 (run
+signoff-clean-3). After the late ECO, the nodes' sinks arrive up to 0.3 ps
+earlier and the rest is unchanged.
 
 =================================  =================  =================
 Arrival (late)                     SS                 FF
 =================================  =================  =================
 Node root buffers                  292.4 to 294.1 ps  205.3 to 206.5 ps
 Node sinks                         463.5 to 539.9 ps  316.8 to 365.9 ps
-Top sinks                          436.8 to 525.3 ps  291.8 to 357.1 ps
-Insertion delay, both levels       539.9 ps           365.9 ps
-Skew, both levels                  103.0 ps           74.2 ps
+Top sinks                          437.4 to 547.0 ps  292.1 to 371.4 ps
+Insertion delay, both levels       547.0 ps           371.4 ps
+Skew, both levels                  109.6 ps           79.3 ps
 =================================  =================  =================
 
 Inside a node the latest sink lies 245.9 ps after the root buffer at SS,
 and its sinks span 74.8 ps. The node's views give a clock tree path of
 156.0 to 232.8 ps at SS and 103.0 to 152.6 ps at FF. The top's earliest
 sinks are the multiply-accumulate's operand registers, which run 45 ps
-ahead of the top's other registers by design. The AHB-Lite clock ``hclk``
-has a tree of its own in the top.
+ahead of the top's other registers by design. The skew across both levels
+misses the specification's 100 ps at SS, and the nodes' sinks span more
+than their 70 ps budget (both in ``signoff/pending``). The AHB-Lite clock
+``hclk`` has a tree of its own in the top.
 
 3 Port budgets
 ==============
@@ -74,16 +78,18 @@ Ports                        Clock     Input max   Output max
 AHB-Lite                     hclk      1,000 ps    1,000 ps
 ===========================  ========  ==========  ==========
 
-Minimum delays are 0 ps. In the standalone SDC of run checks-vt-2 the
-reference register of ``clk`` arrives at 431.9 to 501.7 ps at SS (early to
-late) and at 296.7 to 341.1 ps at FF.
+Minimum delays are 0 ps. In the standalone SDC of the frozen top (run
+signoff-clean-3) the reference register of ``clk`` arrives at 448.3 to
+516.0 ps at SS (early to late) and at 305.5 to 349.8 ps at FF, and after
+the late ECO at 448.4 to 515.8 ps and 303.6 to 351.7 ps.
 
 The node has one set of budgets for all eight placements. Its outputs
 leave 600 ps to the neighbour, and its inputs arrive at most 450 ps and at
 least -60 ps after the node's mean clock arrival, so that two nodes that
 each pass their own sign-off also close the hop between them. In the
 standalone SDC the node's reference register arrives at 186.5 to 222.5 ps
-at SS and 119.8 to 140.3 ps at FF.
+at SS and 119.8 to 140.3 ps at FF, and after the late ECO at 186.4 to
+221.9 ps and 118.8 to 140.8 ps.
 
 4 Power and IR drop
 ===================
@@ -91,12 +97,12 @@ at SS and 119.8 to 140.3 ps at FF.
 Power is the sign-off figure at TT with the workload's activity, the SRAMs
 at their stated 2.0 and 1.0 mW. Static IR drop is the worst rail's.
 
-=========  ============  ========  =========  ==========================
+=========  ============  ========  =========  ====================================
 Level      Power         IR drop   Limit      Run
-=========  ============  ========  =========  ==========================
-Node       52.4 mW       0.38%     0.5%       node-signoff-7
-Top        430.3 mW      2.48%     2.5%       top-signoff-6
-=========  ============  ========  =========  ==========================
+=========  ============  ========  =========  ====================================
+Node       52.4 mW       0.38%     0.5%       signoff-clean-3, frozen and after ECO
+Top        430.4 mW      2.48%     2.5%       signoff-clean-3, frozen
+=========  ============  ========  =========  ====================================
 
 The top's figure holds the eight nodes. Its drop is measured from bump
 pads on M9 at a pitch of 40 um for each rail.
@@ -115,7 +121,7 @@ Each node has two scan chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
 ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]``, and the top's own flops
 form chains 16 to 19 (2,733, 2,734 and 2,734 flops on ``clk``, 56 on
 ``hclk``). Every chain shifts a random pattern through the final netlists
-(run checks-vt-2). The chains invert, since the scan flops have only QN.
+(run signoff-clean-3). The chains invert, since the scan flops have only QN.
 
 6 Estimates
 ===========

@@ -14,6 +14,22 @@ svd_node,setup_slack_ns,0.025251
 svd_node,synth_cells,36835
 svd_node,timed_endpoints,25564
 svd_node,wire_length_um,251898
+svd_node_eco,bench_iteration_cycles,384
+svd_node_eco,bench_lanes,1
+svd_node_eco,bench_round_trip_cycles,568
+svd_node_eco,bench_writeback_drift_lsb,9
+svd_node_eco,cell_area_um2,5732.64
+svd_node_eco,core_area_um2,19465
+svd_node_eco,die_area_um2,20273
+svd_node_eco,excepted_endpoints,0
+svd_node_eco,exceptions,4
+svd_node_eco,hold_slack_ns,0.006421
+svd_node_eco,period_ns,0.889
+svd_node_eco,power_mw,52.4252
+svd_node_eco,setup_slack_ns,0.025225
+svd_node_eco,synth_cells,36901
+svd_node_eco,timed_endpoints,25564
+svd_node_eco,wire_length_um,253357
 svd_top,bench_iteration_cycles,384
 svd_top,bench_lanes,1
 svd_top,bench_round_trip_cycles,568

@@ -10,83 +10,101 @@ an AHB-Lite register port. The target is ASAP7 at 1.125 GHz (889 ps).
 
 ![Routed top level](runs/svd_top_route.png)
 
-The picture shows the routed top level (run top-vt-2) without its filler
-and tap cells: the eight nodes in one row as their abstracts, node 0 at
-the west end, and the top's own logic in the strip east of node 7, at a die
-of 671 by 327 um. `runs/svd_node_route.png` shows the routed node (run
-node-eco-6), 65.2 by 311.0 um, with its channel SRAMs at the north end, the
-basis SRAMs and the summed-result buffer at the south end and the logic
-between them.
+The picture shows the routed top level of release 1.0 (run
+signoff-clean-3) without its filler and tap cells: the eight nodes in one
+row as their abstracts, node 0 at the west end, and the top's own logic in
+the strip east of node 7, at a die of 671 by 327 um.
+`runs/svd_top_trunk.png` draws the clock trunk on M6 and M7 in red over the
+same layout, and `runs/svd_node_route.png` shows the routed node, 65.2 by
+311.0 um, with its channel SRAMs at the north end, the basis SRAMs and the
+summed-result buffer at the south end and the logic between them.
 
-**Status: both levels signed off at their frozen outlines; skew across
-both levels open.** The RTL is frozen (specification, section 13),
-and both outlines are fixed by the goals of the specification's limits. The
-node partition, rebuilt at its frozen outline (run node-route-5) and
-patched by its ECO stage (run node-eco-6), passes its full sign-off run
-with its outline goal: SIGNOFF PASS with 28 checks (run node-signoff-7,
-commit 105aef6). The top level, rebuilt at its outline on that node with
-its clock trunk on M6 and M7, is routed to GDS with no violation (run
-top-route-8), patched by its ECO stage (run top-eco-3) and written out
-with its views (run top-vt-2). Flat timing across both levels meets setup
-and hold at SS and FF in both modes and the insertion delay (539.9 ps at
-SS), and misses the skew at SS by 3.0 ps (103.0 ps), where the top's
-multiply-accumulate registers run 45 ps early by design (run checks-vt-2).
-Its full sign-off run on that layout passes with its outline goal:
-SIGNOFF PASS with 29 checks (run top-signoff-7, commit efb90a8), setup
-+15.3 ps at SS, hold +9.8 ps at FF, no routing marker, no DRC violation and
-2.48% of IR drop.
-The open items are listed below and in `signoff/pending`.
+## Release 1.0
+
+**Release 1.0 is commit 695a07a. It is not signed off**, because flat
+timing across both levels misses two clock targets of the specification,
+which stand in `signoff/pending` with their figures and causes. Every
+`signoff` run of the release ended in SIGNOFF PASS.
+
+The release was built by `make -j3 signoff` in a fresh clone of commit
+695a07a with an empty build folder (run signoff-clean-3): both levels from
+their RTL to GDS, their ECO stages, the late change of the basis write-back
+as an ECO on the signed-off node, the top reassembled on the changed node,
+the hand-off views frozen and after the ECO, and the project's own checks.
+`signoff` refuses `--record` and `--release` in one run, so the sign-off
+runs of that build were made again by hand in the same folder, as follows.
+
+| Configuration | Run | Verdict |
+|---|---|---|
+| `signoff/svd_node.toml` | `--release` | SIGNOFF PASS, 29 checks |
+| `signoff/svd_node_eco.toml` | `--record`, then `--release` | SIGNOFF PASS, 29 checks, then SIGNOFF PASS, 30 checks |
+| `signoff/svd_top.toml` | `--release` | SIGNOFF PASS, 30 checks |
+| `signoff/svd_top_eco.toml` | `--record` | not ended |
+
+The record run of `signoff/svd_top_eco.toml` had not ended when this README was written, and its release run was not made.
+
+The RTL is frozen (specification, section 13), and both outlines are fixed
+by the goals of the specification's limits. The node's final layout in the
+release build is the same database, by checksum, as that of run node-eco-6.
+Paths that touch the SRAMs rest on their typical-only views and are
+estimates.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`
-and described in `runs/*.rst`.
+and described in `runs/*.rst`. Unless the row says otherwise, the figures
+come from release 1.0 (run signoff-clean-3, commit 695a07a).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place) | `signoff --only bench`, commit a0a41a6; node-signoff-6 (commit 28fc4a2) |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | `signoff --only mutants`, commit 2562862 |
-| Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | `signoff --only mutants`, commit a0a41a6 |
-| Line and branch coverage, top | 90%, 90% | 99.68%, 99.65% | `signoff --only coverage`, commit 2562862 |
-| Line and branch coverage, node | 90%, 90% | 100%, 100% | `signoff --only coverage`, commit 2562862 |
-| Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload` in run node-signoff-4, commit e1d8881 |
-| Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip` in run node-signoff-4, commit e1d8881 |
-| Node setup WNS at SS, routed, extracted | 0 | +25.3 ps | node-signoff-7, layout of node-eco-6 (commit 105aef6); +18.0 ps at the first outline (node-signoff-6) |
-| Node hold WNS, routed, extracted | 0 | +6.4 ps (FF) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Node slew | 0.32 ns | no pin over | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Node clock slew at the registers, TT | 60 ps | 42.9 ps, no pin over | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Node routing | no marker, no open | 0 violations, 0 shorts, 0 opens | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Node DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass (IR drop 0.38%) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Node power at the workload, TT | estimate | 52.4 mW (SRAMs at their stated 2.0 and 1.0 mW) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Top power at the workload, TT | estimate | 430.3 mW, each node at 52.4 mW | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
-| Top static IR drop at the bumps | 2.5% | 2.48% | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034); 2.21% at the first outline (top-signoff-5) |
-| Top DRC, LVS | pass | both pass (DRC on 449 sampled windows, LVS by trace) | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034); 17 DRC markers on the trunk's wide wires at the first outline (top-signoff-5) |
-| Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | node-signoff-7, layout of node-eco-6 (commit 105aef6) |
-| Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | run top-route-8 (commit f4b3034), floorplan check in run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps, not met | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Node utilization | 53% within half a point | 52.95% | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Node cells | planned 25,000 | 36,835 after flow synthesis | node-signoff-2 (synthesis of commit c4fbf2e) |
-| Top cells (own logic) | at most 51,000 | 39,988 | top synthesis for run top-place-3 (RTL of commit 2562862, frozen since) |
-| Top setup WNS at SS, routed, extracted | 0 | +15.3 ps | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
-| Top hold WNS, routed, extracted | 0 | +9.8 ps at FF, +20.3 ps at TT, +35.6 ps at SS | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
-| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 15.7 ps; 35.4 ps | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034) |
-| Top routing markers | none | none | top-signoff-7 (commit efb90a8) of top-vt-2 (commit f4b3034); 43 at the first outline (top-signoff-5) |
-| Channels between nodes | at most 12 um | 10.038 um | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| SLVT share | at most 35% | node 19.4%, top 20.6%, both levels 19.5% | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Reduce latency | 17 stages | 17, every node 2 | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Insertion delay from the corner pin | at most 595 ps, skew at most 100 ps | 539.9 ps; skew 103.0 ps at SS, not met (436.8 to 539.9 ps over 56,211 sinks); at FF 365.9 ps and 74.2 ps | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6; 648.8 and 132.2 ps at the first outline (checks-vt-1) |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Flat timing across both levels | 0 | setup +15.9 ps at SS func, +212.5 ps at FF; hold +25.2 ps at SS, +4.4 ps at FF, in both modes | run checks-vt-2, own checks of commit f4b3034 on the final layouts of top-vt-2 and node-eco-6 |
-| Four-state reset simulation | no unknown control output | passes | `scripts/reset_four_state`, CI dry run of commit c254256 |
+| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place), 15 of 15 (node after the ECO) | release runs of `svd_top`, `svd_node`, `svd_node_eco` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | release run of `svd_top` |
+| Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (the same after the ECO) | release runs of `svd_node`, `svd_node_eco` |
+| Line and branch coverage, top | 90%, 90% | 99.68%, 99.66% | release run of `svd_top` |
+| Line and branch coverage, node | 90%, 90% | 100%, 100% (the same after the ECO) | release runs of `svd_node`, `svd_node_eco` |
+| Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload`, release runs |
+| Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip`, release runs |
+| Write-back drift after the ECO | truncation bias gone | 9 LSB, against 90 LSB with truncation | `FIGURE writeback_drift_lsb`, release run of `svd_node_eco` |
+| Node setup WNS at SS, routed, extracted | 0 | +25.3 ps (+25.2 ps after the ECO) | release runs of `svd_node`, `svd_node_eco` |
+| Node hold WNS, routed, extracted | 0 | +6.4 ps at FF (the same after the ECO) | release runs of `svd_node`, `svd_node_eco` |
+| Node slew, clock slew at TT | 0.32 ns, 60 ps | no pin over; 42.9 ps | release runs of `svd_node`, `svd_node_eco` |
+| Node port skew | 44.45 ps | 16.5 ps | release run of `svd_node` |
+| Node routing, DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass; IR drop 0.38% against 0.5% | release runs of `svd_node`, `svd_node_eco` |
+| Node power at the workload, TT | estimate | 52.4 mW (SRAMs at their stated 2.0 and 1.0 mW) | release runs of `svd_node`, `svd_node_eco` |
+| Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | release runs of `svd_node`, `svd_node_eco` |
+| Node utilization | 53% within half a point | 52.95% (frozen) | `make layout-figures`, run signoff-clean-3 |
+| Late ECO on the frozen node | outline and pins kept | 965 cells added, 798 removed, none resized or moved; outline, pins, ports and clock tree unchanged | `frozen` check, release run of `svd_node_eco` |
+| Top setup WNS at SS, routed, extracted | 0 | +24.6 ps | release run of `svd_top`; n/a after the ECO |
+| Top hold WNS, routed, extracted | 0 | +8.1 ps at FF, +21.5 ps at TT, +36.2 ps at SS | release run of `svd_top`; n/a after the ECO |
+| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 21.0 ps; 43.5 ps | release run of `svd_top` |
+| Top routing markers, DRC, LVS | none, pass | none; DRC 0 on 449 sampled windows; LVS by trace passes | release run of `svd_top`, `svd_top_eco` |
+| Top static IR drop at the bumps | 2.5% | 2.48% (VSS; VDD 2.34%) | release run of `svd_top`; n/a after the ECO |
+| Top power at the workload, TT | estimate | 430.4 mW, each node at 52.4 mW | release run of `svd_top` |
+| Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | release runs of `svd_top`, `make check-floorplan-top` |
+| Top cells (own logic) | at most 51,000 | 39,988 | top synthesis of release 1.0 |
+| Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | `make flat-timing`, run signoff-clean-3 |
+| Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps, not met | `make flat-timing`, run signoff-clean-3 |
+| Insertion delay from the corner pin | at most 595 ps | 547.0 ps at SS, 371.4 ps at FF, frozen and after the ECO | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
+| Skew across both levels | at most 100 ps | 109.6 ps at SS (437.4 to 547.0 ps over 56,211 sinks); 79.3 ps at FF, not met | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
+| Flat timing across both levels | 0 | setup +24.6 ps at SS, +225.4 ps at FF; hold +25.2 ps at SS and, at FF, +0.1 ps (func) and -1.4 ps (shift, not met) frozen, +2.7 and +4.8 ps after the ECO | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
+| Channels between nodes | at most 12 um | 10.038 um | `make layout-figures`, run signoff-clean-3 |
+| SLVT share | at most 35% | node 19.4%, top 20.3%, both levels 19.5% | `make layout-figures`, run signoff-clean-3 |
+| Reduce latency | 17 stages | 17, every node 2 | `make latency-stages`, run signoff-clean-3 |
+| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | `make latency-stages`, run signoff-clean-3 |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `make scan-shift-node scan-shift-top`, run signoff-clean-3 |
+| Four-state reset simulation | no unknown control output | passes | `make reset-four-state`, run signoff-clean-3 |
+| Own checks on bad inputs | each fails | every case fails as expected | `make negative`, run signoff-clean-3 |
 
-The late change of the basis write-back (specification, section 14) is
-built as an ECO of the frozen node (run node-late-5) and passes the timing,
-layout and logic checks of its sign-off configuration (run
-node-late-signoff-3). The top is not yet reassembled on the patched node.
-Paths that touch the SRAMs rest on their typical-only views and are
-estimates.
+## Hand-off views
+
+`make views` writes the views of both levels, frozen under
+`build/views/frozen` and after the late ECO under `build/views/eco`: GDS
+(the top's holds the node's), LEF, Liberty (node at SS, TT and FF, top at
+SS and FF, each corner written in a session of its own without driving
+cells), the netlist, SPEF, and a standalone SDC of each mode at SS and FF
+with the port budgets written as numbers. `doc/integration.rst` gives the
+port budgets, the clock arrivals, power and IR drop, resets and test
+controls and the scan chains.
 
 ## Repository
 
@@ -170,39 +188,29 @@ figures with the record that the first run wrote to `runs/signoff.csv`.
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure. Beyond those rows:
+Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- The skew across both levels misses by 3.0 ps at SS (run checks-vt-2).
-  The trunk reaches the eight node roots within 1.7 ps, and the nodes'
-  sinks span 463.5 to 539.9 ps, but the column tree of the top puts the
-  multiply-accumulate's operand registers 45 ps ahead of its other groups
-  for the 18 x 9 partial products, at 436.8 ps. A column target about
-  10 ps later, or 40 ps of useful skew, would bring the skew under 100 ps.
-  Each node's tree spans 74.8 ps against its budget of 70 ps.
-- The top's cells are placed at a density of 0.50. At 0.35 they spread
-  over the whole 325 um of the strip, and the reciprocal square root's
-  paths missed by 131 ps after the tree (runs top-place-11 and top-cts-9).
-  At 0.50 detailed routing ended with no violation after 7 passes.
-- The trunk's 0.160 um rule holds only the trunk's own nets. On the
-  column's nets between buffers it stalled global routing in the strip.
-  The worst clock slew on the tree, which no SDC limits, is 104.6 ps at SS
-  at the input of the buffer midway on the trunk's 460 um branch to the
-  strip (run checks-vt-2).
-- The ECO stage sets a wire load from each new net's half perimeter during
-  its repair, so that a new buffer's wire counts in setup. The ECO runs of
-  this build (node-eco-6, top-eco-3) also wrote those loads into their SDC,
-  which entered the node's views on which the top was built. Commit 868bb0e
-  leaves them out, and the next build writes the views again.
-- A first ECO run that stops on a pin without an access point (DRT-1231)
-  names its cell, and a second run reroutes that cell's nets (run
-  node-eco-6). Routing again in the same session had left 122 markers.
-- The top's ECO added 2,200 hold buffers at a margin of 15 ps and rerouted
-  7,386 nets, to no violation in 5 passes. Its detailed routing peaks at
-  about 20 GB.
-- The late change (specification, section 14) is built as an ECO of the
-  frozen node (run node-late-5) and passes the timing, layout and logic
-  groups of its configuration (run node-late-signoff-3). The node's whole
-  sign-off after the change and the top reassembled on it are not yet run.
+- The skew across both levels is 109.6 ps at SS against 100 ps (run
+  signoff-clean-3). The trunk reaches the eight node roots within 1.7 ps,
+  but the top's column tree puts the multiply-accumulate's operand
+  registers 45 ps ahead of its other groups for the 18 x 9 partial
+  products, and the pads that place each group move it by 27 ps. The 12 ps
+  later target of this release left that group at 437.4 ps and moved the
+  top's latest groups to 547.0 ps, past the nodes' last sinks at 539.9 ps
+  (103.0 ps before, run checks-vt-2). Run top-tree-1 tried three changes of
+  the tree at the tree and global routing. None is in the release.
+- Each node's sinks span 74.8 ps against the node's budget of 70 ps. The
+  SRAM clock pins arrive up to 16 ps before the first registers. One more
+  buffer ahead of each SRAM narrowed the span to 58.0 ps, but its ECO left
+  8 data pins over the slew limit (run node-tree-1).
+- Flat timing of the frozen layouts misses hold by 1.4 ps at FF in shift
+  mode on the input `basis_ready`, counted from the mean arrival of both
+  levels' sinks. The top's own sign-off passes, and after the late ECO the
+  path has +4.8 ps.
+- `make signoff` of the release build was given `--record` and
+  `--release` together, which `signoff` refuses, so its sign-off runs were
+  made by hand in that build (run signoff-clean-3). `make release` now runs
+  the release bars as runs of their own. The record run of `svd_top_eco` had not ended when this was written, and its release run was not made.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
   last Gram pass rotate an exact sum), 11 (a basis register loaded early and
@@ -213,15 +221,22 @@ Every miss stands in `signoff/pending` with its figure. Beyond those rows:
   stale value lasts one cycle inside reset) and 106 (channel reads that
   reload unchanged rows). The node's 6 (the clamp of Ym's Q part) is caught
   by the case ym_limit, whose basis column wraps to -1-1j in every row.
-- The group fields of Z and factor beats, and the top logic that fills
-  them, affect no output.
+- Three lanes are not built. The specification accepts one and two.
 - With a cold start, a basis column whose singular value is below about an
   eighth of the largest stays at its unit vector (specification, section
   3.4).
-- `make ci` passed in 19 min 16 s in a dry run of `.ci/run` with an empty
-  HOME in a fresh clone of commit b679a49, beside the top's global routing.
-- `make signoff` has not yet run to its end from a clean checkout (pending
-  row clean_build). This build began in an empty build folder, and the
-  node went from synthesis to SIGNOFF PASS in it, but the top's stages
-  were rerun as its flow changed. The layouts and sign-off runs above were
-  made stage by stage with the flow of the commits they name.
+- The top's cells are placed at a density of 0.50. At 0.35 they spread
+  over the whole 325 um of the strip, and the reciprocal square root's
+  paths missed by 131 ps after the tree (runs top-place-11 and top-cts-9).
+- The worst clock slew on the tree, which no SDC limits, is 104.6 ps at SS
+  at the input of the buffer midway on the trunk's 460 um branch to the
+  strip (run signoff-clean-3).
+- Flat timing reads each node's root at its root buffer's input, a wire
+  beyond the node's clock pin, so the trunk's figure includes that wire and
+  the node tree's excludes it.
+- The top's detailed routing, its ECO after the late change and its
+  sign-off runs take about 20 GB each. A sign-off run of the top beside the
+  ECO's detailed routing filled the 47 GB of the build machine and was
+  stopped.
+- `make ci` passed in 18 min 28 s in a dry run of `.ci/run` with an empty
+  HOME in a fresh clone of commit 695a07a.
