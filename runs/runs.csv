@@ -86,3 +86,7 @@ top-signoff-7,efb90a8,svd_top,signoff,15.3,0.0,9.8,0,0,n/a,n/a,full sign-off of 
 top-late-1,d691712,svd_top,6_final,24.4,0.0,15.0,n/a,0,219417,n/a,top-vt-2 reassembled on node-late-5 by the top's ECO script: 36 hold endpoints under 15 ps inside the top; 34 cells placed; 72 nets rerouted to 0 violations; flow report at SS
 node-tree-1,d691712,svd_node,signoff,20.6,0.0,5.1,n/a,0,20273,n/a,trial of one more BUFx12f ahead of each SRAM's pass buffer (uncommitted): sinks span 58.0 ps after the root at SS (74.8 in node-eco-6); sign-off fails electrical with 8 data pins over 0.32 ns slew at SS
 top-tree-1,695a07a,svd_top,5_1_grt,-1.9,-1.9,n/a,0,n/a,219417,n/a,trials on the placement of signoff-clean-3 (uncommitted): A early skew 37 ps with early heads sized moves the early registers 6.7 ps later (global routes 441.8 to 508.9 ps) for -1.9 ps on cmac partial products; B every head sized leaves the latest groups; C pads to the floor narrows both ends but costs 13 ps of setup after the tree
+signoff-clean-3,695a07a,svd_node,signoff,25.3,0.0,6.4,n/a,0,20273,40996,make -j3 signoff in a fresh clone with an empty build folder; node database equal to node-eco-6 by checksum; release run by hand SIGNOFF PASS with 29 checks; IR 0.38%; 52.4 mW
+signoff-clean-3,695a07a,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late ECO on the node (965 cells added and 798 removed); record run SIGNOFF PASS with 29 checks and release run SIGNOFF PASS with 30; drift 9 LSB
+signoff-clean-3,695a07a,svd_top,signoff,24.6,0.0,8.1,0,0,219417,50296,top at the 12 ps later target: GRT +5.6 ps; DRT 0 violations in 34 min; ECO 428 hold buffers and 7114 nets rerouted; release run by hand SIGNOFF PASS with 30 checks; IR 2.48%; 430.4 mW
+signoff-clean-3,695a07a,both,checks,24.6,0.0,-1.4,n/a,n/a,n/a,n/a,flat timing frozen: skew 109.6 ps at SS (not met) and 79.3 at FF; insertion 547.0 ps; node spans 74.8 ps (not met); hold -1.4 ps at FF shift (not met); after the ECO hold +2.7 and +4.8 ps at FF; other own checks pass
