@@ -22,9 +22,11 @@ summed-result buffer at the south end and the logic between them.
 ## Release 1.0
 
 **Release 1.0 is commit 695a07a. It is not signed off**, because flat
-timing across both levels misses two clock targets of the specification,
-which stand in `signoff/pending` with their figures and causes. Every
-`signoff` run of the release ended in SIGNOFF PASS.
+timing across both levels misses the specification's skew across both
+levels and the node tree's span, and, on the frozen layouts only, hold by
+1.4 ps at FF in shift mode. These stand in `signoff/pending` with their
+figures and causes. Every `signoff` run of the release ended in SIGNOFF
+PASS.
 
 The release was built by `make -j3 signoff` in a fresh clone of commit
 695a07a with an empty build folder (run signoff-clean-3): both levels from
