@@ -101,7 +101,7 @@ at their stated 2.0 and 1.0 mW. Static IR drop is the worst rail's.
 Level      Power         IR drop   Limit      Run
 =========  ============  ========  =========  ====================================
 Node       52.4 mW       0.38%     0.5%       signoff-clean-3, frozen and after ECO
-Top        430.4 mW      2.48%     2.5%       signoff-clean-3, frozen
+Top        430.4 mW      2.48%     2.5%       signoff-clean-3, frozen and after ECO
 =========  ============  ========  =========  ====================================
 
 The top's figure holds the eight nodes. Its drop is measured from bump

@@ -90,3 +90,4 @@ signoff-clean-3,695a07a,svd_node,signoff,25.3,0.0,6.4,n/a,0,20273,40996,make -j3
 signoff-clean-3,695a07a,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late ECO on the node (965 cells added and 798 removed); record run SIGNOFF PASS with 29 checks and release run SIGNOFF PASS with 30; drift 9 LSB
 signoff-clean-3,695a07a,svd_top,signoff,24.6,0.0,8.1,0,0,219417,50296,top at the 12 ps later target: GRT +5.6 ps; DRT 0 violations in 34 min; ECO 428 hold buffers and 7114 nets rerouted; release run by hand SIGNOFF PASS with 30 checks; IR 2.48%; 430.4 mW
 signoff-clean-3,695a07a,both,checks,24.6,0.0,-1.4,n/a,n/a,n/a,n/a,flat timing frozen: skew 109.6 ps at SS (not met) and 79.3 at FF; insertion 547.0 ps; node spans 74.8 ps (not met); hold -1.4 ps at FF shift (not met); after the ECO hold +2.7 and +4.8 ps at FF; other own checks pass
+signoff-clean-3,695a07a,svd_top_eco,signoff,24.6,0.0,10.8,0,0,219417,n/a,top reassembled on the late node (make top-late: 36 hold endpoints repaired; frozen keeps pass with 27 cells added and 60 nets rerouted); record run SIGNOFF PASS with 30 checks; release run not made

@@ -76,14 +76,16 @@ Configuration        Run          Verdict             Figures
 ``svd_top``          --release    SIGNOFF PASS (30)   setup +24.6 ps SS, hold +8.1 ps FF, 430.4 mW,
                                                       IR 2.48%, clock slew 43.5 ps TT, port skew
                                                       21.0 ps, DRC 0 on 449 windows
-``svd_top_eco``      --record     not ended   n/a
+``svd_top_eco``      --record     SIGNOFF PASS (30)   setup +24.6 ps SS, hold +10.8 ps FF, 430.4 mW,
+                                                      IR 2.48%, 27 cells added, 60 nets rerouted
 ===================  ===========  ==================  ===============================================
 
 A first release run of ``svd_top``, started beside the top's ECO after the
 late change, reached 44 GB with the ECO's detailed routing at 20 GB and its
 own two largest processes at 23 GB, and was stopped by hand after 7
-minutes. The run above started once that routing had ended.
-The record run of `signoff/svd_top_eco.toml` had not ended when this README was written, and its release run was not made.
+minutes. The run above started once that routing had ended. The release
+run of ``svd_top_eco`` was not made, for lack of time, since the top's
+runs go one at a time.
 
 4 Flat timing
 =============

@@ -41,9 +41,9 @@ runs of that build were made again by hand in the same folder, as follows.
 | `signoff/svd_node.toml` | `--release` | SIGNOFF PASS, 29 checks |
 | `signoff/svd_node_eco.toml` | `--record`, then `--release` | SIGNOFF PASS, 29 checks, then SIGNOFF PASS, 30 checks |
 | `signoff/svd_top.toml` | `--release` | SIGNOFF PASS, 30 checks |
-| `signoff/svd_top_eco.toml` | `--record` | not ended |
+| `signoff/svd_top_eco.toml` | `--record` | SIGNOFF PASS, 30 checks |
 
-The record run of `signoff/svd_top_eco.toml` had not ended when this README was written, and its release run was not made.
+The release run of `signoff/svd_top_eco.toml` was not made, because each top run takes about 45 minutes and 23 GB and the runs of the top go one at a time, so `signoff run --release` has run at three of the four configurations.
 
 The RTL is frozen (specification, section 13), and both outlines are fixed
 by the goals of the specification's limits. The node's final layout in the
@@ -76,11 +76,11 @@ come from release 1.0 (run signoff-clean-3, commit 695a07a).
 | Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | release runs of `svd_node`, `svd_node_eco` |
 | Node utilization | 53% within half a point | 52.95% (frozen) | `make layout-figures`, run signoff-clean-3 |
 | Late ECO on the frozen node | outline and pins kept | 965 cells added, 798 removed, none resized or moved; outline, pins, ports and clock tree unchanged | `frozen` check, release run of `svd_node_eco` |
-| Top setup WNS at SS, routed, extracted | 0 | +24.6 ps | release run of `svd_top`; n/a after the ECO |
-| Top hold WNS, routed, extracted | 0 | +8.1 ps at FF, +21.5 ps at TT, +36.2 ps at SS | release run of `svd_top`; n/a after the ECO |
+| Top setup WNS at SS, routed, extracted | 0 | +24.6 ps | release run of `svd_top`; +24.6 ps after the ECO |
+| Top hold WNS, routed, extracted | 0 | +8.1 ps at FF, +21.5 ps at TT, +36.2 ps at SS | release run of `svd_top`; +10.8 ps at FF after the ECO |
 | Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 21.0 ps; 43.5 ps | release run of `svd_top` |
 | Top routing markers, DRC, LVS | none, pass | none; DRC 0 on 449 sampled windows; LVS by trace passes | release run of `svd_top`, `svd_top_eco` |
-| Top static IR drop at the bumps | 2.5% | 2.48% (VSS; VDD 2.34%) | release run of `svd_top`; n/a after the ECO |
+| Top static IR drop at the bumps | 2.5% | 2.48% (VSS; VDD 2.34%) | release run of `svd_top`; 2.48% after the ECO |
 | Top power at the workload, TT | estimate | 430.4 mW, each node at 52.4 mW | release run of `svd_top` |
 | Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | release runs of `svd_top`, `make check-floorplan-top` |
 | Top cells (own logic) | at most 51,000 | 39,988 | top synthesis of release 1.0 |
@@ -212,7 +212,7 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
 - `make signoff` of the release build was given `--record` and
   `--release` together, which `signoff` refuses, so its sign-off runs were
   made by hand in that build (run signoff-clean-3). `make release` now runs
-  the release bars as runs of their own. The record run of `svd_top_eco` had not ended when this was written, and its release run was not made.
+  the release bars as runs of their own. The release run of `svd_top_eco` was not made.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
   last Gram pass rotate an exact sum), 11 (a basis register loaded early and
