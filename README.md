@@ -83,7 +83,8 @@ come from release 1.0 (run signoff-clean-3, commit 695a07a).
 | Top static IR drop at the bumps | 2.5% | 2.48% (VSS; VDD 2.34%) | release run of `svd_top`; 2.48% after the ECO |
 | Top power at the workload, TT | estimate | 430.4 mW, each node at 52.4 mW | release run of `svd_top` |
 | Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | release runs of `svd_top`, `make check-floorplan-top` |
-| Top cells (own logic) | at most 51,000 | 39,988 | top synthesis of release 1.0 |
+| Node cells | planned 25,000 | 36,835 after flow synthesis, 36,901 after the ECO | release runs of `svd_node`, `svd_node_eco` |
+| Top cells (own logic) | at most 51,000 | 39,980 after flow synthesis | release run of `svd_top` |
 | Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | `make flat-timing`, run signoff-clean-3 |
 | Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps, not met | `make flat-timing`, run signoff-clean-3 |
 | Insertion delay from the corner pin | at most 595 ps | 547.0 ps at SS, 371.4 ps at FF, frozen and after the ECO | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
@@ -199,12 +200,15 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   products, and the pads that place each group move it by 27 ps. The 12 ps
   later target of this release left that group at 437.4 ps and moved the
   top's latest groups to 547.0 ps, past the nodes' last sinks at 539.9 ps
-  (103.0 ps before, run checks-vt-2). Run top-tree-1 tried three changes of
+  (103.0 ps before, run checks-vt-2, commit f4b3034). The top's sinks also
+  leave the nodes' window at both ends, at SS and at FF (292.1 to 371.4 ps
+  against 316.8 to 365.9 ps). Run top-tree-1 (on commit 695a07a) tried three changes of
   the tree at the tree and global routing. None is in the release.
 - Each node's sinks span 74.8 ps against the node's budget of 70 ps. The
   SRAM clock pins arrive up to 16 ps before the first registers. One more
   buffer ahead of each SRAM narrowed the span to 58.0 ps, but its ECO left
-  8 data pins over the slew limit (run node-tree-1).
+  8 data pins over the slew limit (run node-tree-1, commit d691712 with
+  the change uncommitted).
 - Flat timing of the frozen layouts misses hold by 1.4 ps at FF in shift
   mode on the input `basis_ready`, counted from the mean arrival of both
   levels' sinks. The top's own sign-off passes, and after the late ECO the
