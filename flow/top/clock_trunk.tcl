@@ -250,13 +250,17 @@ set column_taps  4
 # groups hang on the branches, one level higher, and post_cts.tcl pads
 # them to ::column_early_skew ahead of the others: with 50 ps the tree's
 # repair ended at +13.8 ps, and the column's registers spread over 100.4 ps
-# (456.4 to 556.8 ps), the whole of the specification's skew limit, so
-# 45 ps leaves about 5 ps of it. The paths into the early registers and
-# the scan hops out of them take that skew; the tree step's repair times
-# both.
+# (456.4 to 556.8 ps), the whole of the specification's skew limit. 45 ps
+# (run signoff-clean-3) ended 49 ps ahead of the capturing groups, and its
+# first registers, 26 ps before the nodes' first sinks, set 109.6 ps of skew
+# across both levels, while the tree's repair left +25 ps on the partial
+# products and -17.5 ps into the operand registers. 30 ps, with the heads
+# sized to their targets, balances the two. The paths into the early
+# registers and the scan hops out of them take that skew; the tree step's
+# repair times both.
 set ::column_early_heads     {u_ortho/u_cmac/u_operand_gate/u_icg}
 set ::column_early_registers {u_ortho/u_cmac/product_first* u_ortho/u_cmac/partial_signs*}
-set ::column_early_skew      45.0
+set ::column_early_skew      30.0
 
 set heads {}
 foreach iterm $gate_pins {

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 # =============================================================================
 # The target for the top's registers is the nodes' mean pin arrival plus the
 # middle of the internal latency that the node's view gives for its clock
-# pin, and an offset (below)
+# pin
 set node_net [$block findNet clock_node_0]
 if {$node_net eq "NULL"} {
   error "post_cts: net clock_node_0 of the clock trunk not found"
@@ -103,15 +103,11 @@ for {set node 0} {$node < 8} {incr node} {
   set node_low  [expr {min($node_low, $arrival)}]
   set node_high [expr {max($node_high, $arrival)}]
 }
-# The top's groups spread 88.5 ps with the column's early group 45 ps ahead
-# of the rest, wider than the nodes' 76.4 ps, so a target on the nodes'
-# middle put that group 26.7 ps before the nodes' first sinks and the top's
-# last ones 14.6 ps before the nodes' last (flat timing of run checks-vt-2:
-# 436.8 to 525.3 ps against 463.5 to 539.9 ps at SS, 103.0 ps of skew).
-# 12 ps later puts both ends of the top's window within the skew limit,
-# at about 91 ps, and its last sinks about 3 ps inside the nodes' window.
-set target_offset 12.0
-set target [expr {$node_sum / 8 + $node_latency + $target_offset}]
+# A target 12 ps past the nodes' middle (run signoff-clean-3) pushed the
+# latest top groups 7.1 ps past the nodes' last sinks in flat timing and
+# left the early group where it was, so the target is the middle again and
+# the heads are sized to it below.
+set target [expr {$node_sum / 8 + $node_latency}]
 puts [format "post_cts: node pins %.1f to %.1f ps, internal latency %.1f ps, target %.1f ps" \
   $node_low $node_high $node_latency $target]
 
@@ -235,6 +231,52 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {$added == 0} break
 }
+
+# =============================================================================
+# Head sizes
+# =============================================================================
+# A pad moves a group by a whole step (27 ps at SS), so the groups lay up to
+# half a step off their targets (434.2 to 504.1 ps, run signoff-clean-3).
+# Each head then takes the size of its kind that brings its registers'
+# middle nearest the target. Every head is tried at one size at a time, in
+# one estimate.
+set head_sizes {
+  ICG {ICGx8DC_ASAP7_75t_L ICGx6p67DC_ASAP7_75t_L ICGx5p33DC_ASAP7_75t_L ICGx5_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx3_ASAP7_75t_L}
+  BUF {BUFx24_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+}
+set sized {}
+foreach {name input pins} $groups {
+  set head [$input getInst]
+  set kind [string range [[$head getMaster] getName] 0 2]
+  if {![dict exists $head_sizes $kind]} continue
+  dict set best_master $name [[$head getMaster] getName]
+  dict set best_error  $name [expr {abs([group_target $name] - [middle_of $pins])}]
+  lappend sized $name $head $kind $pins
+}
+for {set index 0} {$index < 7} {incr index} {
+  foreach {name head kind pins} $sized {
+    set sizes [dict get $head_sizes $kind]
+    set size  [lindex $sizes [expr {min($index, [llength $sizes] - 1)}]]
+    $head swapMaster [[ord::get_db] findMaster $size]
+  }
+  estimate_parasitics -placement
+  foreach {name head kind pins} $sized {
+    set error [expr {abs([group_target $name] - [middle_of $pins])}]
+    if {$error < [dict get $best_error $name]} {
+      dict set best_master $name [[$head getMaster] getName]
+      dict set best_error  $name $error
+    }
+  }
+}
+foreach {name head kind pins} $sized {
+  $head swapMaster [[ord::get_db] findMaster [dict get $best_master $name]]
+}
+estimate_parasitics -placement
+set worst 0.0
+foreach {name head kind pins} $sized {
+  set worst [expr {max($worst, abs([group_target $name] - [middle_of $pins]))}]
+}
+puts [format "post_cts: %d heads sized, the farthest %.1f ps from its target" [expr {[llength $sized] / 4}] $worst]
 
 # =============================================================================
 # Report
