@@ -10,7 +10,7 @@ change of the basis write-back (specification, section 14). ``make views``
 builds the following files for each level from its final layouts, under
 ``build/views/frozen`` for the frozen design and ``build/views/eco`` for
 the design after the ECO. The figures in these notes come from the clean
-build of run signoff-clean-3.
+build of run signoff-clean-4.
 
 =====================  ===========================================================
 View                   Contents
@@ -29,7 +29,7 @@ The SDC of a mode sets its port budgets against the mean clock arrival of
 the level's registers. The standalone files carry that arrival as a number
 for the layout and corner they were written from, and each was proved in an
 sta session of its own to give every endpoint's slack within 0.001 ps of
-the mode SDC's (run signoff-clean-3). A file is valid only for the layout it was
+the mode SDC's (run signoff-clean-4). A file is valid only for the layout it was
 written from.
 
 2 Clocks
@@ -40,7 +40,7 @@ on M6 and M7 branches in equal halves to a buffer beside each node's clock
 pin, and a further branch feeds the tree of the top's own registers. The
 late arrivals below come from flat timing across both levels with each
 level's extracted parasitics, on the frozen layouts of release 1.0 (run
-signoff-clean-3). After the late ECO, the nodes' sinks arrive up to 0.3 ps
+signoff-clean-4). After the late ECO, the nodes' sinks arrive up to 0.3 ps
 earlier and the rest is unchanged.
 
 =================================  =================  =================
@@ -48,18 +48,20 @@ Arrival (late)                     SS                 FF
 =================================  =================  =================
 Node root buffers                  292.4 to 294.1 ps  205.3 to 206.5 ps
 Node sinks                         463.5 to 539.9 ps  316.8 to 365.9 ps
-Top sinks                          437.4 to 547.0 ps  292.1 to 371.4 ps
-Insertion delay, both levels       547.0 ps           371.4 ps
-Skew, both levels                  109.6 ps           79.3 ps
+Top sinks                          442.8 to 525.7 ps  294.6 to 357.3 ps
+Insertion delay, both levels       539.9 ps           365.9 ps
+Skew, both levels                  97.0 ps            71.3 ps
 =================================  =================  =================
 
 Inside a node the latest sink lies 245.9 ps after the root buffer at SS,
 and its sinks span 74.8 ps. The node's views give a clock tree path of
 156.0 to 232.8 ps at SS and 103.0 to 152.6 ps at FF. The top's earliest
-sinks are the multiply-accumulate's operand registers, which run 45 ps
-ahead of the top's other registers by design. The skew across both levels
-misses the specification's 100 ps at SS, and the nodes' sinks span more
-than their 70 ps budget (both in ``signoff/pending``). The AHB-Lite clock
+sinks are the multiply-accumulate's operand registers, which run 30 ps
+ahead of the top's other registers by design, and arrive before the
+nodes' first sinks at both corners. The skew across both levels meets the
+specification's 100 ps at both corners; the nodes' sinks span more than
+their 70 ps budget, and the top's registers do not lie inside the nodes'
+window (both in ``signoff/pending``). The AHB-Lite clock
 ``hclk`` has a tree of its own in the top.
 
 3 Port budgets
@@ -79,9 +81,10 @@ AHB-Lite                     hclk      1,000 ps    1,000 ps
 ===========================  ========  ==========  ==========
 
 Minimum delays are 0 ps. In the standalone SDC of the frozen top (run
-signoff-clean-3) the reference register of ``clk`` arrives at 448.3 to
-516.0 ps at SS (early to late) and at 305.5 to 349.8 ps at FF, and after
-the late ECO at 448.4 to 515.8 ps and 303.6 to 351.7 ps.
+signoff-clean-4) the reference register of ``clk`` arrives at 433.3 to
+505.4 ps at SS (early to late) and at 297.7 to 343.2 ps at FF in the
+functional mode, and after the late ECO at 433.4 to 505.3 ps and 297.7 to
+343.2 ps.
 
 The node has one set of budgets for all eight placements. Its outputs
 leave 600 ps to the neighbour, and its inputs arrive at most 450 ps and at
@@ -100,8 +103,8 @@ at their stated 2.0 and 1.0 mW. Static IR drop is the worst rail's.
 =========  ============  ========  =========  ====================================
 Level      Power         IR drop   Limit      Run
 =========  ============  ========  =========  ====================================
-Node       52.4 mW       0.38%     0.5%       signoff-clean-3, frozen and after ECO
-Top        430.4 mW      2.48%     2.5%       signoff-clean-3, frozen and after ECO
+Node       52.4 mW       0.38%     0.5%       signoff-clean-4, frozen and after ECO
+Top        430.3 mW      2.48%     2.5%       signoff-clean-4, frozen and after ECO
 =========  ============  ========  =========  ====================================
 
 The top's figure holds the eight nodes. Its drop is measured from bump
@@ -121,7 +124,7 @@ Each node has two scan chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
 ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]``, and the top's own flops
 form chains 16 to 19 (2,733, 2,734 and 2,734 flops on ``clk``, 56 on
 ``hclk``). Every chain shifts a random pattern through the final netlists
-(run signoff-clean-3). The chains invert, since the scan flops have only QN.
+(run signoff-clean-4). The chains invert, since the scan flops have only QN.
 
 6 Estimates
 ===========

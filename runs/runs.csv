@@ -91,3 +91,12 @@ signoff-clean-3,695a07a,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late E
 signoff-clean-3,695a07a,svd_top,signoff,24.6,0.0,8.1,0,0,219417,50296,top at the 12 ps later target: GRT +5.6 ps; DRT 0 violations in 34 min; ECO 428 hold buffers and 7114 nets rerouted; release run by hand SIGNOFF PASS with 30 checks; IR 2.48%; 430.4 mW
 signoff-clean-3,695a07a,both,checks,24.6,0.0,-1.4,n/a,n/a,n/a,n/a,flat timing frozen: skew 109.6 ps at SS (not met) and 79.3 at FF; insertion 547.0 ps; node spans 74.8 ps (not met); hold -1.4 ps at FF shift (not met); after the ECO hold +2.7 and +4.8 ps at FF; other own checks pass
 signoff-clean-3,695a07a,svd_top_eco,signoff,24.6,0.0,10.8,0,0,219417,n/a,top reassembled on the late node (make top-late: 36 hold endpoints repaired; frozen keeps pass with 27 cells added and 60 nets rerouted); record run SIGNOFF PASS with 30 checks; release run not made
+node-tree-2,e242796,svd_node,signoff,20.6,0.0,5.1,n/a,0,20273,41038,trial of node-tree-1's SRAM clock buffer with a second slew repair in the ECO stage (uncommitted): the resizer judged the net on its own estimate and changed nothing; sinks span 58.0 ps after the root at SS; sign-off fails electrical with 8 pins over at SS as in node-tree-1
+node-tree-3,e242796,svd_node,signoff,20.5,0.0,-3.2,n/a,0,20273,41009,trial of the SRAM clock buffer with SLEW_MARGIN = 10 in the flow (uncommitted): no pin over the slew limit; sinks span 56.7 ps after the root at SS; sign-off fails slack on one hold endpoint at FF (scan_in[0] into a basis entry's scan input; +8.0 ps on the ECO's estimate)
+top-tree-3,e242796,svd_top,5_1_grt,-23.7,-60.7,n/a,0,n/a,219417,n/a,trial on the placement of signoff-clean-4 with the early group 10 ps ahead in place of 30 ps (uncommitted): top registers 464.6 to 492.1 ps at the tree and 464.8 to 505.6 ps on global routes; 14 partial product endpoints short after the global-route repair; not routed
+top-tree-2,e242796,svd_top,5_1_grt,-0.6,-0.6,n/a,0,n/a,219417,n/a,the top's tree of commit e242796 in the clean build of signoff-clean-4: target on the nodes' middle; early group 30 ps ahead; 81 heads sized (farthest 15.9 ps from its target); top registers 440.8 to 492.1 ps at the tree and 442.0 to 505.6 ps on global routes; 8 partial product endpoints 0.6 ps short after the global-route repair
+signoff-clean-4,e242796,svd_node,signoff,25.3,0.0,6.4,n/a,0,20273,40996,make -j3 signoff SIGNOFF_ARGS=--record in a fresh clone with an empty build folder; record run SIGNOFF PASS with 28 checks (runs/signoff.csv unchanged for the node); release run by hand SIGNOFF PASS with 29; IR 0.38%; 52.4 mW
+signoff-clean-4,e242796,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late ECO on the node (965 cells added and 798 removed; 1165 nets rerouted); record run SIGNOFF PASS with 29 checks and release run SIGNOFF PASS with 30; drift 9 LSB
+signoff-clean-4,e242796,svd_top,signoff,20.9,0.0,12.4,0,0,219417,50295,top of run top-tree-2: detailed routing 0 violations in 37 min 5 s (24.0 GB); ECO 23 hold buffers and 1 delay cell with 7159 nets rerouted; no threshold swap; record run SIGNOFF PASS with 29 checks; DRC 0 on 449 windows; IR 2.48%; 430.3 mW; port skew 13.8 ps
+signoff-clean-4,e242796,svd_top_eco,signoff,20.9,0.0,13.0,0,0,219417,50351,top reassembled on the late node (make top-late: 3 hold buffers and 112 nets rerouted to 0 violations); record run SIGNOFF PASS with 30 checks; frozen keeps ports logic clock tree pins and outline with 56 cells added and 119 nets rerouted; release run not made
+signoff-clean-4,e242796,both,checks,21.3,0.0,4.2,n/a,n/a,n/a,n/a,flat timing frozen: setup and hold met at SS and FF in both modes (hold +4.2 ps at FF); insertion 539.9 ps; skew 97.0 ps at SS and 71.3 at FF; node spans 74.8 ps (not met); top sinks 442.8 to 525.7 ps outside the nodes' 463.5 to 539.9 ps (not met); after the ECO hold +5.2 ps and skew 96.9 ps; other own checks pass

@@ -33,37 +33,37 @@ svd_node_eco,wire_length_um,253357
 svd_top,bench_iteration_cycles,384
 svd_top,bench_lanes,1
 svd_top,bench_round_trip_cycles,568
-svd_top,cell_area_um2,7266.76
+svd_top,cell_area_um2,7276.11
 svd_top,core_area_um2,217230
 svd_top,die_area_um2,219417
 svd_top,excepted_endpoints,106
 svd_top,exceptions,17
-svd_top,hold_slack_ns,0.009813
+svd_top,hold_slack_ns,0.012375
 svd_top,lane_cycles_per_iteration,384
 svd_top,max_delays_ns,12.778
 svd_top,period_ns,0.889
-svd_top,power_mw,430.272
+svd_top,power_mw,430.305
 svd_top,round_trip_against_400_cycles,368
-svd_top,setup_slack_ns,0.015261
+svd_top,setup_slack_ns,0.020931
 svd_top,synth_cells,39980
 svd_top,timed_endpoints,37427
-svd_top,wire_length_um,287252
+svd_top,wire_length_um,287289
 svd_top_eco,bench_iteration_cycles,384
 svd_top_eco,bench_lanes,1
 svd_top_eco,bench_round_trip_cycles,568
 svd_top_eco,bench_writeback_drift_lsb,9
-svd_top_eco,cell_area_um2,7273.04
+svd_top_eco,cell_area_um2,7281.82
 svd_top_eco,core_area_um2,217230
 svd_top_eco,die_area_um2,219417
 svd_top_eco,excepted_endpoints,106
 svd_top_eco,exceptions,17
-svd_top_eco,hold_slack_ns,0.010806
+svd_top_eco,hold_slack_ns,0.012994
 svd_top_eco,lane_cycles_per_iteration,384
 svd_top_eco,max_delays_ns,12.778
 svd_top_eco,period_ns,0.889
-svd_top_eco,power_mw,430.38
+svd_top_eco,power_mw,430.297
 svd_top_eco,round_trip_against_400_cycles,368
-svd_top_eco,setup_slack_ns,0.024558
+svd_top_eco,setup_slack_ns,0.020938
 svd_top_eco,synth_cells,39980
 svd_top_eco,timed_endpoints,37427
-svd_top_eco,wire_length_um,287435
+svd_top_eco,wire_length_um,287346

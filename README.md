@@ -11,7 +11,7 @@ an AHB-Lite register port. The target is ASAP7 at 1.125 GHz (889 ps).
 ![Routed top level](runs/svd_top_route.png)
 
 The picture shows the routed top level of release 1.0 (run
-signoff-clean-3) without its filler and tap cells: the eight nodes in one
+signoff-clean-4) without its filler and tap cells: the eight nodes in one
 row as their abstracts, node 0 at the west end, and the top's own logic in
 the strip east of node 7, at a die of 671 by 327 um.
 `runs/svd_top_trunk.png` draws the clock trunk on M6 and M7 in red over the
@@ -21,48 +21,60 @@ summed-result buffer at the south end and the logic between them.
 
 ## Release 1.0
 
-**Release 1.0 is commit 695a07a. It is not signed off**, because flat
-timing across both levels misses the specification's skew across both
-levels and the node tree's span, and, on the frozen layouts only, hold by
-1.4 ps at FF in shift mode. These stand in `signoff/pending` with their
-figures and causes. Every `signoff` run of the release ended in SIGNOFF
-PASS.
+**Release 1.0 is commit e242796. It is not signed off**, because flat
+timing across both levels misses two of the specification's clock
+targets: each node's sinks span 74.8 ps against the node's budget of
+70 ps, and the top's first registers, the multiply-accumulate's operand
+registers that run ahead of the others by design, arrive 20.7 ps before
+the nodes' first sinks at SS, so the top's registers do not lie inside
+the nodes' window. Both stand in `signoff/pending` with their figures and
+causes. The skew across both levels (97.0 ps at SS), the insertion delay
+and flat setup and hold are met, frozen and after the ECO. Every `signoff`
+run of the release ended in SIGNOFF PASS.
 
-The release was built by `make -j3 signoff` in a fresh clone of commit
-695a07a with an empty build folder (run signoff-clean-3): both levels from
-their RTL to GDS, their ECO stages, the late change of the basis write-back
-as an ECO on the signed-off node, the top reassembled on the changed node,
-the hand-off views frozen and after the ECO, and the project's own checks.
-`signoff` refuses `--record` and `--release` in one run, so the sign-off
-runs of that build were made again by hand in the same folder, as follows.
+The release was built by `make -j3 signoff SIGNOFF_ARGS=--record` in a
+fresh clone of commit e242796 with an empty build folder (run
+signoff-clean-4): both levels from their RTL to GDS, their ECO stages, the
+late change of the basis write-back as an ECO on the signed-off node, the
+top reassembled on the changed node, the hand-off views frozen and after
+the ECO, the record run of each of the four sign-off configurations and
+the project's own checks. The release runs were then made by hand in the
+same folder, as follows.
 
-| Configuration | Run | Verdict |
+| Configuration | Record run (`make signoff`) | Release run (`--release`) |
 |---|---|---|
-| `signoff/svd_node.toml` | `--release` | SIGNOFF PASS, 29 checks |
-| `signoff/svd_node_eco.toml` | `--record`, then `--release` | SIGNOFF PASS, 29 checks, then SIGNOFF PASS, 30 checks |
-| `signoff/svd_top.toml` | `--release` | SIGNOFF PASS, 30 checks |
-| `signoff/svd_top_eco.toml` | `--record` | SIGNOFF PASS, 30 checks |
+| `signoff/svd_node.toml` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| `signoff/svd_node_eco.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+| `signoff/svd_top.toml` | SIGNOFF PASS, 29 checks | not made |
+| `signoff/svd_top_eco.toml` | SIGNOFF PASS, 30 checks | not made |
 
-The release run of `signoff/svd_top_eco.toml` was not made, because each top run takes about 45 minutes and 23 GB and the runs of the top go one at a time, so `signoff run --release` has run at three of the four configurations.
+The build took 4 h 58 min. The release runs of the top's two
+configurations were not made: each run of the top takes about 45 minutes
+and 23 GB, so the top's runs go one at a time, and the time of the build
+ran out first.
+
+An earlier build of commit 695a07a (run signoff-clean-3) read 109.6 ps of
+skew across both levels and missed flat hold by 1.4 ps at FF in shift
+mode on the frozen layouts. The top's clock tree of commit e242796 (run
+top-tree-2) brought them to 97.0 ps and +4.2 ps. The node is the same in
+both builds, with the same sign-off figures.
 
 The RTL is frozen (specification, section 13), and both outlines are fixed
-by the goals of the specification's limits. The node's final layout in the
-release build is the same database, by checksum, as that of run node-eco-6.
-Paths that touch the SRAMs rest on their typical-only views and are
-estimates.
+by the goals of the specification's limits. Paths that touch the SRAMs
+rest on their typical-only views and are estimates.
 
 ## Targets and results
 
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`
 and described in `runs/*.rst`. Unless the row says otherwise, the figures
-come from release 1.0 (run signoff-clean-3, commit 695a07a).
+come from release 1.0 (run signoff-clean-4, commit e242796).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place), 15 of 15 (node after the ECO) | release runs of `svd_top`, `svd_node`, `svd_node_eco` |
-| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | release run of `svd_top` |
+| Testbench runs on RTL | all pass | 15 of 15 (top), 14 of 14 (node in place), 15 of 15 (node after the ECO) | record run of `svd_top`, release runs of `svd_node`, `svd_node_eco` |
+| Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | record run of `svd_top` |
 | Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (the same after the ECO) | release runs of `svd_node`, `svd_node_eco` |
-| Line and branch coverage, top | 90%, 90% | 99.68%, 99.66% | release run of `svd_top` |
+| Line and branch coverage, top | 90%, 90% | 99.68%, 99.65% | record run of `svd_top` |
 | Line and branch coverage, node | 90%, 90% | 100%, 100% (the same after the ECO) | release runs of `svd_node`, `svd_node_eco` |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload`, release runs |
 | Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip`, release runs |
@@ -74,29 +86,30 @@ come from release 1.0 (run signoff-clean-3, commit 695a07a).
 | Node routing, DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass; IR drop 0.38% against 0.5% | release runs of `svd_node`, `svd_node_eco` |
 | Node power at the workload, TT | estimate | 52.4 mW (SRAMs at their stated 2.0 and 1.0 mW) | release runs of `svd_node`, `svd_node_eco` |
 | Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | release runs of `svd_node`, `svd_node_eco` |
-| Node utilization | 53% within half a point | 52.95% (frozen) | `make layout-figures`, run signoff-clean-3 |
+| Node utilization | 53% within half a point | 52.95% (frozen) | `make layout-figures`, run signoff-clean-4 |
 | Late ECO on the frozen node | outline and pins kept | 965 cells added, 798 removed, none resized or moved; outline, pins, ports and clock tree unchanged | `frozen` check, release run of `svd_node_eco` |
-| Top setup WNS at SS, routed, extracted | 0 | +24.6 ps | release run of `svd_top`; +24.6 ps after the ECO |
-| Top hold WNS, routed, extracted | 0 | +8.1 ps at FF, +21.5 ps at TT, +36.2 ps at SS | release run of `svd_top`; +10.8 ps at FF after the ECO |
-| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 21.0 ps; 43.5 ps | release run of `svd_top` |
-| Top routing markers, DRC, LVS | none, pass | none; DRC 0 on 449 sampled windows; LVS by trace passes | release run of `svd_top`, `svd_top_eco` |
-| Top static IR drop at the bumps | 2.5% | 2.48% (VSS; VDD 2.34%) | release run of `svd_top`; 2.48% after the ECO |
-| Top power at the workload, TT | estimate | 430.4 mW, each node at 52.4 mW | release run of `svd_top` |
-| Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | release runs of `svd_top`, `make check-floorplan-top` |
+| Top setup WNS at SS, routed, extracted | 0 | +20.9 ps | record run of `svd_top`; +20.9 ps after the ECO |
+| Top hold WNS, routed, extracted | 0 | +12.4 ps at FF, +21.6 ps at TT, +32.2 ps at SS | record run of `svd_top`; +13.0 ps at FF after the ECO |
+| Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 13.8 ps; 44.9 ps | record run of `svd_top` |
+| Top routing markers, DRC, LVS | none, pass | none; DRC 0 on 449 sampled windows; LVS by trace passes | record runs of `svd_top`, `svd_top_eco` |
+| Top static IR drop at the bumps | 2.5% | 2.48% (VSS; VDD 2.34%) | record run of `svd_top`; 2.48% after the ECO |
+| Top power at the workload, TT | estimate | 430.3 mW, each node at 52.4 mW | record run of `svd_top` |
+| Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | record run of `svd_top`, `make check-floorplan-top` |
 | Node cells | planned 25,000 | 36,835 after flow synthesis, 36,901 after the ECO | release runs of `svd_node`, `svd_node_eco` |
-| Top cells (own logic) | at most 51,000 | 39,980 after flow synthesis | release run of `svd_top` |
-| Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | `make flat-timing`, run signoff-clean-3 |
-| Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps, not met | `make flat-timing`, run signoff-clean-3 |
-| Insertion delay from the corner pin | at most 595 ps | 547.0 ps at SS, 371.4 ps at FF, frozen and after the ECO | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
-| Skew across both levels | at most 100 ps | 109.6 ps at SS (437.4 to 547.0 ps over 56,211 sinks); 79.3 ps at FF, not met | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
-| Flat timing across both levels | 0 | setup +24.6 ps at SS, +225.4 ps at FF; hold +25.2 ps at SS and, at FF, +0.1 ps (func) and -1.4 ps (shift, not met) frozen, +2.7 and +4.8 ps after the ECO | `make flat-timing`, `make flat-timing-late`, run signoff-clean-3 |
-| Channels between nodes | at most 12 um | 10.038 um | `make layout-figures`, run signoff-clean-3 |
-| SLVT share | at most 35% | node 19.4%, top 20.3%, both levels 19.5% | `make layout-figures`, run signoff-clean-3 |
-| Reduce latency | 17 stages | 17, every node 2 | `make latency-stages`, run signoff-clean-3 |
-| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | `make latency-stages`, run signoff-clean-3 |
-| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `make scan-shift-node scan-shift-top`, run signoff-clean-3 |
-| Four-state reset simulation | no unknown control output | passes | `make reset-four-state`, run signoff-clean-3 |
-| Own checks on bad inputs | each fails | every case fails as expected | `make negative`, run signoff-clean-3 |
+| Top cells (own logic) | at most 51,000 | 39,980 after flow synthesis | record run of `svd_top` |
+| Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | `make flat-timing`, run signoff-clean-4 |
+| Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps, not met | `make flat-timing`, run signoff-clean-4 |
+| Insertion delay from the corner pin | at most 595 ps | 539.9 ps at SS, 365.9 ps at FF (539.7 and 365.8 ps after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
+| Skew across both levels | at most 100 ps | 97.0 ps at SS (442.8 to 539.9 ps over 56,211 sinks), 71.3 ps at FF (96.9 and 71.2 ps after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
+| Top registers inside the nodes' window | within the nodes' sinks | 442.8 to 525.7 ps against 463.5 to 539.9 ps at SS, 294.6 to 357.3 ps against 316.8 to 365.9 ps at FF, not met (the same after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
+| Flat timing across both levels | 0 | setup +21.3 ps at SS, +220.1 ps at FF; hold +25.2 ps at SS and +4.2 ps at FF in both modes (+5.2 ps after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
+| Channels between nodes | at most 12 um | 10.038 um | `make layout-figures`, run signoff-clean-4 |
+| SLVT share | at most 35% | node 19.4%, top 20.5%, both levels 19.5% | `make layout-figures`, run signoff-clean-4 |
+| Reduce latency | 17 stages | 17, every node 2 | `make latency-stages`, run signoff-clean-4 |
+| Broadcast latency into node 0's SRAM | 18 stages | 18, every node 2 | `make latency-stages`, run signoff-clean-4 |
+| Scan shift, every chain | all pass | 2 node and 20 top chains pass | `make scan-shift-node scan-shift-top`, run signoff-clean-4 |
+| Four-state reset simulation | no unknown control output | passes | `make reset-four-state`, run signoff-clean-4 |
+| Own checks on bad inputs | each fails | every case fails as expected | `make negative`, run signoff-clean-4 |
 
 ## Hand-off views
 
@@ -193,30 +206,30 @@ figures with the record that the first run wrote to `runs/signoff.csv`.
 
 Every miss stands in `signoff/pending` with its figure and cause. In short:
 
-- The skew across both levels is 109.6 ps at SS against 100 ps (run
-  signoff-clean-3). The trunk reaches the eight node roots within 1.7 ps,
-  but the top's column tree puts the multiply-accumulate's operand
-  registers 45 ps ahead of its other groups for the 18 x 9 partial
-  products, and the pads that place each group move it by 27 ps. The 12 ps
-  later target of this release left that group at 437.4 ps and moved the
-  top's latest groups to 547.0 ps, past the nodes' last sinks at 539.9 ps
-  (103.0 ps before, run checks-vt-2, commit f4b3034). The top's sinks also
-  leave the nodes' window at both ends, at SS and at FF (292.1 to 371.4 ps
-  against 316.8 to 365.9 ps). Run top-tree-1 (on commit 695a07a) tried three changes of
-  the tree at the tree and global routing. None is in the release.
+- The top's registers do not lie inside the nodes' window: its first
+  sinks arrive at 442.8 ps at SS against the nodes' first at 463.5 ps
+  (294.6 against 316.8 ps at FF), while its last lie 14.2 ps inside the
+  nodes' last (run signoff-clean-4). They are the multiply-accumulate's
+  operand registers, which the column tree runs 30 ps ahead of its other
+  groups for the 18 x 9 partial products. The top's registers spread over
+  82.9 ps at SS, more than the nodes' 76.4 ps, so no target puts them all
+  inside. Run top-tree-3 (commit e242796 with the change uncommitted) held
+  that group 10 ps ahead instead: the registers then lay at 464.6 to
+  492.1 ps on the tree's estimates, but the partial products missed setup
+  by 23.7 ps at global routing, so the useful skew stays.
 - Each node's sinks span 74.8 ps against the node's budget of 70 ps. The
   SRAM clock pins arrive up to 16 ps before the first registers. One more
-  buffer ahead of each SRAM narrowed the span to 58.0 ps, but its ECO left
-  8 data pins over the slew limit (run node-tree-1, commit d691712 with
-  the change uncommitted).
-- Flat timing of the frozen layouts misses hold by 1.4 ps at FF in shift
-  mode on the input `basis_ready`, counted from the mean arrival of both
-  levels' sinks. The top's own sign-off passes, and after the late ECO the
-  path has +4.8 ps.
-- `make signoff` of the release build was given `--record` and
-  `--release` together, which `signoff` refuses, so its sign-off runs were
-  made by hand in that build (run signoff-clean-3). `make release` now runs
-  the release bars as runs of their own. The release run of `svd_top_eco` was not made.
+  buffer ahead of each SRAM narrows the span to 56.7 to 58.0 ps, but none
+  of three trials passed sign-off (runs node-tree-1 to node-tree-3): the
+  first two left 8 data pins over the slew limit, and the third, with a
+  slew margin of 10% in the flow's repairs, cleared the slew and missed
+  hold by 3.2 ps at FF on the input `scan_in[0]`.
+- `make -j3 signoff SIGNOFF_ARGS=--record` ran to its end in a fresh
+  clone with an empty build folder (run signoff-clean-4), its four record
+  runs included, and fails only on the two clock misses above, which
+  `make flat-timing` and `make flat-timing-late` report. `make release`
+  has not run as a target: its runs were made by hand in that build, and
+  the release runs of `svd_top` and `svd_top_eco` were not made.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
   last Gram pass rotate an exact sum), 11 (a basis register loaded early and
@@ -236,7 +249,7 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   paths missed by 131 ps after the tree (runs top-place-11 and top-cts-9).
 - The worst clock slew on the tree, which no SDC limits, is 104.6 ps at SS
   at the input of the buffer midway on the trunk's 460 um branch to the
-  strip (run signoff-clean-3).
+  strip (run signoff-clean-4).
 - Flat timing reads each node's root at its root buffer's input, a wire
   beyond the node's clock pin, so the trunk's figure includes that wire and
   the node tree's excludes it.
@@ -244,5 +257,5 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   sign-off runs take about 20 GB each. A sign-off run of the top beside the
   ECO's detailed routing filled the 47 GB of the build machine and was
   stopped.
-- `make ci` passed in 18 min 28 s in a dry run of `.ci/run` with an empty
-  HOME in a fresh clone of commit 695a07a.
+- `make ci` passed in 17 min 58 s in a dry run of `.ci/run` with an empty
+  HOME in a fresh clone of commit e242796.
