@@ -97,6 +97,6 @@ top-tree-3,e242796,svd_top,5_1_grt,-23.7,-60.7,n/a,0,n/a,219417,n/a,trial on the
 top-tree-2,e242796,svd_top,5_1_grt,-0.6,-0.6,n/a,0,n/a,219417,n/a,the top's tree of commit e242796 in the clean build of signoff-clean-4: target on the nodes' middle; early group 30 ps ahead; 81 heads sized (farthest 15.9 ps from its target); top registers 440.8 to 492.1 ps at the tree and 442.0 to 505.6 ps on global routes; 8 partial product endpoints 0.6 ps short after the global-route repair
 signoff-clean-4,e242796,svd_node,signoff,25.3,0.0,6.4,n/a,0,20273,40996,make -j3 signoff SIGNOFF_ARGS=--record in a fresh clone with an empty build folder; record run SIGNOFF PASS with 28 checks (runs/signoff.csv unchanged for the node); release run by hand SIGNOFF PASS with 29; IR 0.38%; 52.4 mW
 signoff-clean-4,e242796,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late ECO on the node (965 cells added and 798 removed; 1165 nets rerouted); record run SIGNOFF PASS with 29 checks and release run SIGNOFF PASS with 30; drift 9 LSB
-signoff-clean-4,e242796,svd_top,signoff,20.9,0.0,12.4,0,0,219417,50295,top of run top-tree-2: detailed routing 0 violations in 37 min 5 s (24.0 GB); ECO 23 hold buffers and 1 delay cell with 7159 nets rerouted; no threshold swap; record run SIGNOFF PASS with 29 checks; DRC 0 on 449 windows; IR 2.48%; 430.3 mW; port skew 13.8 ps
+signoff-clean-4,e242796,svd_top,signoff,20.9,0.0,12.4,0,0,219417,50295,top of run top-tree-2: detailed routing 0 violations in 37 min 5 s (24.0 GB); ECO 23 hold buffers and 1 delay cell with 7159 nets rerouted; no threshold swap; record run SIGNOFF PASS with 29 checks and release run by hand SIGNOFF PASS with 30; DRC 0 on 449 windows; IR 2.48%; 430.3 mW; port skew 13.8 ps
 signoff-clean-4,e242796,svd_top_eco,signoff,20.9,0.0,13.0,0,0,219417,50351,top reassembled on the late node (make top-late: 3 hold buffers and 112 nets rerouted to 0 violations); record run SIGNOFF PASS with 30 checks; frozen keeps ports logic clock tree pins and outline with 56 cells added and 119 nets rerouted; release run not made
 signoff-clean-4,e242796,both,checks,21.3,0.0,4.2,n/a,n/a,n/a,n/a,flat timing frozen: setup and hold met at SS and FF in both modes (hold +4.2 ps at FF); insertion 539.9 ps; skew 97.0 ps at SS and 71.3 at FF; node spans 74.8 ps (not met); top sinks 442.8 to 525.7 ps outside the nodes' 463.5 to 539.9 ps (not met); after the ECO hold +5.2 ps and skew 96.9 ps; other own checks pass

@@ -54,16 +54,17 @@ Configuration        Run          Verdict             Figures
 ``svd_top``          --record     SIGNOFF PASS (29)   setup +20.9 ps SS, hold +12.4 ps FF, 430.3 mW,
                                                       IR 2.48%, clock slew 44.9 ps TT, port skew
                                                       13.8 ps, DRC 0 on 449 windows
+``svd_top``          --release    SIGNOFF PASS (30)   as the record run
 ``svd_top_eco``      --record     SIGNOFF PASS (30)   setup +20.9 ps SS, hold +13.0 ps FF, 430.3 mW,
                                                       IR 2.48%, 56 cells added, 119 nets rerouted
 ===================  ===========  ==================  ===============================================
 
-The release runs of ``svd_top`` and ``svd_top_eco`` were not made for
-lack of time, since the top's runs go one at a time. A release run of
-``svd_top`` at 4 jobs beside the record run of ``svd_top_eco`` kept the
-machine above 5.7 GB free, but had checked only 92 of its 449 DRC windows
-after 40 minutes and was stopped; a second one at 14 jobs started once
-the record run had ended.
+The release run of ``svd_top_eco`` was not made for lack of time, since
+the top's runs go one at a time. A first release run of ``svd_top`` at
+4 jobs beside the record run of ``svd_top_eco`` kept the machine above
+5.7 GB free, but had checked only 92 of its 449 DRC windows after 40
+minutes and was stopped; the release run above used 14 jobs once the
+record run had ended.
 
 4 Flat timing
 =============

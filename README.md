@@ -45,13 +45,12 @@ same folder, as follows.
 |---|---|---|
 | `signoff/svd_node.toml` | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
 | `signoff/svd_node_eco.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
-| `signoff/svd_top.toml` | SIGNOFF PASS, 29 checks | not made |
+| `signoff/svd_top.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `signoff/svd_top_eco.toml` | SIGNOFF PASS, 30 checks | not made |
 
-The build took 4 h 58 min. The release runs of the top's two
-configurations were not made: each run of the top takes about 45 minutes
-and 23 GB, so the top's runs go one at a time, and the time of the build
-ran out first.
+The build took 4 h 58 min. The release run of `signoff/svd_top_eco.toml`
+was not made: each run of the top takes about 45 minutes and 23 GB, so the
+top's runs go one at a time, and the time of the build ran out first.
 
 An earlier build of commit 695a07a (run signoff-clean-3) read 109.6 ps of
 skew across both levels and missed flat hold by 1.4 ps at FF in shift
@@ -229,7 +228,7 @@ Every miss stands in `signoff/pending` with its figure and cause. In short:
   runs included, and fails only on the two clock misses above, which
   `make flat-timing` and `make flat-timing-late` report. `make release`
   has not run as a target: its runs were made by hand in that build, and
-  the release runs of `svd_top` and `svd_top_eco` were not made.
+  the release run of `svd_top_eco` was not made.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
   last Gram pass rotate an exact sum), 11 (a basis register loaded early and
