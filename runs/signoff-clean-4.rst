@@ -59,8 +59,9 @@ Configuration        Run          Verdict             Figures
                                                       IR 2.48%, 56 cells added, 119 nets rerouted
 ===================  ===========  ==================  ===============================================
 
-The release run of ``svd_top_eco`` was not made for lack of time, since
-the top's runs go one at a time. A first release run of ``svd_top`` at
+The top's runs went one at a time. The release run of ``svd_top_eco``
+was started after that of ``svd_top`` and was stopped before its end, so
+it has not been made. A first release run of ``svd_top`` at
 4 jobs beside the record run of ``svd_top_eco`` kept the machine above
 5.7 GB free, but had checked only 92 of its 449 DRC windows after 40
 minutes and was stopped; the release run above used 14 jobs once the

@@ -48,9 +48,10 @@ same folder, as follows.
 | `signoff/svd_top.toml` | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
 | `signoff/svd_top_eco.toml` | SIGNOFF PASS, 30 checks | not made |
 
-The build took 4 h 58 min. The release run of `signoff/svd_top_eco.toml`
-was not made: each run of the top takes about 45 minutes and 23 GB, so the
-top's runs go one at a time, and the time of the build ran out first.
+The build took 4 h 58 min. Each run of the top takes about 45 minutes and
+23 GB, so the top's runs go one at a time. The release run of
+`signoff/svd_top_eco.toml` was started after that of `svd_top` and was
+stopped before its end, so it has not been made.
 
 An earlier build of commit 695a07a (run signoff-clean-3) read 109.6 ps of
 skew across both levels and missed flat hold by 1.4 ps at FF in shift
