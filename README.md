@@ -98,7 +98,7 @@ come from release 1.0 (run signoff-clean-4, commit e242796).
 | Node cells | planned 25,000 | 36,835 after flow synthesis, 36,901 after the ECO | release runs of `svd_node`, `svd_node_eco` |
 | Top cells (own logic) | at most 51,000 | 39,980 after flow synthesis | record run of `svd_top` |
 | Trunk to the node pins at SS | at most 320 ps, within 15 ps | 292.4 to 294.1 ps (1.7 ps); 205.3 to 206.5 ps at FF | `make flat-timing`, run signoff-clean-4 |
-| Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps, not met | `make flat-timing`, run signoff-clean-4 |
+| Node tree at SS | latest at most 265 ps, span at most 70 ps | 245.9 ps, span 74.8 ps (75.0 ps after the ECO), not met | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
 | Insertion delay from the corner pin | at most 595 ps | 539.9 ps at SS, 365.9 ps at FF (539.7 and 365.8 ps after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
 | Skew across both levels | at most 100 ps | 97.0 ps at SS (442.8 to 539.9 ps over 56,211 sinks), 71.3 ps at FF (96.9 and 71.2 ps after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
 | Top registers inside the nodes' window | within the nodes' sinks | 442.8 to 525.7 ps against 463.5 to 539.9 ps at SS, 294.6 to 357.3 ps against 316.8 to 365.9 ps at FF, not met (the same after the ECO) | `make flat-timing`, `make flat-timing-late`, run signoff-clean-4 |
