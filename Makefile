@@ -110,9 +110,12 @@ TOP_DEV_ODB  ?= $(TOP_RESULTS)/3_place.odb
 
 .PHONY: flat-timing latency-stages layout-figures sta-views-dev flat-timing-dev latency-stages-dev layout-figures-dev
 
-# One sta session a corner and mode, every session run even when one fails
+# The trunk's routed wires on M6 and M7 in the top's DEF, then one sta
+# session a corner and mode, every part run even when one fails
 define flat_runs
 	@mkdir -p $(STA_WORK)/$(1); status=0; \
+	$(if $(7),$(PYTHON) scripts/trunk_wires.py $(7) 2>&1 | tee $(STA_WORK)/$(1)/trunk_wires.log; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1;) \
 	for run in $(STA_RUNS); do \
 	  FLAT_CORNER=$${run%.*} FLAT_MODE=$${run#*.} FLAT_SDC=constraints/svd_top.$${run#*.}.sdc \
 	  FLAT_TOP_NETLIST=$(2) FLAT_NODE_NETLIST=$(3) FLAT_TOP_SPEF=$(4) FLAT_NODE_SPEF=$(5) \
@@ -123,7 +126,7 @@ define flat_runs
 endef
 
 flat-timing: node-eco top-vt
-	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,)
+	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,,$(TOP_FINAL)/6_final.def)
 
 # The same on the top reassembled on the node of the late ECO
 NODE_LATE = build/flow/results/asap7/svd_node/base_late
@@ -131,7 +134,7 @@ TOP_LATE  = build/flow/results/asap7/svd_top/base_late
 
 .PHONY: flat-timing-late
 flat-timing-late: node-late top-late
-	$(call flat_runs,late,$(TOP_LATE)/6_final.v,$(NODE_LATE)/6_final.v,$(TOP_LATE)/6_final.spef,$(NODE_LATE)/6_final.spef,)
+	$(call flat_runs,late,$(TOP_LATE)/6_final.v,$(NODE_LATE)/6_final.v,$(TOP_LATE)/6_final.spef,$(NODE_LATE)/6_final.spef,,$(TOP_LATE)/6_final.def)
 
 latency-stages: node-eco top-vt
 	LATENCY_TOP_NETLIST=$(TOP_FINAL)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \
@@ -141,10 +144,13 @@ layout-figures: node-eco top-vt
 	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_FINAL)/6_final.odb \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
-# Every own check on a genuine bad input, each expected to fail
+# Every own check on a genuine bad input, each expected to fail, the slow
+# cases of flat timing included (about 20 minutes and 6 GB more)
+NEGATIVE_SLOW ?= 1
 .PHONY: negative
 negative: node-eco top-vt node-place node-late-abstract
-	NODE_FINAL=$(NODE_FINAL) TOP_FINAL=$(TOP_FINAL) NODE_PLACED_ODB=$(NODE_PLACED_ODB) tests/negative/run.sh
+	NODE_FINAL=$(NODE_FINAL) TOP_FINAL=$(TOP_FINAL) NODE_PLACED_ODB=$(NODE_PLACED_ODB) \
+	  NEGATIVE_SLOW=$(NEGATIVE_SLOW) tests/negative/run.sh
 
 # Layout pictures of the final layouts for runs/, without filler and tap cells
 ASAP7_LEF    = $(FLOW_HOME)/platforms/asap7/lef
@@ -263,8 +269,10 @@ signoff:
 	$(MAKE) -k -o signoff-node -o signoff-node-eco signoff-top signoff-top-eco views $(OWN_CHECKS) flat-timing-late || status=1; \
 	exit $$status
 
-# SIGNOFF_ARGS=--record writes the figures of a full run to runs/signoff.csv
-SIGNOFF_ARGS ?=
+# make signoff runs the release bars of the four configurations inside the
+# build, each compared with its record in runs/signoff.csv. SIGNOFF_ARGS=
+# --record instead writes the figures of a full run to that file.
+SIGNOFF_ARGS ?= --release
 
 signoff-node: node-eco node-abstract
 	$(SIGNOFF) run signoff/svd_node.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_node
@@ -279,9 +287,9 @@ signoff-node-eco: node-late node-late-abstract eco-writeback
 signoff-top-eco: top-late signoff-node-eco signoff-top eco-writeback
 	$(SIGNOFF) run signoff/svd_top_eco.toml -j $(JOBS) $(SIGNOFF_ARGS) --out build/signoff/svd_top_eco
 
-# The release bars, each level's run compared with its record in
-# runs/signoff.csv. signoff takes no record in a release run, so this
-# follows a make signoff with SIGNOFF_ARGS=--record, on the same build.
+# The release bars alone, each level's run compared with its record in
+# runs/signoff.csv, on a build that is already made. make signoff runs the
+# same bars inside the build.
 .PHONY: release
 release: eco-writeback
 	status=0; \

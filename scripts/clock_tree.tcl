@@ -128,24 +128,57 @@ if {$skew > $skew_limit} {
 } else {
   pass $message
 }
-puts "     $sram_count SRAM clock pins among the sinks, $fabric sinks on hclk left out (clock.rpt)"
+puts "     $sram_count SRAM clock pins among the sinks; the $fabric sinks of the fabric clock hclk enter from its own pin and are left out of skew and insertion (clock.rpt)"
 
 # =============================================================================
-# Trunk and node budgets
+# Allocations of the clock budget
 # =============================================================================
-# The trunk reaches every node's root buffer within 15 ps, at most 320 ps
-# after the corner pin at SS. Inside a node, its latest sink lies at most
-# 265 ps after the root buffer's input and its sinks span at most 70 ps, at
-# SS. The top's registers lie inside the window of the nodes' sinks.
+# The floorplan splits the insertion and skew targets into allocations: the
+# trunk reaches every node's clock pin within 15 ps and at most 320 ps after
+# the corner pin, each node's latest sink lies at most 265 ps after its clock
+# pin and its sinks span at most 70 ps, and the top's registers lie inside
+# the window of the nodes' sinks. They serve the targets above and are no
+# targets of their own, so each is printed as an allocation line beside its
+# figure and an overrun is not counted as a failure. Each node's clock pin
+# u_node_N/clk is a hierarchical pin without an arrival of its own, so its
+# arrival is read at the root buffer's input, the pin's only load, less the
+# Elmore delay of the node's wire between the two on the node's parasitics.
+proc allocation {message within} {
+  puts "[expr {$within ? {alloc} : {over }}] $message (allocation)"
+}
+
+set root_pin  [get_pins -quiet u_node_0/clock_root/A]
+set root_port [expr {$root_pin eq "" ? "" : [$root_pin liberty_port]}]
+if {$root_port eq "" || $root_port eq "NULL"} {
+  stop "no root buffer input u_node_0/clock_root/A with a library pin"
+}
+set root_cap [get_property $root_port capacitance]
+if {![string is double -strict $root_cap]} {
+  stop "the root buffer's input capacitance reads '$root_cap'"
+}
+set elmore_script [file join [file dirname [info script]] spef_elmore.py]
+if {[catch {exec python3 $elmore_script $::env(FLAT_NODE_SPEF) clk clk clock_root:A $root_cap} elmore_line] ||
+    ![regexp {^elmore ([0-9.]+) ps over (\d+) resistors} $elmore_line -> pin_wire resistor_count]} {
+  stop "the node's wire from clk to its root buffer is not read: $elmore_line"
+}
+puts [format "     node clock pin to root buffer input: %.2f ps by Elmore on the node's parasitics, %d resistors" \
+  $pin_wire $resistor_count]
+
 set node_roots {}
 set node_low   1e9
 set node_high  -1e9
+set node_depth 0.0
+set node_span  0.0
 for {set index 0} {$index < 8} {incr index} {
   set root [get_pins -quiet u_node_$index/clock_root/A]
   if {$root eq ""} {
     stop "no root buffer u_node_$index/clock_root"
   }
   set arrival [get_property $root arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) >= 1e6} {
+    stop "clock arrival at u_node_$index/clock_root/A reads '$arrival'"
+  }
+  set arrival [expr {$arrival - $pin_wire}]
   lappend node_roots $arrival
   set values {}
   foreach entry $latencies {
@@ -153,43 +186,47 @@ for {set index 0} {$index < 8} {incr index} {
       lappend values [lindex $entry 0]
     }
   }
+  if {![llength $values]} {
+    stop "node $index has no clock sink"
+  }
   set low  [tcl::mathfunc::min {*}$values]
   set high [tcl::mathfunc::max {*}$values]
-  set node_low  [expr {min($node_low, $low)}]
-  set node_high [expr {max($node_high, $high)}]
+  set node_low   [expr {min($node_low, $low)}]
+  set node_high  [expr {max($node_high, $high)}]
+  set node_depth [expr {max($node_depth, $high - $arrival)}]
+  set node_span  [expr {max($node_span, $high - $low)}]
+  dict set figures node_${index}_pin $arrival
   if {$corner eq "ss"} {
-    set message [format "node %d tree: latest sink %.1f ps after its root, sinks span %.1f ps (budgets 265 and 70 ps)" \
-      $index [expr {$high - $arrival}] [expr {$high - $low}]]
-    if {$high - $arrival > 265.0 || $high - $low > 70.0} {
-      fail $message
-    } else {
-      pass $message
-    }
+    allocation [format "node %d tree: latest sink %.1f ps after u_node_%d/clk, sinks span %.1f ps (265 and 70 ps)" \
+      $index [expr {$high - $arrival}] $index [expr {$high - $low}]] \
+      [expr {$high - $arrival <= 265.0 && $high - $low <= 70.0}]
   }
 }
+dict set figures node_depth $node_depth
+dict set figures node_span  $node_span
 set root_low  [tcl::mathfunc::min {*}$node_roots]
 set root_high [tcl::mathfunc::max {*}$node_roots]
-set message [format "trunk: node roots %.1f to %.1f ps, spread %.1f ps (budgets %s15 ps)" $root_low $root_high \
-  [expr {$root_high - $root_low}] [expr {$corner eq "ss" ? "320 ps and " : ""}]]
-if {$root_high - $root_low > 15.0 || ($corner eq "ss" && $root_high > 320.0)} {
-  fail $message
-} else {
-  pass $message
-}
+dict set figures trunk_latest $root_high
+dict set figures trunk_spread [expr {$root_high - $root_low}]
+allocation [format "trunk: node clock pins %.1f to %.1f ps, spread %.1f ps (%s15 ps)" $root_low $root_high \
+  [expr {$root_high - $root_low}] [expr {$corner eq "ss" ? "320 ps and " : ""}]] \
+  [expr {$root_high - $root_low <= 15.0 && ($corner ne "ss" || $root_high <= 320.0)}]
 set top_values {}
 foreach entry $latencies {
   if {![string match u_node_* [lindex $entry 1]]} {
     lappend top_values [lindex $entry 0]
   }
 }
+if {![llength $top_values]} {
+  stop "the top has no clock sink of its own"
+}
 set top_low  [tcl::mathfunc::min {*}$top_values]
 set top_high [tcl::mathfunc::max {*}$top_values]
-set message [format "top sinks %.1f to %.1f ps within the nodes' %.1f to %.1f ps" $top_low $top_high $node_low $node_high]
-if {$top_low < $node_low || $top_high > $node_high} {
-  fail $message
-} else {
-  pass $message
-}
+dict set figures top_earliest $top_low
+dict set figures top_latest   $top_high
+allocation [format "top sinks %.1f to %.1f ps within the nodes' %.1f to %.1f ps (%.1f ps early, %.1f ps late)" \
+  $top_low $top_high $node_low $node_high [expr {max(0.0, $node_low - $top_low)}] [expr {max(0.0, $top_high - $node_high)}]] \
+  [expr {$top_low >= $node_low && $top_high <= $node_high}]
 
 # =============================================================================
 # Clock slew

@@ -5,6 +5,11 @@
 # session, with FLAT_CORNER (ss or ff), FLAT_MODE, FLAT_SDC, FLAT_TOP_NETLIST,
 # FLAT_NODE_NETLIST, FLAT_TOP_SPEF, FLAT_NODE_SPEF and FLAT_REPORTS.
 # FLAT_PARASITICS = estimated marks a development run on placement estimates.
+# A run fails on setup or hold below zero, insertion delay over 595 ps, skew
+# across every sink of both levels over 100 ps, clock slew over a clock-path
+# limit of the SDC, a scan input that the functional mode captures, and on
+# anything that does not read. The floorplan's allocations of the clock
+# budget (clock_tree.tcl) are printed beside their figures, not counted.
 # FLAT_INSERTION_LIMIT_PS and FLAT_SKEW_LIMIT_PS may tighten the limits, never
 # relax them.
 

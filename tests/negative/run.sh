@@ -351,14 +351,34 @@ case_flat_scan_inputs() {
 }
 
 # About four minutes and 5 GB. The last span into u_node_3/clk at 35 times
-# its resistance puts that root about 20 ps behind the others, so the spread
-# fails while the latest root stays under 320 ps.
+# its resistance puts that node about 20 ps behind the others, so its latest
+# sinks take the skew across both levels over 100 ps.
 case_flat_trunk() {
   need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef $node_final/6_final.spef || return 1
   text_fault scale-resistance $top_final/6_final.spef $folder/svd_top.spef \
     --net clock_node_3_out --by 35 || return 1
-  flat_check '^FAIL trunk: node roots [0-9.]+ to [0-9.]+ ps, spread (1[6-9]|[2-9][0-9])\.[0-9] ps' \
+  flat_check '^FAIL skew [0-9.]+ ps over [0-9]+ sinks' \
     constraints/svd_top.func.sdc $folder/svd_top.spef $node_final/6_final.spef
+}
+
+# About four minutes and 5 GB. A source latency of 100 ps on the core clock
+# moves every sink alike, so the insertion delay goes over 595 ps while the
+# skew stays as it was.
+case_flat_insertion() {
+  need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef $node_final/6_final.spef || return 1
+  text_fault replace constraints/svd_top.func.sdc $folder/svd_top.func.sdc \
+    --old $'create_clock -name clk  -period $core_period   [get_ports clk]\n' \
+    --new $'create_clock -name clk  -period $core_period   [get_ports clk]\nset_clock_latency -source 100 [get_clocks clk]\n' || return 1
+  flat_check '^FAIL insertion delay [0-9.]+ ps' $folder/svd_top.func.sdc \
+    $top_final/6_final.spef $node_final/6_final.spef
+}
+
+# The clock port's net of the routed top with its M6 and M7 wires on M4
+case_trunk_wires() {
+  need $top_final/6_final.def || return 1
+  text_fault relayer $top_final/6_final.def $folder/svd_top.def --net clk --layer M4 || return 1
+  expect '^FAIL trunk_wires: [0-9]+ wire segments of trunk nets leave M6 and M7' \
+    python3 scripts/trunk_wires.py $folder/svd_top.def
 }
 
 # =============================================================================
@@ -425,11 +445,11 @@ cases=(figures-channel figures-utilization figures-slvt figures-missing
        scan-node-open scan-node-enable scan-top-swapped scan-missing
        reset-core reset-fabric reset-missing
        floorplan-macro floorplan-clock-pin floorplan-layer floorplan-chain floorplan-missing
-       floorplan-top-die trunk-layers
+       floorplan-top-die trunk-layers trunk-wires
        placed-supply placed-off-site placed-macro placed-missing
        flat-missing handoff-delay handoff-missing
        abstract-pin abstract-outline abstract-missing)
-for case_name in flat-scan-inputs flat-trunk; do
+for case_name in flat-scan-inputs flat-trunk flat-insertion; do
   if [[ $slow == 1 || " $selected " == *" $case_name "* ]]; then
     cases+=($case_name)
   fi

@@ -160,6 +160,21 @@ def scale_resistance(arguments):
           f"{before:.1f} to {after:.1f} ohm, in {arguments.output}")
 
 
+# Every M6 and M7 wire of one net of a routed DEF moved to another layer
+def relayer(arguments):
+    text = read(arguments.input)
+    nets = text.find("\nNETS ")
+    net = re.compile(rf"^\s*- {re.escape(arguments.net)} .*?;\s*$", re.MULTILINE | re.DOTALL).search(text, nets)
+    if nets < 0 or not net:
+        fail(f"{arguments.input} holds no net {arguments.net}")
+    section, count = re.subn(r"\b(ROUTED|NEW) M[67] ", rf"\1 {arguments.layer} ", net.group(0))
+    if count == 0:
+        fail(f"net {arguments.net} has no wire on M6 or M7")
+    write(arguments.output, text[:net.start()] + section + text[net.end():])
+    print(f"text_faults: {count} wires of {arguments.net} moved from M6 and M7 to {arguments.layer} "
+          f"in {arguments.output}")
+
+
 parser = argparse.ArgumentParser()
 commands = parser.add_subparsers(dest="command", required=True)
 
@@ -200,6 +215,13 @@ command.add_argument("output")
 command.add_argument("--net", required=True)
 command.add_argument("--by", type=float, required=True)
 command.set_defaults(function=scale_resistance)
+
+command = commands.add_parser("relayer")
+command.add_argument("input")
+command.add_argument("output")
+command.add_argument("--net", required=True)
+command.add_argument("--layer", required=True)
+command.set_defaults(function=relayer)
 
 arguments = parser.parse_args()
 arguments.function(arguments)
