@@ -144,6 +144,22 @@ layout-figures: node-eco top-vt
 	FIGURES_NODE_ODB=$(NODE_FINAL)/6_final.odb FIGURES_TOP_ODB=$(TOP_FINAL)/6_final.odb \
 	  openroad -threads 2 -exit -no_init scripts/layout_figures.tcl
 
+# The mean clock arrival of scan shift at each level and corner, with the
+# clock gates as the mode holds them and with every gate passing the edge: a
+# measurement of the shift budgets' reference, without a limit
+.PHONY: shift-mean
+shift-mean: node-eco node-abstract top-vt
+	@status=0; \
+	for corner in ss ff; do \
+	  lib=$(NODE_RESULTS)/svd_node_$$([ $$corner = ss ] && echo slow || echo fast).lib; \
+	  SHIFT_TOP=svd_node SHIFT_NETLIST=$(NODE_FINAL)/6_final.v SHIFT_SPEF=$(NODE_FINAL)/6_final.spef \
+	    SHIFT_SDC=constraints/svd_node.shift.sdc SHIFT_CORNER=$$corner \
+	    sta -no_init -no_splash -threads 2 -exit scripts/shift_mean.tcl || status=1; \
+	  SHIFT_TOP=svd_top SHIFT_NETLIST=$(TOP_FINAL)/6_final.v SHIFT_SPEF=$(TOP_FINAL)/6_final.spef \
+	    SHIFT_SDC=constraints/svd_top.shift.sdc SHIFT_CORNER=$$corner SHIFT_EXTRA_LIBS=$$lib \
+	    sta -no_init -no_splash -threads 2 -exit scripts/shift_mean.tcl || status=1; \
+	done; exit $$status
+
 # Every own check on a genuine bad input, each expected to fail, the slow
 # cases of flat timing included (about 20 minutes and 6 GB more)
 NEGATIVE_SLOW ?= 1
