@@ -110,11 +110,14 @@ TOP_DEV_ODB  ?= $(TOP_RESULTS)/3_place.odb
 
 .PHONY: flat-timing latency-stages layout-figures sta-views-dev flat-timing-dev latency-stages-dev layout-figures-dev
 
+CELL_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_L_1x_220121a.lef \
+              asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef)
+
 # The trunk's routed wires on M6 and M7 in the top's DEF, then one sta
 # session a corner and mode, every part run even when one fails
 define flat_runs
 	@mkdir -p $(STA_WORK)/$(1); status=0; \
-	$(if $(7),$(PYTHON) scripts/trunk_wires.py $(7) 2>&1 | tee $(STA_WORK)/$(1)/trunk_wires.log; \
+	$(if $(7),$(PYTHON) scripts/trunk_wires.py $(7) $(CELL_LEFS) $(8) 2>&1 | tee $(STA_WORK)/$(1)/trunk_wires.log; \
 	  [ $${PIPESTATUS[0]} -eq 0 ] || status=1;) \
 	for run in $(STA_RUNS); do \
 	  FLAT_CORNER=$${run%.*} FLAT_MODE=$${run#*.} FLAT_SDC=constraints/svd_top.$${run#*.}.sdc \
@@ -126,7 +129,7 @@ define flat_runs
 endef
 
 flat-timing: node-eco top-vt
-	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,,$(TOP_FINAL)/6_final.def)
+	$(call flat_runs,final,$(TOP_FINAL)/6_final.v,$(NODE_FINAL)/6_final.v,$(TOP_FINAL)/6_final.spef,$(NODE_FINAL)/6_final.spef,,$(TOP_FINAL)/6_final.def,$(NODE_RESULTS)/svd_node.lef)
 
 # The same on the top reassembled on the node of the late ECO
 NODE_LATE = build/flow/results/asap7/svd_node/base_late
@@ -134,7 +137,7 @@ TOP_LATE  = build/flow/results/asap7/svd_top/base_late
 
 .PHONY: flat-timing-late
 flat-timing-late: node-late top-late
-	$(call flat_runs,late,$(TOP_LATE)/6_final.v,$(NODE_LATE)/6_final.v,$(TOP_LATE)/6_final.spef,$(NODE_LATE)/6_final.spef,,$(TOP_LATE)/6_final.def)
+	$(call flat_runs,late,$(TOP_LATE)/6_final.v,$(NODE_LATE)/6_final.v,$(TOP_LATE)/6_final.spef,$(NODE_LATE)/6_final.spef,,$(TOP_LATE)/6_final.def,$(NODE_LATE)/svd_node.lef)
 
 latency-stages: node-eco top-vt
 	LATENCY_TOP_NETLIST=$(TOP_FINAL)/6_final.v LATENCY_NODE_NETLIST=$(NODE_FINAL)/6_final.v \

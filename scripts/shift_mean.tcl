@@ -102,7 +102,9 @@ foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*" *] {
   }
 }
 if {[llength $gates]} {
+  sta::redirect_string_begin
   set_logic_dc $gates
+  sta::redirect_string_end
 }
 set opened_helper [mean_clock_arrival clk]
 lassign [register_mean] open_mean open_count open_dropped
@@ -112,5 +114,6 @@ puts [format "shift_mean: gates as the mode holds them: %d registers clocked, %d
   $held_count $held_dropped $held_mean $helper]
 puts [format "shift_mean: gates passing the edge:     %d registers clocked, %d without an edge, mean %.1f ps (SDC helper %.1f ps)" \
   $open_count $open_dropped $open_mean $opened_helper]
-puts [format "shift_mean: the mode's mean lies %.1f ps from the mean over every register" [expr {$helper - $open_mean}]]
+puts [format "shift_mean: shift of the mean when every gate passes the edge: %+.1f ps (SDC helper), %+.1f ps (registers)" \
+  [expr {$opened_helper - $helper}] [expr {$open_mean - $held_mean}]]
 exit 0

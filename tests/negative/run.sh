@@ -375,10 +375,11 @@ case_flat_insertion() {
 
 # The clock port's net of the routed top with its M6 and M7 wires on M4
 case_trunk_wires() {
-  need $top_final/6_final.def || return 1
-  text_fault relayer $top_final/6_final.def $folder/svd_top.def --net clk --layer M4 || return 1
+  need $top_final/6_final.def $frozen_lef || return 1
+  text_fault relayer $top_final/6_final.def $folder/svd_top.def --net clock_trunk_26_out --layer M4 || return 1
   expect '^FAIL trunk_wires: [0-9]+ wire segments of trunk nets leave M6 and M7' \
-    python3 scripts/trunk_wires.py $folder/svd_top.def
+    python3 scripts/trunk_wires.py $folder/svd_top.def $FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_{L,R,SL}_1x_220121a.lef \
+    $frozen_lef
 }
 
 # =============================================================================
