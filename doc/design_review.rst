@@ -96,6 +96,32 @@ table.
     density of 0.35                                       for the top's cells             markers of the top
 ==  ==============================================  ====  ==============================  ===================
 
+The amendment at release, which made the clock budget's figures
+allocations of the specification's insertion and skew targets, drew three
+further findings. They are listed in the following table.
+
+==  ==============================================  ====  ==============================  ===================
+#   Failing case                                    Sev.  Fix                             Covered by
+==  ==============================================  ====  ==============================  ===================
+22  Flat hold at FF (+4.2 ps) is the thinnest       med.  Flat timing, frozen and after   ``make signoff``,
+    margin, but the top's own sign-off reads              the late change, both modes,    which runs
+    +12.4 ps through the nodes' views, so a top           SS and FF, reruns after any     ``flat-timing`` and
+    ECO costing 5 ps passes its own run and               change to either level's        ``flat-timing-late``,
+    misses flat; a rule tied to clock tree                netlist, routing or views, and  release run
+    changes would not rerun flat timing                   no change is signed off before  signoff-clean-5
+                                                          that run
+23  Shift-mode port budgets count from the mean     low   Measured on the final layouts   ``make shift-mean``,
+    arrival with ``scan_en`` held at 1, when the          with the gates held and         run signoff-clean-5
+    timer drops the rising arc of every clock             passing; where the mean leaves
+    gate, so registers behind a gate may be left          them out, the next change of
+    out of the mean                                       the constraints corrects it
+24  The node's root was read at its root buffer's   low   The root is read at the node's  ``make flat-timing``,
+    input inside the node, so the trunk's figure          clock pin, and the report       release run
+    included the wire to it and the node's left           states that the fabric clock's  signoff-clean-5
+    it out; the skew's sink set was not stated            sinks are left out of skew and
+                                                          insertion
+==  ==============================================  ====  ==============================  ===================
+
 2 Open points
 =============
 

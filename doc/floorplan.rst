@@ -152,10 +152,44 @@ technology LEF and the DRC deck allow, with the wide-metal spacing of
 resistance (2.4 against 11.9 ohm/um on M6). The last span from the buffer
 beside each node into the node's clock pin on M4 is an ordinary route.
 
-The trunk's budget at SS, late-derated, is at most 320 ps from the corner
-pin to every node clock pin, equal within 15 ps at SS and at FF. With the
-node's own budget of 265 ps and a spread of 70 ps this gives at most 585 ps
-of insertion and about 85 ps of skew across both levels, against limits of
-595 and 100 ps. The top's registers are padded into the window of the
-nodes' sinks, and the reset synchronizer's two flops hang on a short leaf of
-their own.
+The specification limits the insertion delay from the corner pin to every
+flop and SRAM clock pin to 595 ps and the skew across every sink of both
+levels to 100 ps. The floorplan splits these targets into allocations, at
+SS, late-derated:
+
+=========================================  ===================  =====================
+Allocation                                 Planned              Measured (SS)
+=========================================  ===================  =====================
+Trunk, corner pin to each node clock pin   at most 320 ps       289.6 to 291.3 ps
+Trunk spread over the eight nodes          at most 15 ps        1.7 ps (1.2 at FF)
+Node, clock pin to its latest sink         at most 265 ps       248.7 ps
+Node sinks' span                           at most 70 ps        74.8 ps
+Top registers against the nodes' window    inside               first 20.6 ps early
+=========================================  ===================  =====================
+
+Together the planned figures give at most 585 ps of insertion and about
+85 ps of skew. They serve the two targets and are not targets of their
+own, so flat timing prints each beside its figure and counts only the
+targets as failures. The measured figures come from ``make flat-timing`` in
+run signoff-clean-5; each node's clock pin is read as the arrival at its
+root buffer's input less the node's own wire between the two (2.81 ps at SS and 3.16 ps at FF by
+Elmore on the node's parasitics).
+
+The budget was rebalanced in two places. Each node's sinks span 74.8 ps at
+SS (75.0 ps after the late change), over their 70 ps, since the SRAM clock
+pins arrive up to 16 ps before the first registers; the trunk used 1.7 ps
+of its 15 ps of spread, which covers the overrun. The top's column tree
+runs the multiply-accumulate's operand registers 30 ps ahead of its other
+registers as useful skew for the 18 x 9 partial products, so the top's
+first sinks arrive 20.6 ps (442.8 against 463.5 ps at SS) before the
+nodes' first; that early group is counted inside the 100 ps of skew across
+both levels. The result is 97.0 ps of skew at SS, a margin of 3.0 ps, and
+539.9 ps of insertion delay.
+
+The thinnest flat margins, hold at FF (+4.2 ps) and skew at SS
+(3.0 ps), are seen by neither level's own sign-off: the top's own run
+times the nodes through their Liberty views and reads hold at FF some
+8 ps better than flat timing does. Flat timing, frozen and after the late
+change, in both modes at SS and FF, therefore reruns after any change to
+either level's netlist, routing or views, and no such change is signed off
+before that run is made. ``make signoff`` runs both.

@@ -10,7 +10,7 @@ change of the basis write-back (specification, section 14). ``make views``
 builds the following files for each level from its final layouts, under
 ``build/views/frozen`` for the frozen design and ``build/views/eco`` for
 the design after the ECO. The figures in these notes come from the clean
-build of run signoff-clean-4.
+build of run signoff-clean-5.
 
 =====================  ===========================================================
 View                   Contents
@@ -29,7 +29,7 @@ The SDC of a mode sets its port budgets against the mean clock arrival of
 the level's registers. The standalone files carry that arrival as a number
 for the layout and corner they were written from, and each was proved in an
 sta session of its own to give every endpoint's slack within 0.001 ps of
-the mode SDC's (run signoff-clean-4). A file is valid only for the layout it was
+the mode SDC's (run signoff-clean-5). A file is valid only for the layout it was
 written from.
 
 2 Clocks
@@ -39,30 +39,39 @@ The core clock ``clk`` enters at the south-west corner of the top. A trunk
 on M6 and M7 branches in equal halves to a buffer beside each node's clock
 pin, and a further branch feeds the tree of the top's own registers. The
 late arrivals below come from flat timing across both levels with each
-level's extracted parasitics, on the frozen layouts of release 1.0 (run
-signoff-clean-4). After the late ECO, the nodes' sinks arrive up to 0.3 ps
-earlier and the rest is unchanged.
+level's extracted parasitics, on the frozen layouts of release 1.0.1 (run
+signoff-clean-5). Each node's clock pin ``u_node_N/clk`` is read as the
+arrival at its root buffer's input less the node's wire between the two
+(2.81 ps at SS and 3.16 ps at FF by Elmore). After the late ECO, the
+nodes' sinks arrive up to 0.3 ps earlier and the rest is unchanged.
 
 =================================  =================  =================
 Arrival (late)                     SS                 FF
 =================================  =================  =================
-Node root buffers                  292.4 to 294.1 ps  205.3 to 206.5 ps
+Node clock pins                    289.6 to 291.3 ps  202.1 to 203.4 ps
 Node sinks                         463.5 to 539.9 ps  316.8 to 365.9 ps
 Top sinks                          442.8 to 525.7 ps  294.6 to 357.3 ps
 Insertion delay, both levels       539.9 ps           365.9 ps
 Skew, both levels                  97.0 ps            71.3 ps
 =================================  =================  =================
 
-Inside a node the latest sink lies 245.9 ps after the root buffer at SS,
-and its sinks span 74.8 ps. The node's views give a clock tree path of
-156.0 to 232.8 ps at SS and 103.0 to 152.6 ps at FF. The top's earliest
-sinks are the multiply-accumulate's operand registers, which run 30 ps
-ahead of the top's other registers by design, and arrive before the
-nodes' first sinks at both corners. The skew across both levels meets the
-specification's 100 ps at both corners; the nodes' sinks span more than
-their 70 ps budget, and the top's registers do not lie inside the nodes'
-window (both in ``signoff/pending``). The AHB-Lite clock
-``hclk`` has a tree of its own in the top.
+The specification's targets are the insertion delay from the corner pin
+to every flop and SRAM clock pin (at most 595 ps) and the skew across
+every sink of the core clock in both levels (at most 100 ps); both are met
+at both corners, with 3.0 ps of skew margin at SS. The sinks of the
+AHB-Lite clock ``hclk``, which has a tree of its own in the top and enters
+from its own pin, are left out of both figures.
+
+Inside a node the latest sink lies 248.7 ps after the node's clock pin at
+SS, and its sinks span 74.8 ps, 4.8 ps over the floorplan's allocation of
+70 ps; the trunk reaches the eight clock pins within 1.7 ps, against its
+allocation of 15 ps, which covers the overrun. The node's views give a
+clock tree path of 156.0 to 232.8 ps at SS and 103.0 to 152.6 ps at FF.
+The top's earliest sinks are the multiply-accumulate's operand registers,
+which run 30 ps ahead of the top's other registers by design and arrive
+20.6 ps before the nodes' first sinks at SS (22.1 ps at FF); the skew
+above counts them. An integrator who clocks other logic against these
+blocks should take the windows in the table, not the allocations.
 
 3 Port budgets
 ==============
@@ -81,7 +90,7 @@ AHB-Lite                     hclk      1,000 ps    1,000 ps
 ===========================  ========  ==========  ==========
 
 Minimum delays are 0 ps. In the standalone SDC of the frozen top (run
-signoff-clean-4) the reference register of ``clk`` arrives at 433.3 to
+signoff-clean-5) the reference register of ``clk`` arrives at 433.3 to
 505.4 ps at SS (early to late) and at 297.7 to 343.2 ps at FF in the
 functional mode, and after the late ECO at 433.4 to 505.3 ps and 297.7 to
 343.2 ps.
@@ -97,18 +106,26 @@ at SS and 119.8 to 140.3 ps at FF, and after the late ECO at 186.4 to
 4 Power and IR drop
 ===================
 
-Power is the sign-off figure at TT with the workload's activity, the SRAMs
-at their stated 2.0 and 1.0 mW. Static IR drop is the worst rail's.
+Power is the sign-off figure at TT with the workload's activity. Static IR
+drop is the worst rail's.
 
 =========  ============  ========  =========  ====================================
 Level      Power         IR drop   Limit      Run
 =========  ============  ========  =========  ====================================
-Node       52.4 mW       0.38%     0.5%       signoff-clean-4, frozen and after ECO
-Top        430.3 mW      2.48%     2.5%       signoff-clean-4, frozen and after ECO
+Node       52.4 mW       0.38%     0.5%       signoff-clean-5, frozen and after ECO
+Top        430.3 mW      2.48%     2.5%       signoff-clean-5, frozen and after ECO
 =========  ============  ========  =========  ====================================
 
-The top's figure holds the eight nodes. Its drop is measured from bump
-pads on M9 at a pitch of 40 um for each rail.
+Of the node's 52.4 mW, 38.1 mW is SRAM power: the SRAM views' own power
+at the workload (25.1 mW over the six 256 x 64 SRAMs and the 128 x 64
+register file) plus the 2.0 mW per SRAM and 1.0 mW for the register file
+that sign-off adds as their stated figures (13.0 mW). The rest, 14.3 mW,
+is the node's logic and clock tree. The top's 430.3 mW holds the eight nodes
+at their signed-off 52.4 mW each, which sign-off adds as the blocks'
+figure (419.4 mW), and 10.9 mW of the top's own logic and clock tree.
+
+The top's drop is measured from bump pads on M9 at a pitch of 40 um for
+each rail.
 
 5 Resets and test
 =================
@@ -124,7 +141,7 @@ Each node has two scan chains on ``scan_in[1:0]`` and ``scan_out[1:0]``
 ``scan_in[2k+1:2k]`` and ``scan_out[2k+1:2k]``, and the top's own flops
 form chains 16 to 19 (2,733, 2,734 and 2,734 flops on ``clk``, 56 on
 ``hclk``). Every chain shifts a random pattern through the final netlists
-(run signoff-clean-4). The chains invert, since the scan flops have only QN.
+(run signoff-clean-5). The chains invert, since the scan flops have only QN.
 
 6 Estimates
 ===========
@@ -132,3 +149,22 @@ form chains 16 to 19 (2,733, 2,734 and 2,734 flops on ``clk``, 56 on
 The SRAM macros have typical views only. Both corners read those views
 with a cell derate of 0.90 and 1.10 in place of 0.95 and 1.05, so every
 path that starts or ends at an SRAM is an estimate, at SS and at FF alike.
+
+Each level is extracted on its own, and flat timing reads the top's SPEF
+with each node's beneath it. Coupling between the top's M6 and M7 wiring
+over the nodes, the trunk's and the top's signal nets, and the nodes' own
+wiring up to M5 is in neither file, so the flat figures leave it out. The
+thinnest flat margins (hold at FF and skew at SS, section 2) are the ones
+it would touch first.
+
+The shift SDCs of both levels take their port budgets from the mean clock
+arrival with ``scan_en`` held at 1. OpenSTA then passes no rising edge
+through a clock gate whose test enable is held at 1, so the registers
+behind the gates are left out of that mean. On the final layouts of run
+signoff-clean-5 (``scripts/shift_mean.tcl``, the commands of ``make
+shift-mean`` run on that build) the mean that the shift SDC takes
+counts 1,040 of the node's 6,000 registers and 1,821 of the top's 8,211
+on ``clk``. With every gate passing the edge, the node's mean moves by
+-1.1 ps at SS and -1.8 ps at FF, and the top's by +3.8 ps at SS and
++2.7 ps at FF. The shift budgets are counted from the ungated registers
+until the next change of the constraints corrects it.
