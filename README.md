@@ -214,8 +214,11 @@ that is already made.
 
 ## Open items and known weaknesses
 
-Two items stay open in `signoff/pending`:
+These items stay open in `signoff/pending`:
 
+- `late_change` and `clean_build`: the release run of `svd_top_eco`, the
+  last part of `make signoff` in run signoff-clean-5, had not ended when
+  this was written.
 - Three lanes are not built. The specification accepts one and two.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
