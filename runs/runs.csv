@@ -103,5 +103,5 @@ signoff-clean-4,e242796,both,checks,21.3,0.0,4.2,n/a,n/a,n/a,n/a,flat timing fro
 signoff-clean-5,c69fa61,svd_node,signoff,25.3,0.0,6.4,n/a,0,20273,40996,make -j3 signoff in a fresh clone (started at febd390; moved to c69fa61 before the second step); release run inside make SIGNOFF PASS with 29 checks; figures equal the record of signoff-clean-4; 52.4 mW of which 38.1 mW SRAM power
 signoff-clean-5,c69fa61,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late ECO on the node repeated (965 cells added and 798 removed); release run inside make SIGNOFF PASS with 30 checks
 signoff-clean-5,c69fa61,svd_top,signoff,20.9,0.0,12.4,0,0,219417,50295,layouts of signoff-clean-4 repeated; release run inside make SIGNOFF PASS with 30 checks; DRC 0 on 449 windows; IR 2.48%; 430.3 mW
-signoff-clean-5,c69fa61,svd_top_eco,signoff,n/a,n/a,n/a,n/a,n/a,219417,n/a,top reassembled on the late node repeated; release run inside make not finished when recorded
+signoff-clean-5,c69fa61,svd_top_eco,signoff,20.9,0.0,13.0,0,0,219417,50351,top reassembled on the late node repeated (56 cells added and 119 nets rerouted); release run inside make SIGNOFF PASS with 31 checks; make signoff exited 0 after 6 h 17 min
 signoff-clean-5,c69fa61,both,checks,21.3,0.0,4.2,n/a,n/a,n/a,n/a,flat timing on the specification's targets passes at SS and FF in both modes frozen and after the ECO: insertion 539.9 ps; skew 97.0 ps SS and 71.3 FF; allocations printed: trunk 289.6 to 291.3 ps at the node pins; node span 74.8 ps (75.0 after ECO) over its 70; top's first sinks 20.6 ps early; trunk wires on M6 and M7; every own check and 36 negative cases pass

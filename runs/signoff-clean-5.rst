@@ -14,7 +14,7 @@ from their RTL to GDS, the node's and the top's ECO stages, the late
 change of the basis write-back on the node (``make node-late``), the top
 reassembled on the changed node (``make top-late``), the views of both
 levels frozen and after the ECO, the four release runs and every own
-check.
+check. The build ended at 05:23, after 6 h 17 min, and ``make`` exited 0.
 
 ``make signoff`` runs in two steps: the node's two sign-off runs and the
 top's ECO after the late change, then the top's two sign-off runs, the
@@ -46,7 +46,7 @@ figure equal to the record of run signoff-clean-4.
 ==========
 
 Each configuration ran once, inside ``make signoff``, with the release
-bars. The figures of each report equal the record rows of
+bars; the top's two went one after the other. The figures of each report equal the record rows of
 ``runs/signoff.csv`` (run signoff-clean-4) but for the rounding of the
 areas and the wire length in that file.
 
@@ -60,8 +60,8 @@ Configuration        Verdict             Figures
 ``svd_top``          SIGNOFF PASS (30)   setup +20.9 ps SS, hold +12.4 ps FF, 430.3 mW,
                                          IR 2.48%, port skew 13.8 ps, DRC 0 on 449
                                          windows, mutants 27 of 30 and 17 of 20
-``svd_top_eco``      not finished        the run was still checking its DRC windows
-                                         when this record was written
+``svd_top_eco``      SIGNOFF PASS (31)   setup +20.9 ps SS, hold +13.0 ps FF, 430.3 mW,
+                                         IR 2.48%, 56 cells added, 119 nets rerouted
 ===================  ==================  ===============================================
 
 The tool's last lines::
@@ -69,6 +69,7 @@ The tool's last lines::
   SIGNOFF PASS svd_node: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS svd_node_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
   SIGNOFF PASS svd_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS svd_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
 
 The node's first ECO run stopped on DRT-1231 (a pin without an access
 point) and the stage ran again with that cell's nets, as it is built to.

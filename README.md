@@ -21,16 +21,15 @@ summed-result buffer at the south end and the logic between them.
 
 ## Release 1.0.1
 
-**Release 1.0.1 is commit c69fa61 with the build of run signoff-clean-5.
-It is not yet signed off**: the release runs of `svd_node`, `svd_node_eco`
-and `svd_top` ended in SIGNOFF PASS inside `make signoff`, flat timing
-met every target of the specification at SS and FF in both modes, frozen
-and after the ECO, and every own check passed, but the release run of
-`svd_top_eco`, the last part of `make signoff`, had not ended when this was
-written.
+**Release 1.0.1 is commit c69fa61 with the build of run signoff-clean-5,
+and it is signed off.** Inside one `make signoff` from a fresh clone with
+an empty build folder, the release runs of all four sign-off
+configurations ended in SIGNOFF PASS, flat timing across both levels met
+every target of the specification at SS and FF in both modes, frozen and
+after the late change, every own check passed, and `make` exited 0.
 
 The release was built by `make -j3 signoff` in a fresh clone with an
-empty build folder (run signoff-clean-5, started at 23:06): both levels from
+empty build folder (run signoff-clean-5, 6 h 17 min): both levels from
 their RTL to GDS, their ECO stages, the late change of the basis
 write-back as an ECO on the signed-off node, the top reassembled on the
 changed node, the hand-off views frozen and after the ECO, the release run
@@ -52,7 +51,7 @@ change only the documents, the run records and `signoff/pending`.
 | `signoff/svd_node.toml` | SIGNOFF PASS, 29 checks |
 | `signoff/svd_node_eco.toml` | SIGNOFF PASS, 30 checks |
 | `signoff/svd_top.toml` | SIGNOFF PASS, 30 checks |
-| `signoff/svd_top_eco.toml` | not finished: the run was still checking its DRC windows when this record was written |
+| `signoff/svd_top_eco.toml` | SIGNOFF PASS, 31 checks |
 
 Release 1.0.1 changes no layout, RTL or constraint of release 1.0 (commit
 e242796, run signoff-clean-4). It judges flat timing on the
@@ -214,11 +213,8 @@ that is already made.
 
 ## Open items and known weaknesses
 
-These items stay open in `signoff/pending`:
+Two items stay open in `signoff/pending`:
 
-- `late_change` and `clean_build`: the release run of `svd_top_eco`, the
-  last part of `make signoff` in run signoff-clean-5, had not ended when
-  this was written.
 - Three lanes are not built. The specification accepts one and two.
 - The design's mutant survivors that are not caught are argued unobservable
   at the top's ports in the one-lane build: the top's 4 (row reads after the
