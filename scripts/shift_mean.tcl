@@ -91,7 +91,7 @@ proc register_mean {} {
   return [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values] $dropped]
 }
 
-set helper [mean_clock_arrival clk]
+set sdc_mean [mean_clock_arrival clk]
 lassign [register_mean] held_mean held_count held_dropped
 
 set gates {}
@@ -106,14 +106,14 @@ if {[llength $gates]} {
   set_logic_dc $gates
   sta::redirect_string_end
 }
-set opened_helper [mean_clock_arrival clk]
+set opened_sdc_mean [mean_clock_arrival clk]
 lassign [register_mean] open_mean open_count open_dropped
 
 puts [format "shift_mean: %s %s, %d clock gates with SE held at 1" $::env(SHIFT_TOP) $corner [llength $gates]]
-puts [format "shift_mean: gates as the mode holds them: %d registers clocked, %d without an edge, mean %.1f ps (SDC helper %.1f ps)" \
-  $held_count $held_dropped $held_mean $helper]
-puts [format "shift_mean: gates passing the edge:     %d registers clocked, %d without an edge, mean %.1f ps (SDC helper %.1f ps)" \
-  $open_count $open_dropped $open_mean $opened_helper]
-puts [format "shift_mean: shift of the mean when every gate passes the edge: %+.1f ps (SDC helper), %+.1f ps (registers)" \
-  [expr {$opened_helper - $helper}] [expr {$open_mean - $held_mean}]]
+puts [format "shift_mean: gates as the mode holds them: %d registers clocked, %d without an edge, mean %.1f ps (as the SDC takes it, %.1f ps)" \
+  $held_count $held_dropped $held_mean $sdc_mean]
+puts [format "shift_mean: gates passing the edge:     %d registers clocked, %d without an edge, mean %.1f ps (as the SDC takes it, %.1f ps)" \
+  $open_count $open_dropped $open_mean $opened_sdc_mean]
+puts [format "shift_mean: shift of the mean when every gate passes the edge: %+.1f ps (as the SDC takes it), %+.1f ps (registers)" \
+  [expr {$opened_sdc_mean - $sdc_mean}] [expr {$open_mean - $held_mean}]]
 exit 0
