@@ -344,6 +344,55 @@ def case_ym_limit():
     write_case("ym_limit", 1, 1, slots)
 
 
+# Rows of antennas 0 to 3 on which column 3 of a cold start is deficient, and
+# stays so where it restarts from e_3 every time
+RESTART_ROWS = (
+    [(1000, 0), (0, 0), (0, 0), (1000, 0), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(0, 0), (777, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(0, 0), (0, 0), (480, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)],
+    [(40, 0), (0, 0), (0, 0), (-40, 0), (277, 0), (0, 0), (0, 0), (0, 0)],
+)
+
+
+def case_restart():
+    slot_rows = [zero_rows() for _ in range(svd_model.GROUP_COUNT)]
+    for antenna, row in enumerate(RESTART_ROWS):
+        slot_rows[0][antenna] = (0, list(row))
+    write_case("restart", 1, 15, [slot_beats(slot_rows)] * 3)
+
+
+RANK4_GROUPS = 6
+RANK4_ITERATIONS = 3
+RANK4_SLOTS = 2
+RANK4_SPREAD = (3.0, 6.0)
+RANK4_EXPONENT = 3
+
+
+def unitary_columns(generator, rows, columns):
+    shape = (rows, columns)
+    q, r = numpy.linalg.qr(generator.standard_normal(shape) + 1j * generator.standard_normal(shape))
+    return q * (numpy.diag(r) / numpy.abs(numpy.diag(r)))[None, :]
+
+
+def rank4_rows(generator, spread):
+    """Random singular vectors, singular values spread evenly in log from 1 down to 1 / spread."""
+    left = unitary_columns(generator, svd_model.ANTENNA_COUNT, svd_model.COLUMN_COUNT)
+    right = unitary_columns(generator, svd_model.USER_COUNT, svd_model.COLUMN_COUNT)
+    singular = spread ** -(numpy.arange(svd_model.COLUMN_COUNT) / (svd_model.COLUMN_COUNT - 1.0))
+    h = left @ numpy.diag(singular) @ right.conj().T
+    h *= 2.0 ** (MANTISSA_RMS_LOG2 + RANK4_EXPONENT) / numpy.sqrt(numpy.mean(numpy.abs(h) ** 2))
+    return quantize_matrix(h, [RANK4_EXPONENT] * svd_model.ANTENNA_COUNT)
+
+
+def case_rank4():
+    # Seed 1012 gives group 1 a column 3 that stays deficient where every restart is from e_3
+    generator = numpy.random.default_rng(1012)
+    slot_rows = [zero_rows() for _ in range(svd_model.GROUP_COUNT)]
+    for group in range(RANK4_GROUPS):
+        slot_rows[group] = rank4_rows(generator, generator.uniform(*RANK4_SPREAD))
+    write_case("rank4", RANK4_GROUPS, RANK4_ITERATIONS, [slot_beats(slot_rows)] * RANK4_SLOTS)
+
+
 CASES = {
     "workload": case_workload,
     "one_group": case_one_group,
@@ -353,6 +402,8 @@ CASES = {
     "descending": case_descending,
     "full_scale": case_full_scale,
     "ym_limit": case_ym_limit,
+    "restart": case_restart,
+    "rank4": case_rank4,
 }
 
 

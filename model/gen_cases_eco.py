@@ -156,6 +156,8 @@ def case_node():
 
 CASES = {
     "frozen": case_frozen_tracker_cases,
+    "restart": lambda: gen_cases.main(["restart"]),
+    "rank4": lambda: gen_cases.main(["rank4"]),
     "node": case_node,
     "ties": lambda: write_directed_case("ties", 1101),
     "saturation": lambda: write_directed_case("saturation", 1102),

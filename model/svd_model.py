@@ -14,6 +14,7 @@ SLOT_BEATS = 2048
 ENTRY_COUNT = USER_COUNT * COLUMN_COUNT
 UNIT_MANTISSA = 0x7FFF
 PIVOT_LIMIT = 1 << 22
+RESTART_COUNT = 8
 
 # Basis write-back rules, the frozen one and the late change
 TRUNCATION = "truncation"
@@ -353,19 +354,28 @@ def reduce_add(upstream, partial):
 class Factor:
     """Factor of one group as sent in the three factor beats."""
 
-    def __init__(self, f, exponents, shift, deficient):
+    def __init__(self, f, exponents, shift, deficient, restart=0):
         self.f = f
         self.exponents = exponents
         self.shift = shift
         self.deficient = deficient
+        self.restart = restart
         self.detail = {}
 
     def __eq__(self, other):
-        return (self.f == other.f and self.exponents == other.exponents
-                and self.shift == other.shift and self.deficient == other.deficient)
+        return (self.f == other.f and self.exponents == other.exponents and self.shift == other.shift
+                and self.deficient == other.deficient and self.restart == other.restart)
 
     def is_deficient(self, column):
         return bool((self.deficient >> column) & 1)
+
+    def restart_row(self, column):
+        return (column + self.restart) % USER_COUNT
+
+
+def next_restart(restart, deficient):
+    """Offset that a factor carries, from its group's offset before it."""
+    return (restart + 1) % RESTART_COUNT if deficient else restart
 
 
 def column_exponents(z):
@@ -384,7 +394,7 @@ def scale_columns(z, exponents):
             for user in range(USER_COUNT)]
 
 
-def orthonormalize(z):
+def orthonormalize(z, restart=0):
     # Column exponents
     exponents = column_exponents(z)
     scaled = scale_columns(z, exponents)
@@ -457,7 +467,8 @@ def orthonormalize(z):
     # Write-back shift
     shift = (gram_shift + 17) // 2 - shared
 
-    factor = Factor(f, exponents, shift, deficient)
+    # Restart offset, moved on before a deficient factor uses it
+    factor = Factor(f, exponents, shift, deficient, next_restart(restart, deficient))
     factor.detail = {
         "gram": gram,
         "gram_shift": gram_shift,
@@ -484,6 +495,7 @@ def format_factor_beats(group, factor):
     beat0 |= to_complex_field(f[0][1], 18) << 72
     beat0 |= factor.deficient << 108
     beat0 |= factor.shift << 112
+    beat0 |= factor.restart << 117
     beat1 = header(1)
     beat1 |= to_complex_field(f[0][2], 18)
     beat1 |= to_complex_field(f[0][3], 18) << 36
@@ -510,7 +522,7 @@ def parse_factor_beats(beats):
     f[1][3] = from_complex_field(beat2, 18)
     f[2][3] = from_complex_field(beat2 >> 36, 18)
     exponents = [field(beat1, 108, 4), field(beat1, 112, 4), field(beat2, 72, 4), field(beat2, 76, 4)]
-    factor = Factor(f, exponents, field(beat0, 112, 5), field(beat0, 108, 4))
+    factor = Factor(f, exponents, field(beat0, 112, 5), field(beat0, 108, 4), field(beat0, 117, 3))
     factor.detail = {"group": field(beat0, 121, 5),
                      "beat_index": [field(beat, 126, 2) for beat in beats]}
     return factor
@@ -575,7 +587,7 @@ def phase_c(z, factor, statistics=None, rounding=TRUNCATION):
     for user in range(USER_COUNT):
         for j in range(COLUMN_COUNT):
             if factor.is_deficient(j):
-                basis[user][j] = (UNIT_MANTISSA, 0) if user == j else (0, 0)
+                basis[user][j] = (UNIT_MANTISSA, 0) if user == factor.restart_row(j) else (0, 0)
                 continue
             accumulator = (0, 0)
             for i in range(COLUMN_COUNT):
@@ -609,8 +621,12 @@ def count_factor_limits(statistics, factor):
                 statistics["f_real_low"] = statistics.get("f_real_low", 0) + 1
 
 
-def chain_iteration(rows, exponents, reference, basis, statistics=None, rounding=TRUNCATION):
-    """One iteration of one group through all eight nodes, the orthonormalizer and phase C."""
+def chain_iteration(rows, exponents, reference, basis, statistics=None, rounding=TRUNCATION, restart=0):
+    """One iteration of one group through all eight nodes, the orthonormalizer and phase C.
+
+    restart is the group's restart offset before the iteration, and the
+    factor returned carries the offset after it.
+    """
     summed = zero_matrix(USER_COUNT, COLUMN_COUNT)
     node_results = []
     for node in range(NODE_COUNT):
@@ -622,7 +638,7 @@ def chain_iteration(rows, exponents, reference, basis, statistics=None, rounding
         count_saturation(statistics, "ym_saturated", ym, 18)
         count_saturation(statistics, "z_saturated", summed, 32)
         node_results.append({"ym": ym, "partial": partial, "upstream": upstream, "output": summed})
-    factor = orthonormalize(summed)
+    factor = orthonormalize(summed, restart)
     new_basis = phase_c(summed, factor, statistics, rounding)
     count_factor_limits(statistics, factor)
     if statistics is not None:
@@ -631,9 +647,9 @@ def chain_iteration(rows, exponents, reference, basis, statistics=None, rounding
     return {"nodes": node_results, "z": summed, "factor": factor, "basis": new_basis}
 
 
-def group_iteration(channel, group, basis, statistics=None, rounding=TRUNCATION):
+def group_iteration(channel, group, basis, statistics=None, rounding=TRUNCATION, restart=0):
     return chain_iteration(channel.mantissa[group], channel.exponent[group], channel.reference[group],
-                           basis, statistics, rounding)
+                           basis, statistics, rounding, restart)
 
 
 class TrackerResult:
@@ -645,13 +661,17 @@ class TrackerResult:
         self.factors = []
         self.channels = []
         self.statistics = {}
+        self.restarts = [[] for _ in range(GROUP_COUNT)]
 
 
 def run_tracker(groups, iterations, slots, rounding=TRUNCATION):
     if not 1 <= groups <= GROUP_COUNT or not 1 <= iterations <= 15:
         raise ValueError("GROUPS %d or ITERS %d out of range" % (groups, iterations))
     result = TrackerResult()
+
+    # A configuration load starts every group cold, with restart offset 0
     basis = [cold_basis() for _ in range(GROUP_COUNT)]
+    restart = [0] * GROUP_COUNT
     factor = [None] * GROUP_COUNT
     for slot_beats in slots:
         channel = SlotChannel(slot_beats)
@@ -660,9 +680,12 @@ def run_tracker(groups, iterations, slots, rounding=TRUNCATION):
         # Passes in group order, each from the basis the previous one left
         for _ in range(iterations):
             for group in range(groups):
-                iteration = group_iteration(channel, group, basis[group], result.statistics, rounding)
+                iteration = group_iteration(channel, group, basis[group], result.statistics, rounding,
+                                            restart[group])
                 basis[group] = iteration["basis"]
                 factor[group] = iteration["factor"]
+                restart[group] = factor[group].restart
+                result.restarts[group].append(restart[group])
 
         # Readout in group order after the last pass
         result.bases.append([basis[group] for group in range(groups)])

@@ -15,13 +15,22 @@ import svd_model
 import unit_vectors
 
 TRACKER_CASES = ("workload", "one_group_1", "one_group_2", "one_group_5", "exponent_spread", "deficient", "short",
-                 "descending", "full_scale", "ym_limit")
+                 "descending", "full_scale", "ym_limit", "restart", "rank4")
 RSQRT_ERROR_LIMIT = 2.0 ** -13
 ORTHONORMALITY_LIMIT_LSB = 12.0
 SUBSPACE_LIMIT = 1e-3
 CONVERGENCE_ITERATIONS = 15
 
 ECO_TRACKER_CASES = TRACKER_CASES + ("ties", "saturation", "most_negative", "drift")
+
+# Cases of the restart rule, with the restart offset that each factor carries,
+# per group in pass order, where it is not 0 throughout
+RESTART_CASES = ("restart", "rank4")
+RESTART_SEQUENCES = {
+    "restart": {0: [1] * 45},
+    "rank4": {1: [1, 2, 3, 3, 3, 3]},
+}
+ALIGNMENT_LIMIT = 1e-3
 
 # Limits that a case is made to reach, as model statistics
 CASE_REACHES = {
@@ -99,11 +108,12 @@ def test_node_tiny():
 
 
 def test_ortho_tiny():
-    # Zero Z: every column deficient, shift (17 + 17) / 2, unit basis
+    # Zero Z: every column deficient, shift (17 + 17) / 2, offset 0 moved on to 1, unit basis shifted down a row
     factor = svd_model.orthonormalize(svd_model.zero_matrix(8, 4))
-    check(factor.deficient == 0xF and factor.shift == 17 and factor.exponents == [0] * 4
+    check(factor.deficient == 0xF and factor.shift == 17 and factor.exponents == [0] * 4 and factor.restart == 1
           and all(entry == (0, 0) for row in factor.f for entry in row), "zero Z is deficient")
-    check(svd_model.phase_c(svd_model.zero_matrix(8, 4), factor) == svd_model.cold_basis(), "zero Z gives unit basis")
+    shifted = [svd_model.cold_basis()[-1]] + svd_model.cold_basis()[:-1]
+    check(svd_model.phase_c(svd_model.zero_matrix(8, 4), factor) == shifted, "zero Z gives e_1 to e_4")
 
     # Z_jj = 2^20: s 4, t 17, d 2^32, k 0, dm 2^15, rm 65531, sh 17, V'_jj = 2^16 x 65531 >> 17 = 32765
     z = svd_model.zero_matrix(8, 4)
@@ -122,6 +132,44 @@ def test_ortho_tiny():
     z[2][0] = (0, -(1 << 25))
     factor = svd_model.orthonormalize(z)
     check(factor.deficient == 0xE and factor.exponents == [8, 0, 0, 0], "single column keeps column 0")
+
+
+# -----------------------------------------------------------------------------
+# Restart offset
+# -----------------------------------------------------------------------------
+
+def test_restart():
+    # A zero Z nine times in a row moves the offset through 1 to 7, 0 and 1
+    z = svd_model.zero_matrix(8, 4)
+    restart = 0
+    offsets = []
+    misplaced = 0
+    for _ in range(9):
+        factor = svd_model.orthonormalize(z, restart)
+        restart = factor.restart
+        offsets.append(restart)
+        basis = svd_model.phase_c(z, factor)
+        rounded = svd_model.phase_c(z, factor, rounding=svd_model.HALF_EVEN)
+        for j in range(4):
+            column = [(svd_model.UNIT_MANTISSA, 0) if u == (j + restart) % 8 else (0, 0) for u in range(8)]
+            misplaced += [basis[u][j] for u in range(8)] != column
+            misplaced += [rounded[u][j] for u in range(8)] != column
+    check(offsets == [1, 2, 3, 4, 5, 6, 7, 0, 1] and misplaced == 0,
+          "zero Z restart offsets %s, %d deficient columns off row (j + r) mod 8" % (offsets, misplaced))
+
+    # Offset 6 before a zero Z of group 2: r 7 in [119:117], mask f, sh 17
+    factor = svd_model.orthonormalize(z, 6)
+    beat = svd_model.format_factor_beats(2, factor)[0]
+    check("%032x" % beat == "04f1f000000000000000000000000000", "factor beat 0 with restart offset %032x" % beat)
+    check(svd_model.parse_factor_beats(svd_model.format_factor_beats(2, factor)).restart == 7,
+          "restart offset parsed from factor beat 0")
+
+    # A factor without a deficient column keeps the offset
+    z = svd_model.zero_matrix(8, 4)
+    for j in range(4):
+        z[j][j] = (1 << 20, 0)
+    factor = svd_model.orthonormalize(z, 5)
+    check(factor.deficient == 0 and factor.restart == 5, "full-rank Z keeps restart offset 5")
 
 
 # -----------------------------------------------------------------------------
@@ -254,6 +302,47 @@ def test_cases(folders, rounding=svd_model.TRUNCATION, reaches=CASE_REACHES):
         check_case(folder, rounding, reaches)
 
 
+def read_case(folder):
+    groups, iterations, slot_count = [int(line, 16) for line in
+                                      unit_vectors.read_lines(os.path.join(folder, "config.hex"))]
+    beats = [int(line, 16) for line in unit_vectors.read_lines(os.path.join(folder, "chan.hex"))]
+    slots = [beats[index:index + svd_model.SLOT_BEATS] for index in range(0, len(beats), svd_model.SLOT_BEATS)]
+    if len(slots) != slot_count:
+        raise ValueError("%d slots for %d in config.hex" % (len(slots), slot_count))
+    return groups, iterations, slots
+
+
+def check_tracking(folder, rounding=svd_model.TRUNCATION):
+    """Last slot's bases against the channel's right singular vectors, and the restart offsets."""
+    name = os.path.basename(os.path.normpath(folder))
+    label = "%s (%s)" % (name, rounding)
+    try:
+        groups, iterations, slots = read_case(folder)
+        result = svd_model.run_tracker(groups, iterations, slots, rounding)
+    except (OSError, ValueError) as error:
+        check(False, "case %s unreadable: %s" % (label, error))
+        return
+    channel = result.channels[-1]
+    orthonormality = []
+    alignment = []
+    for group in range(groups):
+        basis = result.bases[-1][group]
+        orthonormality.append(float_reference.orthonormality_error(basis))
+        dominant, _ = float_reference.dominant_subspace(float_reference.channel_array(channel, group))
+        columns = float_reference.basis_array(basis)
+        inner = numpy.abs(numpy.sum(dominant.conj() * columns, axis=0)) / numpy.linalg.norm(columns, axis=0)
+        alignment.append(float(numpy.max(1.0 - inner)))
+    worst = int(numpy.argmax(alignment))
+    check(max(orthonormality) < ORTHONORMALITY_LIMIT_LSB, "case %s last slot orthonormal within %.1f LSB, worst %.1f"
+          % (label, ORTHONORMALITY_LIMIT_LSB, max(orthonormality)))
+    check(max(alignment) < ALIGNMENT_LIMIT, "case %s last slot aligned, 1 - |<v_j, V_j>| below %.0e, worst %.2e "
+          "in group %d" % (label, ALIGNMENT_LIMIT, max(alignment), worst))
+    expected = [RESTART_SEQUENCES[name].get(group, [0] * len(result.restarts[group])) for group in range(groups)]
+    wrong = [group for group in range(groups) if result.restarts[group] != expected[group]]
+    shown = ", ".join("group %d %s" % (group, result.restarts[group]) for group in wrong[:2])
+    check(not wrong, "case %s restart offsets of %d groups as expected%s" % (label, groups, shown and ", not " + shown))
+
+
 def test_unit_vectors():
     count, errors = unit_vectors.check_ortho()
     check(count > 0 and not errors, "ortho vectors: %d groups, %s" % (count, errors[:3] or "all match"))
@@ -280,11 +369,15 @@ def main(arguments):
         test_node_tiny()
         test_ortho_tiny()
         test_rsqrt()
+        test_restart()
         test_convergence()
         test_rounding()
         test_cases([os.path.join(gen_cases.CASE_ROOT, name) for name in TRACKER_CASES])
         test_cases([os.path.join(gen_cases_eco.ECO_ROOT, name) for name in ECO_TRACKER_CASES], svd_model.HALF_EVEN,
                    ECO_CASE_REACHES)
+        for name in RESTART_CASES:
+            check_tracking(os.path.join(gen_cases.CASE_ROOT, name))
+            check_tracking(os.path.join(gen_cases_eco.ECO_ROOT, name), svd_model.HALF_EVEN)
         test_unit_vectors()
     print("%d failures" % len(failures))
     sys.exit(1 if failures else 0)

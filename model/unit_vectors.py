@@ -13,6 +13,7 @@ import svd_model
 ORTHO_FOLDER = os.path.join(gen_cases.CASE_ROOT, "ortho")
 NODE_FOLDER = os.path.join(gen_cases.CASE_ROOT, "node")
 Z_LIMIT = (1 << 31) - 1
+RESTART_ROUNDS = 9
 
 
 # -----------------------------------------------------------------------------
@@ -130,18 +131,30 @@ def ortho_groups():
         channel = svd_model.SlotChannel(beats[slot_index * svd_model.SLOT_BEATS:(slot_index + 1) * svd_model.SLOT_BEATS])
         for group in range(4):
             basis = svd_model.cold_basis()
+            restart = 0
             for _ in range(3):
-                iteration = svd_model.group_iteration(channel, group, basis)
+                iteration = svd_model.group_iteration(channel, group, basis, restart=restart)
                 groups.append(iteration["z"])
                 basis = iteration["basis"]
+                restart = iteration["factor"].restart
+
+    # Restart sequence. Every group meets mostly rank-deficient Z in turn, so
+    # that each offset moves on several times and most of them wrap past 7.
+    for round_index in range(RESTART_ROUNDS):
+        for position in range(svd_model.GROUP_COUNT):
+            rank = 4 if (round_index + position) % 5 == 0 else 1 + (round_index + position) % 3
+            left = complex_matrix(generator, 8, rank, 1.0)
+            right = complex_matrix(generator, rank, 4, 1.0)
+            groups.append(to_z(left @ right * 2.0 ** generator.uniform(12, 28)))
     return groups
 
 
 def describe_factor(index, z, factor):
     detail = factor.detail
     lines = ["group line %d" % index,
-             "  s %s t %d K %d sh %d deficient %x" % (factor.exponents, detail["gram_shift"], detail["shared"],
-                                                      factor.shift, factor.deficient)]
+             "  s %s t %d K %d sh %d deficient %x restart %d" % (factor.exponents, detail["gram_shift"],
+                                                                 detail["shared"], factor.shift, factor.deficient,
+                                                                 factor.restart)]
     for i in range(4):
         lines.append("  g row %d %s" % (i, detail["g"][i]))
     lines.append("  d %s" % detail["pivots"])
@@ -159,11 +172,14 @@ def write_ortho():
     factor_lines = []
     detail_lines = []
     deficient = 0
+    restart = [0] * svd_model.GROUP_COUNT
     for index, z in enumerate(ortho_groups()):
-        factor = svd_model.orthonormalize(z)
+        group = index % svd_model.GROUP_COUNT
+        factor = svd_model.orthonormalize(z, restart[group])
+        restart[group] = factor.restart
         deficient += factor.deficient != 0
         z_lines.append(format_z_line(z))
-        factor_lines.extend(hex_lines(svd_model.format_factor_beats(index % 32, factor)))
+        factor_lines.extend(hex_lines(svd_model.format_factor_beats(group, factor)))
         detail_lines.extend(describe_factor(index, z, factor))
     gen_cases.write_lines(os.path.join(ORTHO_FOLDER, "z.hex"), z_lines)
     gen_cases.write_lines(os.path.join(ORTHO_FOLDER, "factor.hex"), factor_lines)
@@ -185,9 +201,12 @@ def check_ortho(folder=ORTHO_FOLDER):
     errors = []
     if not z_lines or len(factor_lines) != 3 * len(z_lines):
         errors.append("ortho: %d groups against %d factor beats" % (len(z_lines), len(factor_lines)))
+    restart = [0] * svd_model.GROUP_COUNT
     for index, line in enumerate(z_lines):
-        beats = hex_lines(svd_model.format_factor_beats(index % 32, svd_model.orthonormalize(parse_z_line(line))))
-        if beats != factor_lines[3 * index:3 * index + 3]:
+        group = index % svd_model.GROUP_COUNT
+        factor = svd_model.orthonormalize(parse_z_line(line), restart[group])
+        restart[group] = factor.restart
+        if hex_lines(svd_model.format_factor_beats(group, factor)) != factor_lines[3 * index:3 * index + 3]:
             errors.append("ortho: group line %d factor differs" % index)
     for line in read_lines(os.path.join(folder, "rsqrt.hex")):
         if svd_model.rsqrt(int(line[:5], 16)) != int(line[5:], 16):
@@ -200,56 +219,73 @@ def check_ortho(folder=ORTHO_FOLDER):
 # -----------------------------------------------------------------------------
 
 def node_groups(rounding=svd_model.TRUNCATION):
-    """Each item is (group, node, rows, exponents, basis, upstream offset)."""
+    """Each item is (group, node, rows, exponents, basis, upstream offset, restart offset before the factor)."""
     generator = numpy.random.default_rng(2002)
     items = []
 
-    # Realistic channels with a converged basis, one group per node index
+    # Realistic channels with a converged basis, one group per node index. Their
+    # factors carry a restart offset that no column uses.
     for index in range(8):
         channel = gen_cases.workload_group(generator)
         quantized = gen_cases.quantize_matrix(channel.matrix())
         rows = [row for _, row in quantized]
         exponents = [exponent for exponent, _ in quantized]
         basis = svd_model.cold_basis()
+        restart = index
         for _ in range(3):
-            basis = svd_model.chain_iteration(rows, exponents, max(exponents), basis, rounding=rounding)["basis"]
-        items.append((index, index, rows, exponents, basis, None))
+            iteration = svd_model.chain_iteration(rows, exponents, max(exponents), basis, rounding=rounding,
+                                                  restart=restart)
+            basis = iteration["basis"]
+            restart = iteration["factor"].restart
+        items.append((index, index, rows, exponents, basis, None, restart))
 
     # Extreme exponent spread and a cold basis
     channel = gen_cases.workload_group(generator)
     exponents = [antenna % 16 for antenna in range(32)]
     quantized = gen_cases.rows_with_exponents(channel.matrix(), exponents)
-    items.append((8, 3, [row for _, row in quantized], exponents, svd_model.cold_basis(), None))
+    items.append((8, 3, [row for _, row in quantized], exponents, svd_model.cold_basis(), None, 0))
 
     # Full-scale rows and basis, which take Ym to its limit
     rows = [[(-2048, -2048)] * 8 for _ in range(32)]
     basis = [[(-32768, 32767)] * 4 for _ in range(8)]
-    items.append((9, 5, rows, [7] * 32, basis, None))
+    items.append((9, 5, rows, [7] * 32, basis, None, 0))
 
     # Upstream partial near full scale, so that the reduce adder saturates
     channel = gen_cases.workload_group(generator)
     quantized = gen_cases.quantize_matrix(channel.matrix())
     rows = [row for _, row in quantized]
     exponents = [exponent for exponent, _ in quantized]
-    items.append((10, 6, rows, exponents, svd_model.cold_basis(), (1 << 31) - (1 << 20)))
-    items.append((11, 2, rows, exponents, svd_model.cold_basis(), -(1 << 31) + (1 << 20)))
+    items.append((10, 6, rows, exponents, svd_model.cold_basis(), (1 << 31) - (1 << 20), 0))
+    items.append((11, 2, rows, exponents, svd_model.cold_basis(), -(1 << 31) + (1 << 20), 0))
 
-    # Zero channel, all columns deficient
-    items.append((12, 7, [[(0, 0)] * 8 for _ in range(32)], [0] * 32, svd_model.cold_basis(), None))
+    # Zero channel, all columns deficient and restarted from rows 6, 7, 0 and 1
+    items.append((12, 7, [[(0, 0)] * 8 for _ in range(32)], [0] * 32, svd_model.cold_basis(), None, 5))
 
     # Cold start of an ill-conditioned channel, where the factor saturates
     beats = [int(line, 16) for line in read_lines(os.path.join(gen_cases.CASE_ROOT, "short", "chan.hex"))]
     slot = svd_model.SlotChannel(beats[:svd_model.SLOT_BEATS])
-    items.append((13, 4, slot.mantissa[0], slot.exponent[0], svd_model.cold_basis(), None))
+    items.append((13, 4, slot.mantissa[0], slot.exponent[0], svd_model.cold_basis(), None, 0))
+
+    # Rank 2 and rank 3, whose deficient columns restart at offsets 3 and 0
+    for group, node, rank, restart in ((14, 1, 2, 2), (15, 0, 3, 7)):
+        channel = gen_cases.MultipathGroup(generator, powers=[1.0, 0.6, 0.4][:rank], noise_power=0.0,
+                                           level_log2=14.0, antenna_spread_log2=2.0)
+        quantized = gen_cases.quantize_matrix(channel.matrix())
+        items.append((group, node, [row for _, row in quantized], [exponent for exponent, _ in quantized],
+                      svd_model.cold_basis(), None, restart))
+
+    # Column 3 of the restart case, moved from row 3 to row 0
+    rows = [list(row) for row in gen_cases.RESTART_ROWS] + [[(0, 0)] * 8 for _ in range(28)]
+    items.append((16, 0, rows, [0] * 32, svd_model.cold_basis(), None, 4))
     return items
 
 
 NODE_FILES = ("node", "command", "chan", "basis", "ym", "zin", "zout", "zsum", "factor", "vnew")
 
 
-def node_vectors(group, node, rows, exponents, basis, offset, rounding=svd_model.TRUNCATION):
+def node_vectors(group, node, rows, exponents, basis, offset, restart, rounding=svd_model.TRUNCATION):
     reference = max(exponents)
-    iteration = svd_model.chain_iteration(rows, exponents, reference, basis, rounding=rounding)
+    iteration = svd_model.chain_iteration(rows, exponents, reference, basis, rounding=rounding, restart=restart)
     stage = iteration["nodes"][node]
     upstream = stage["upstream"]
     if offset is not None:
@@ -307,10 +343,14 @@ def check_node(folder=NODE_FOLDER, rounding=svd_model.TRUNCATION):
         z = svd_model.parse_z_beats([int(line, 16) for line in files["zsum"][32 * index:32 * index + 32]])
         factor = svd_model.parse_factor_beats([int(line, 16) for line in files["factor"][3 * index:3 * index + 3]])
         new_basis = svd_model.phase_c(z, factor, rounding=rounding)
+
+        # The offset before the factor is one less where a column is deficient
+        restart = (factor.restart - 1) % svd_model.RESTART_COUNT if factor.deficient else factor.restart
         checks = (
             ("ym", format_ym_lines(ym), 16),
             ("zout", hex_lines(svd_model.format_partial_beats(output)), 16),
-            ("factor", hex_lines(svd_model.format_factor_beats(command["ab_group"], svd_model.orthonormalize(z))), 3),
+            ("factor", hex_lines(svd_model.format_factor_beats(command["ab_group"],
+                                                               svd_model.orthonormalize(z, restart))), 3),
             ("vnew", hex_lines(svd_model.format_basis_beats(new_basis)), 8),
         )
         for name, lines, per_group in checks:

@@ -3,11 +3,11 @@
 # -----------------------------------------------------------------------------
 --- a/rtl/node/basis_writeback.sv
 +++ b/rtl/node/basis_writeback.sv
-@@ -35,25 +35,54 @@
+@@ -38,26 +38,55 @@
      end
    end
  
--  // Truncated entries, unit vectors in deficient columns
+-  // Truncated entries. A deficient column j restarts from the unit vector of
 +  // The factor gives sh from 12 to 20, so the shift starts at bit 11, the
 +  // round bit of sh = 12. Bits below 11 are then always sticky and bits from
 +  // 35 up always lie above the kept field.
@@ -20,7 +20,8 @@
 +    assign below_round[position] = 5'(position + 12) < shift;
 +  end
 +
-+  // Rounded entries, unit vectors in deficient columns
++  // Rounded entries. A deficient column j restarts from the unit vector of
+   // row (j + restart) mod 8, which the factor moves on at every restart.
    logic [LANES*32-1:0] entries;
  
    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -68,6 +69,6 @@
        if (!deficient[column]) begin
 -        entries[32*lane +: 32] = {shifted_imag, shifted_real};
 +        entries[32*lane +: 32] = rounded;
-       end else if (chain_row == 3'(column)) begin
+       end else if (chain_row == 3'(column) + restart) begin
          entries[32*lane +: 32] = 32'h0000_7FFF;
        end else begin

@@ -72,14 +72,17 @@ def write_case(case_folder, out_folder, name):
 
     # Passes in group order as in the tracker, keeping each group's last iteration
     basis = [svd_model.cold_basis() for _ in range(svd_model.GROUP_COUNT)]
+    restart = [0] * svd_model.GROUP_COUNT
     lines = []
     for slot in slots:
         channel = svd_model.SlotChannel(slot)
         last = [None] * groups
         for _ in range(iterations):
             for group in range(groups):
-                last[group] = svd_model.group_iteration(channel, group, basis[group], None, svd_model.HALF_EVEN)
+                last[group] = svd_model.group_iteration(channel, group, basis[group], None, svd_model.HALF_EVEN,
+                                                        restart[group])
                 basis[group] = last[group]["basis"]
+                restart[group] = last[group]["factor"].restart
         for group in range(groups):
             lines.extend(readout_lines(last[group]))
 

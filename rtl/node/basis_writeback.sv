@@ -11,6 +11,7 @@ module basis_writeback #(
   input  logic                factor_latch,
   input  logic [4:0]          shift_in,
   input  logic [3:0]          deficient_in,
+  input  logic [2:0]          restart_in,
 
   // Finished chains
   input  logic                chain_valid,
@@ -27,15 +28,18 @@ module basis_writeback #(
 
   logic [4:0] shift;
   logic [3:0] deficient;
+  logic [2:0] restart;
 
   always_ff @(posedge clk) begin
     if (factor_latch) begin
       shift     <= shift_in;
       deficient <= deficient_in;
+      restart   <= restart_in;
     end
   end
 
-  // Truncated entries, unit vectors in deficient columns
+  // Truncated entries. A deficient column j restarts from the unit vector of
+  // row (j + restart) mod 8, which the factor moves on at every restart.
   logic [LANES*32-1:0] entries;
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
@@ -54,7 +58,7 @@ module basis_writeback #(
     always_comb begin
       if (!deficient[column]) begin
         entries[32*lane +: 32] = {shifted_imag, shifted_real};
-      end else if (chain_row == 3'(column)) begin
+      end else if (chain_row == 3'(column) + restart) begin
         entries[32*lane +: 32] = 32'h0000_7FFF;
       end else begin
         entries[32*lane +: 32] = 32'd0;

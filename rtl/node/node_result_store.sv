@@ -10,7 +10,7 @@ module node_result_store (
   input  logic         beat_valid,
   input  logic [1:0]   beat_kind,
   input  logic [1:0]   beat_index,
-  input  logic [116:0] beat_fields,
+  input  logic [119:0] beat_fields,
 
   // Phase C reads
   input  logic         read,
@@ -31,7 +31,8 @@ module node_result_store (
   output logic [35:0]  f23,
   output logic [15:0]  column_exponents,
   output logic [4:0]   writeback_shift,
-  output logic [3:0]   deficient_mask
+  output logic [3:0]   deficient_mask,
+  output logic [2:0]   restart_offset
 );
 
   logic z_beat;
@@ -118,14 +119,14 @@ module node_result_store (
   end
 
   // Factor slots, one gated register per slot and beat
-  logic [116:0] factor_beat0 [4];
+  logic [119:0] factor_beat0 [4];
   logic [115:0] factor_beat1 [4];
   logic [79:0]  factor_beat2 [4];
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_slot
     logic [2:0] load_enable;
     logic [2:0] load_clk;
-    logic [116:0] beat0;
+    logic [119:0] beat0;
     logic [115:0] beat1;
     logic [79:0]  beat2;
 
@@ -159,7 +160,7 @@ module node_result_store (
   end
 
   // Fields of the slot at the read pointer
-  logic [116:0] beat0_pick;
+  logic [119:0] beat0_pick;
   logic [115:0] beat1_pick;
   logic [79:0]  beat2_pick;
 
@@ -174,6 +175,7 @@ module node_result_store (
   assign f01              = beat0_pick[107:72];
   assign deficient_mask   = beat0_pick[111:108];
   assign writeback_shift  = beat0_pick[116:112];
+  assign restart_offset   = beat0_pick[119:117];
   assign f02              = beat1_pick[35:0];
   assign f03              = beat1_pick[71:36];
   assign f12              = beat1_pick[107:72];

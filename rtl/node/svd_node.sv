@@ -214,6 +214,7 @@ module svd_node #(
   logic [15:0] column_exponents;
   logic [4:0]  writeback_shift;
   logic [3:0]  deficient_mask;
+  logic [2:0]  restart_offset;
 
   node_result_store u_result_store (
     .clk              (clk),
@@ -222,7 +223,7 @@ module svd_node #(
     .beat_valid       (beat_valid),
     .beat_kind        (beat_kind),
     .beat_index       (beat_data[127:126]),
-    .beat_fields      (beat_data[116:0]),
+    .beat_fields      (beat_data[119:0]),
     .read             (result_read),
     .read_entry       (result_entry),
     .read_advance     (result_advance),
@@ -239,7 +240,8 @@ module svd_node #(
     .f23              (f23),
     .column_exponents (column_exponents),
     .writeback_shift  (writeback_shift),
-    .deficient_mask   (deficient_mask)
+    .deficient_mask   (deficient_mask),
+    .restart_offset   (restart_offset)
   );
 
   // Lanes
@@ -289,6 +291,7 @@ module svd_node #(
     .factor_latch     (factor_latch),
     .writeback_shift  (writeback_shift),
     .deficient_mask   (deficient_mask),
+    .restart_offset   (restart_offset),
     .chain_valid      (chain_valid & (chain_phase == PHASE_C)),
     .chain_row        (chain_row),
     .chain_q          (chain_q),

@@ -57,6 +57,7 @@ module ahb_regs #(
   logic       is_config;
   logic       is_load;
   logic       load_busy;
+  logic       load_start;
   logic       config_invalid;
   logic       refuse;
   logic       error_first;
@@ -97,7 +98,6 @@ module ahb_regs #(
   assign is_ctrl        = data_listed && data_address == ADDRESS_CTRL;
   assign is_config      = data_listed && data_address == ADDRESS_CONFIG;
   assign is_load        = data_listed && data_address == ADDRESS_LOAD;
-  assign load_busy      = load_request | load_ack;
   assign config_invalid = hwdata[5:0] == '0 || hwdata[5:0] > 6'd32 || hwdata[11:8] == '0;
 
   assign refuse = ~data_word
@@ -153,20 +153,33 @@ module ahb_regs #(
     end
   end
 
-  // Load request, held until the core acknowledges
+  // Load request and LOAD_BUSY. LOAD_BUSY rises with the LOAD write and falls
+  // when the acknowledge of its request is seen; the core keeps a load that it
+  // has acknowledged through a core reset until it sees the request fall. The
+  // request rises only while the acknowledge of the last one is low, so a load
+  // written before the handshake is at rest waits here with LOAD_BUSY high.
+  assign load_start = commit & is_load & write_data[0];
+
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
+      load_busy    <= 1'b0;
       load_request <= 1'b0;
-    end else if (commit && is_load && write_data[0]) begin
-      load_request <= 1'b1;
-    end else if (load_ack) begin
+    end else if (load_request & load_ack) begin
+      load_busy    <= 1'b0;
       load_request <= 1'b0;
+    end else begin
+      if (load_start) begin
+        load_busy <= 1'b1;
+      end
+      if ((load_start | load_busy) & ~load_ack) begin
+        load_request <= 1'b1;
+      end
     end
   end
 
   // Held data has no reset, so a fabric reset during a load cannot change it
   always_ff @(posedge hclk) begin
-    if (commit && is_load && write_data[0]) begin
+    if (load_start) begin
       load_groups <= config_groups;
       load_iters  <= config_iters;
     end

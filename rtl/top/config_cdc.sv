@@ -32,6 +32,8 @@ module config_cdc (
   logic       enable_sync;
   logic       fabric_alive;
   logic       ack;
+  logic       core_reset_q;
+  logic       reset_start;
   logic       capture;
   logic       shadow_valid;
   logic [5:0] shadow_groups;
@@ -61,27 +63,37 @@ module config_cdc (
     .data_out (fabric_alive)
   );
 
-  // Load handshake, four phases
-  // A level handshake survives a reset of either side: after a core reset the
-  // acknowledge is low, so a request still high is served again.
+  // Load handshake, four phases. The acknowledge and the shadow are cleared by
+  // the fabric reset only: a core reset must not lose a load that the fabric
+  // still shows as crossing. A load stays open in the core until the request
+  // falls, which the fabric lets happen only after it has seen the acknowledge.
   assign capture = request_sync & ~ack;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!fabric_alive) begin
       ack <= 1'b0;
     end else begin
       ack <= request_sync;
     end
   end
 
-  // Shadow of the last load
+  // First cycle of a core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      shadow_valid <= 1'b0;
-    end else if (!fabric_alive) begin
+    core_reset_q <= rst_n;
+  end
+
+  assign reset_start = ~rst_n & core_reset_q;
+
+  // Shadow of the last load, valid until it is applied. A core reset drops a
+  // load whose handshake has ended and keeps one that is open (ack high), or
+  // that opens during the reset, so that it is applied once the reset ends.
+  always_ff @(posedge clk) begin
+    if (!fabric_alive) begin
       shadow_valid <= 1'b0;
     end else if (capture) begin
       shadow_valid <= 1'b1;
+    end else if (!rst_n) begin
+      shadow_valid <= ack | (shadow_valid & ~reset_start);
     end else if (apply) begin
       shadow_valid <= 1'b0;
     end
@@ -95,7 +107,7 @@ module config_cdc (
   end
 
   // Applied configuration
-  assign apply = shadow_valid & idle & fabric_alive;
+  assign apply = shadow_valid & idle & fabric_alive & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -6,6 +6,9 @@ module ortho_factor_output (
   input  logic             rst_n,
   input  logic             scan_en,
 
+  // Configuration applied: every group starts again from offset 0
+  input  logic             restart_clear,
+
   // Factor complete and Z beats sent
   input  logic             done,
   input  logic             z_complete,
@@ -33,9 +36,21 @@ module ortho_factor_output (
   logic [1:0]   next_index;
   logic [127:0] beat [3];
   logic         beat_clk;
+  logic [2:0]   restart_offset [32];
+
+  // Restart offset of each group. A factor with a deficient column moves its
+  // group's offset on by one when it is computed, and carries the new value,
+  // so that a column which fails again restarts from another unit vector.
+  always_ff @(posedge clk) begin
+    if (!rst_n || restart_clear) begin
+      restart_offset <= '{default: 3'd0};
+    end else if (done && deficient != 4'd0) begin
+      restart_offset[group] <= restart_offset[group] + 3'd1;
+    end
+  end
 
   // Beat fields
-  assign beat[0] = {2'd0, group, 4'd0, write_shift, deficient, inverse[0], 2'd0, diagonal[3], 2'd0, diagonal[2], 2'd0, diagonal[1], 2'd0, diagonal[0]};
+  assign beat[0] = {2'd0, group, 1'b0, restart_offset[group], write_shift, deficient, inverse[0], 2'd0, diagonal[3], 2'd0, diagonal[2], 2'd0, diagonal[1], 2'd0, diagonal[0]};
   assign beat[1] = {2'd1, group, 5'd0, exponent[1], exponent[0], inverse[3], inverse[2], inverse[1]};
   assign beat[2] = {2'd2, group, 41'd0, exponent[3], exponent[2], inverse[5], inverse[4]};
 

@@ -8,6 +8,9 @@ module orthonormalizer
   input  logic         rst_n,
   input  logic         scan_en,
 
+  // Configuration applied
+  input  logic         restart_clear,
+
   // Summed partial beats
   input  logic         in_valid,
   input  logic [127:0] in_data,
@@ -236,6 +239,7 @@ module orthonormalizer
     .clk             (clk),
     .rst_n           (rst_n),
     .scan_en         (scan_en),
+    .restart_clear   (restart_clear),
     .done            (done),
     .z_complete      (z_complete),
     .factor_sent     (factor_sent),

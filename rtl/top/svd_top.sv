@@ -336,6 +336,7 @@ module svd_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .scan_en         (scan_en),
+    .restart_clear   (apply),
     .in_valid        (ortho_in_valid),
     .in_data         (ortho_in_data),
     .in_group        (ortho_in_group),
