@@ -7,7 +7,8 @@
 # FLAT_PARASITICS = estimated marks a development run on placement estimates.
 # A run fails on setup or hold below zero, insertion delay over 595 ps, skew
 # across every sink of both levels over 100 ps, clock slew over a clock-path
-# limit of the SDC, a scan input that the functional mode captures, and on
+# limit of the SDC, a scan input that the functional mode captures, a path
+# from rst_n to chan_ready or basis_valid longer than the core period, and on
 # anything that does not read. The floorplan's allocations of the clock
 # budget (clock_tree.tcl) are printed beside their figures, not counted.
 # FLAT_INSERTION_LIMIT_PS and FLAT_SKEW_LIMIT_PS may tighten the limits, never
@@ -328,6 +329,95 @@ foreach {check side} {setup max hold min} {
   } else {
     pass $message
   }
+}
+
+# =============================================================================
+# Reset to the handshake outputs
+# =============================================================================
+# rst_n clears chan_ready and basis_valid through the preset of the reset
+# synchronizer's stages. Each output must follow within one core period, with
+# its output budget on top, so the delay from rst_n at zero to the port, its
+# driving cell included, is held to the period of clk. OpenSTA traces no path
+# through preset and clear arcs by default. They are enabled for this check
+# alone and disabled again before any other figure is taken. Only a mode
+# other than the functional one may hold rst_n at 1 and so have no path.
+set reset_name  rst_n
+set reset_port  [get_ports -quiet $reset_name]
+set reset_value X
+if {$reset_port ne ""} {
+  set reset_value [sta::pin_sim_logic_value [[sta::top_instance] find_pin $reset_name]]
+}
+if {$reset_port eq ""} {
+  fail "port $reset_name not found"
+} elseif {$mode ne "func" && $reset_value eq "1"} {
+  foreach output {chan_ready basis_valid} {
+    pass "$reset_name to $output: no path, $reset_name is held at 1 by the $mode mode's case analysis"
+  }
+} else {
+  if {[get_clocks -quiet clk] eq ""} {
+    stop "the SDC defines no clock clk"
+  }
+  set reset_period [get_property [get_clocks clk] period]
+  set arcs_before $::sta_preset_clear_arcs_enabled
+  set ::sta_preset_clear_arcs_enabled 1
+  set handle [open $reports/reset.rpt w]
+  puts $handle "Worst path from $reset_name to each output, $run, with preset and clear arcs (ps)"
+  foreach output {chan_ready basis_valid} {
+    set port [get_ports -quiet $output]
+    if {$port eq ""} {
+      fail "port $output not found"
+      continue
+    }
+
+    # Worst arrival over both edges and every way through the synchronizer
+    set worst ""
+    set worst_arrival -1e9
+    foreach path [find_timing_paths -from $reset_port -to $port -path_delay max -unconstrained \
+                    -group_path_count 32 -endpoint_path_count 32] {
+      set arrival [get_property [lindex [get_property $path points] end] arrival]
+      if {[string is double -strict $arrival] && $arrival > $worst_arrival} {
+        set worst $path
+        set worst_arrival $arrival
+      }
+    }
+    if {$worst eq ""} {
+      fail "no path from $reset_name to $output is traced"
+      continue
+    }
+
+    # Path listing, and the preset or clear pin that it passes
+    set preset ""
+    puts $handle "\n$reset_name to $output"
+    foreach point [get_property $worst points] {
+      set pin  [get_property $point pin]
+      set name [get_full_name $pin]
+      set type port
+      if {![$pin is_top_level_port]} {
+        set type [get_property [get_cells -of_objects $pin] ref_name]
+        if {[get_property $pin lib_pin_name] in {SETN RESETN}} {
+          set preset $name
+        }
+      }
+      puts $handle [format "%9.1f  %-60s %s" [get_property $point arrival] $name $type]
+    }
+    if {$preset eq ""} {
+      fail [format "worst path from %s to %s (%.1f ps) passes no preset or clear pin (reset.rpt)" \
+        $reset_name $output $worst_arrival]
+      continue
+    }
+
+    set slack [expr {$reset_period - $worst_arrival}]
+    dict set figures reset_${output}_slack $slack
+    set message [format "%s to %s %.1f ps through %s, bound %.1f ps, slack %.1f ps (reset.rpt)" \
+      $reset_name $output $worst_arrival $preset $reset_period $slack]
+    if {$slack < 0} {
+      fail $message
+    } else {
+      pass $message
+    }
+  }
+  close $handle
+  set ::sta_preset_clear_arcs_enabled $arcs_before
 }
 
 # =============================================================================

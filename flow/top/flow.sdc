@@ -18,6 +18,24 @@ unset_case_analysis [get_ports scan_en]
 set test_inputs [get_ports {scan_en scan_in[*]}]
 set_max_delay 10000 -from $test_inputs
 
+# rst_n clears chan_ready and basis_valid at once, through the preset of the
+# reset synchronizer's stages, and each output then has one core period
+# besides its output budget. OpenSTA traces no path through preset and clear
+# arcs by default, so they are enabled here. write_sdc keeps the setting in
+# every stage's copy of these constraints. Sign-off times no path through
+# these arcs, so make flat-timing checks both bounds on the routed layout.
+set ::sta_preset_clear_arcs_enabled 1
+set reset_port [get_ports rst_n]
+set_max_delay -ignore_clock_latency [expr {$core_period + 400}] -from $reset_port -to [get_ports chan_ready]
+set_max_delay -ignore_clock_latency [expr {$core_period + 360}] -from $reset_port -to [get_ports basis_valid]
+
+# The arcs also open paths from rst_n through the synchronizer's output into
+# the data pins of core_rst_n, the node reset copies and the registers behind
+# the two outputs' gates. Those registers take the asserted reset in whatever
+# cycle it arrives, so these paths are false, and repair must not buffer the
+# long reset wires to the nodes for them.
+set_false_path -from $reset_port -to [all_registers -data_pins]
+
 # Routed nets reached up to 1.4 times the slew of their global-route
 # estimate, and nothing repairs after routing. Repair therefore works to 224
 # ps, 30% under the Liberty limit of 320 ps. The limit also covers the node

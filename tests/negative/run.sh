@@ -373,6 +373,27 @@ case_flat_insertion() {
     $top_final/6_final.spef $node_final/6_final.spef
 }
 
+# About four minutes and 5 GB. The rst_n port net at 100,000 times its
+# resistance delays the synchronizer's preset, so chan_ready follows rst_n
+# later than one core period.
+case_flat_reset() {
+  need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef $node_final/6_final.spef || return 1
+  text_fault scale-resistance $top_final/6_final.spef $folder/svd_top.spef --net rst_n --by 100000 || return 1
+  flat_check '^FAIL rst_n to chan_ready [0-9.]+ ps through .*slack -[0-9.]+ ps' \
+    constraints/svd_top.func.sdc $folder/svd_top.spef $node_final/6_final.spef
+}
+
+# About four minutes and 5 GB. A functional SDC that holds rst_n at 1 leaves
+# no path from it to trace, which must fail rather than pass.
+case_flat_reset_held() {
+  need $top_final/6_final.v $node_final/6_final.v $top_final/6_final.spef $node_final/6_final.spef || return 1
+  text_fault replace constraints/svd_top.func.sdc $folder/svd_top.func.sdc \
+    --old $'set_case_analysis 0 [get_ports test_mode]\n' \
+    --new $'set_case_analysis 0 [get_ports test_mode]\nset_case_analysis 1 [get_ports rst_n]\n' || return 1
+  flat_check '^FAIL no path from rst_n to chan_ready is traced' $folder/svd_top.func.sdc \
+    $top_final/6_final.spef $node_final/6_final.spef
+}
+
 # The clock port's net of the routed top with its M6 and M7 wires on M4
 case_trunk_wires() {
   need $top_final/6_final.def $frozen_lef || return 1
@@ -450,7 +471,7 @@ cases=(figures-channel figures-utilization figures-slvt figures-missing
        placed-supply placed-off-site placed-macro placed-missing
        flat-missing handoff-delay handoff-missing
        abstract-pin abstract-outline abstract-missing)
-for case_name in flat-scan-inputs flat-trunk flat-insertion; do
+for case_name in flat-scan-inputs flat-trunk flat-insertion flat-reset flat-reset-held; do
   if [[ $slow == 1 || " $selected " == *" $case_name "* ]]; then
     cases+=($case_name)
   fi
