@@ -52,11 +52,14 @@ high. Once ``basis_valid`` is high it stays high, with ``basis_data``,
 channel input takes a beat only when ``chan_ready`` is high and never
 combinationally depends on ``chan_valid``.
 
-``chan_ready`` and ``basis_valid`` are low from the cycle in which ``rst_n``
-falls until the core has left reset, so no beat is taken or offered while the
-core is in reset. A basis that was partly sent when ``rst_n`` fell is not
-completed. The precoder drops an incomplete basis when ``basis_first`` next
-arrives, and ``basis_group`` names the group of every beat.
+``chan_ready`` and ``basis_valid`` fall within one core period of the fall of
+``rst_n``, with the ports' output budgets on top, a bound that the project's
+flat timing checks at SS and FF because the sign-off timer traces no path
+through the preset of the reset synchronizer. They stay low until the core
+has left reset, so no beat is taken or offered while the core is in reset.
+A basis that was partly sent when ``rst_n`` fell is not completed. The
+precoder drops an incomplete basis when ``basis_first`` next arrives, and
+``basis_group`` names the group of every beat.
 
 The channel input takes the beats of one slot (2,048 beats) and then holds
 ``chan_ready`` low until that slot has become the active slot and 32 more
@@ -100,7 +103,7 @@ Node 0's reduce input is tied idle and its broadcast output is left open.
 ===========
 
 The registers are 32 bits wide at the byte addresses in the following table.
-Unlisted bits read as zero.
+Unlisted bits read as zero, and LOAD reads as zero.
 
 =======  ==========  ======  =================================================
 Address  Name        Access  Fields
@@ -124,11 +127,16 @@ the core are synchronized into ``hclk`` and lag the core by up to three
 =============  ===============================================================
 Field          Meaning
 =============  ===============================================================
-IDLE           the tracker is disabled and has nothing outstanding
+IDLE           the tracker does no work, because it is disabled or holds no
+               applied configuration, and has nothing outstanding. IDLE does
+               not wait for the output FIFO. Up to two bases already in it
+               can still leave, unchanged by a configuration applied then.
 RUNNING        the core sees ENABLE high
-CONFIGURED     the core holds a configuration loaded since its last reset
+CONFIGURED     the core holds a configuration, applied or captured and
+               waiting to be applied
 APPLY_PENDING  the core holds a loaded configuration that is not yet applied
-LOAD_BUSY      a load is crossing to the core (hclk side)
+LOAD_BUSY      a load written to LOAD has not yet been acknowledged by the
+               core (a register of the ``hclk`` side)
 CORE_ALIVE     the core is out of reset
 DEFICIENT      a column was deficient since the last applied configuration
 =============  ===============================================================
@@ -143,8 +151,8 @@ takes two cycles, the first with ``hreadyout`` low, as AHB-Lite requires.
 The wait state keeps ``hwdata`` out of the paths to ``hresp`` and
 ``hreadyout``. A transfer is taken in
 a cycle with ``hsel``, ``hready`` and ``htrans[1]`` high. Reads of any size
-return the whole word. Writes to read-only or unlisted addresses are ignored
-with an OKAY response.
+return the whole word. Writes of 32 bits to read-only or unlisted addresses
+are ignored with an OKAY response.
 
 3.2 Rules and outcomes
 ----------------------
@@ -152,51 +160,73 @@ with an OKAY response.
 The following table gives every case in which an access is refused, and the
 outcome where requests meet on one resource. A refused write changes nothing.
 
-=====================================================  =======================
-Case                                                   Outcome
-=====================================================  =======================
-Write of a size other than 32 bits                     ERROR
-Write to CONFIG with GROUPS outside 1 to 32 or ITERS    ERROR
-of 0
-Write to CONFIG or LOAD while LOAD_BUSY is 1           ERROR
-Write to LOAD while CORE_ALIVE is 0                    ERROR
-Write to CTRL that sets ENABLE while CONFIGURED is 0   ERROR
-Load while the tracker runs or drains                  captured at once,
-                                                       applied when the
-                                                       tracker is idle
-A second load before the first is applied              the later one replaces
-                                                       it
-Write to CONFIG while a captured load waits            changes only the next
-                                                       load
-``basis_ready`` held low                               readouts and the C
-                                                       phases of their groups
-                                                       wait, nothing is lost
-                                                       or repeated
-``hresetn`` alone                                      ENABLE and CONFIG take
-                                                       their reset values, the
-                                                       tracker drains and
-                                                       idles, a load not yet
-                                                       applied is dropped, the
-                                                       applied configuration
-                                                       stays and CONFIGURED
-                                                       reads 1
-``rst_n`` alone                                        the core loses its
-                                                       configuration and its
-                                                       work, CONFIGURED reads
-                                                       0, a load under way
-                                                       completes after the
-                                                       reset
-Both resets together                                   every register takes
-                                                       its reset value
-=====================================================  =======================
+========================================  ====================================
+Case                                      Outcome
+========================================  ====================================
+Write of a size other than 32 bits, at    ERROR
+any address
+Write to CONFIG with GROUPS outside 1 to  ERROR
+32 or ITERS of 0
+Write to CONFIG or LOAD while LOAD_BUSY   ERROR
+is 1
+Write to LOAD while CORE_ALIVE is 0       ERROR
+Write to CTRL that sets ENABLE while      ERROR
+CONFIGURED is 0
+Write to LOAD while the acknowledge of    accepted, the load waits in the
+the previous load is still high           fabric with LOAD_BUSY at 1 until
+                                          that acknowledge has fallen and then
+                                          crosses
+Load while the tracker runs or drains     captured at once, applied when the
+                                          tracker is idle
+A second load before the first is         the later one replaces it
+applied
+Write to CONFIG while a captured load     changes only the next load
+waits
+``basis_ready`` held low                  readouts and the C phases of their
+                                          groups wait, nothing is lost or
+                                          repeated
+``hresetn`` alone                         ENABLE and CONFIG take their reset
+                                          values, the tracker drains and
+                                          idles, a load that the core has not
+                                          applied within three ``clk`` cycles
+                                          (2.67 ns) of the fall of ``hresetn``
+                                          is dropped, and an applied
+                                          configuration stays with CONFIGURED
+                                          at 1. LOAD_BUSY reads 0 as soon as
+                                          the reset ends. After a reset of the
+                                          minimum length (specification,
+                                          section 9.2) the load handshake is
+                                          also at rest, so a load written in
+                                          the first cycle after it crosses at
+                                          once.
+``rst_n`` alone                           the core loses its work and its
+                                          applied configuration. A load is
+                                          kept and applied after the reset
+                                          when LOAD_BUSY is 1 as ``rst_n``
+                                          falls, and is lost when LOAD_BUSY
+                                          fell more than three ``clk`` cycles
+                                          (2.67 ns) before ``rst_n`` fell.
+                                          Between the two either can occur.
+                                          CONFIGURED reads 1 after a kept load
+                                          and 0 otherwise.
+Both resets together                      every register takes its reset value
+========================================  ====================================
 
-A load is captured by the core within eight ``clk`` cycles of the write to
-LOAD, and LOAD_BUSY falls within eight ``hclk`` cycles of it, once the
-handshake has returned to rest. A load that arrives while the core holds no
-applied configuration, for example after a core reset, is applied at once. An applied configuration restarts the
-active slot from its first pass with a cold start, so groups of that slot
-that were read out before are read out again. DEFICIENT is cleared when a
-configuration is applied.
+When the handshake is at rest, the request rises at the ``hclk`` edge that
+ends the write to LOAD. The core then captures the load at most four ``clk``
+cycles (3.56 ns) after that edge, and LOAD_BUSY falls at most five ``hclk``
+cycles after it. The acknowledge of a load can stay high in the fabric for
+up to four ``hclk`` cycles after its LOAD_BUSY has fallen. A load written in
+that time waits in the fabric and its request rises once the acknowledge has
+fallen, so LOAD_BUSY falls at most eight ``hclk`` cycles after the edge that
+ends the write in every case. These figures take the nominal clocks and one
+cycle of resolution at each crossing (specification, section 9.1).
+
+A load that arrives while the core holds no applied configuration, for
+example after a core reset, is applied at once. An applied configuration
+restarts the active slot from its first pass with a cold start, so groups of
+that slot that were read out before are read out again. DEFICIENT is cleared
+when a configuration is applied.
 
 3.3 Operation
 -------------
@@ -205,5 +235,5 @@ Software writes CONFIG, writes 1 to LOAD, waits for APPLY_PENDING and
 LOAD_BUSY to read 0 with CONFIGURED 1, and sets ENABLE. The tracker then
 processes each loaded slot in turn. To change the configuration, software
 clears ENABLE, waits for IDLE, and loads again. After a core reset alone,
-CONFIGURED reads 0 and software loads the configuration again before it sets
-ENABLE.
+CONFIGURED reads 0 unless a load under way was kept (section 3.2), and
+software then loads the configuration again before it sets ENABLE.

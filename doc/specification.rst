@@ -140,7 +140,7 @@ operands.
 
 4. Cholesky with pivot test. For j = 0 to 3, in Q0.34,
 
-       d_j = g_jj x 2^17 - sum over k < j of |l_jk|^2
+       d_j = g_jj x 2^17 - sum over k < j of l_jk x conj(l_jk)
 
    If d_j < 2^22 the column is deficient, and r_j = 0. Otherwise
    k_j = floor((34 - bitlen(d_j)) / 2), dm_j = (d_j << 2 k_j) >>> 17, which
@@ -167,26 +167,50 @@ operands.
 
 7. Write-back shift. sh = (t + 17) / 2 - K.
 
+8. Restart offset. The orthonormalizer keeps a 3-bit restart offset r_g for
+   each group g. Every r_g is 0 after a core reset and whenever a
+   configuration is applied. When the factor of group g has a deficient
+   column, r_g is first advanced by one, modulo 8, and the factor carries
+   the advanced value. A factor without a deficient column carries r_g
+   unchanged, and the nodes do not use it.
+
 The result is sent as the factor of the group: the ten entries f_ij with
-i <= j, the four column exponents s_j, the shift sh and the deficient mask.
+i <= j, the four column exponents s_j, the shift sh, the deficient mask and
+the restart offset r.
 
 A column is deficient when the group's channel has no energy in it after the
 earlier columns are removed, for example a zero channel or one of rank below
 four. The factor then ignores that column, and every node writes the unit
-vector e_j (section 3.6) into it. The next iteration starts that column again
-from e_j, so tracking resumes as soon as the channel returns.
+vector e_{(j+r) mod 8} into column j (section 3.6). A column that is
+deficient in successive factors of its group therefore moves on by one unit
+vector at each restart, never repeats the start that has just failed, and
+tries all eight unit vectors within eight deficient factors. Tracking
+resumes as soon as the channel returns.
 
-The pivot test has a limit. After one iteration from a unit vector, the part
-of a column that is not explained by the stronger columns has an energy of
-about (sigma_j / sigma_1)^4 of the column's. Where the singular values of a
-group differ by more than a factor of about 8, that part falls below the
-threshold, and the column stays at its unit vector after a cold start or a
-restart. The stronger columns are tracked as usual. Where the basis is
-already converged, the columns of Z are orthogonal and the limit does not
-apply. For the same reason a badly conditioned Z after a cold start can
-saturate factor entries, so that the first slot's basis is far from
-orthonormal, and later iterations recover. The reference model reproduces
-both behaviours exactly.
+The pivot test has a limit. Let sigma_1 be the largest singular value of the
+group's channel, and sigma_j and v_j the singular value and right singular
+vector that column j tracks. After one iteration from a start vector x, the
+part of column j that the stronger columns do not explain has at least
+``(sigma_j / sigma_1)^4 |<v_j, x>|^2`` of the column's energy. The column
+scaling of step 1 makes the column's own energy the reference of the test,
+and d_j is compared with 2^22 against D_j = g_jj x 2^17, which lies below
+2^34. One unit vector can hold little of v_j, so a single start can fail
+even where sigma_j is close to sigma_1. The eight unit vectors together hold
+all of v_j's energy, so one of them holds at least 1/8 of it, and the
+restarts reach that one within eight deficient factors. A column is
+therefore tracked where ``(sigma_j / sigma_1)^4 / 8`` is at least 2^22 / D_j,
+that is for sigma_1 / sigma_j up to 3.4 where D_j is 2^32 or more, and up to
+4.8 at the largest D_j. Below that bound it can stay deficient after a cold
+start, while the stronger columns are tracked as usual. The bound is a
+guarantee, and random channels are tracked well beyond it. In the reference
+model, of 1,000 random channels of rank four in each band of sigma_1 /
+sigma_4 (row exponents 3, a cold start, 30 iterations), none kept a
+deficient column up to a spread of 8, each being tracked within 12
+iterations, and 5.4% kept one between 8 and 10. Where the basis is already
+converged, the columns of Z are orthogonal and the limit does not apply. A
+badly conditioned Z after a cold start can saturate factor entries, so that
+the first slot's basis is far from orthonormal, and later iterations
+recover. The reference model reproduces both behaviours exactly.
 
 3.5 Reciprocal square root
 --------------------------
@@ -220,11 +244,13 @@ Each node computes, for the group whose factor it holds,
     V'_uj = (Cacc_uj >>> sh) [15:0]                  (truncation)
 
 The truncation keeps the low 16 bits of each part, so a value at or above
-1.0 wraps. For a deficient column j, V'_uj is 0x7FFF (I) and 0 (Q) where
-u = j, and 0 elsewhere.
+1.0 wraps. A deficient column j is written as the unit vector
+e_{(j+r) mod 8}, with the restart offset r of the factor (section 3.4).
+V'_uj is then 0x7FFF (I) and 0 (Q) where u = (j + r) mod 8, and 0
+elsewhere.
 
-The initial basis of a cold start is the same unit matrix: V_uj is 0x7FFF
-where u = j and 0 elsewhere.
+The initial basis of a cold start is the unit matrix: V_uj is 0x7FFF where
+u = j and 0 elsewhere.
 
 4 Chains and beats
 ==================
@@ -261,7 +287,8 @@ lower 18 bits.
 Beat  Fields
 ====  ========================================================================
 0     f00 [17:0], f11 [35:18], f22 [53:36], f33 [71:54], f01 [107:72],
-      deficient mask [111:108] (bit j for column j), sh [116:112]
+      deficient mask [111:108] (bit j for column j), sh [116:112],
+      restart offset r [119:117]
 1     f02 [35:0], f03 [71:36], f12 [107:72], s_0 [111:108], s_1 [115:112]
 2     f13 [35:0], f23 [71:36], s_2 [75:72], s_3 [79:76]
 ====  ========================================================================
@@ -372,18 +399,18 @@ beat leaves every 4 cycles with two lanes (8 with one).
 The node holds its data in seven SRAMs, each behind a wrapper, as listed in
 the following table.
 
-====================  =========  =============================================
-Store                 Macros     Map
-====================  =========  =============================================
-Channel bank 0 and 1  4 x 256x64 bank b is SRAMs 2b and 2b+1; address
-                                 8 group + 2 row + half; SRAM 2b holds entries
-                                 0 and 1 of the beat, SRAM 2b+1 entries 2 and
-                                 3, each [47:0], with the exponent in [51:48]
-Basis                 2 x 256x64 SRAM p holds columns 2p and 2p+1 of row u at
-                                 address 8 group + u, I and Q of column 2p in
-                                 [31:0] and of column 2p+1 in [63:32]
-Summed results        1 x 128x64 address 32 slot + n, one entry of Z a word
-====================  =========  =============================================
+====================  ==========  =============================================
+Store                 Macros      Map
+====================  ==========  =============================================
+Channel bank 0 and 1  4 x 256x64  bank b is SRAMs 2b and 2b+1; address
+                                  8 group + 2 row + half; SRAM 2b holds entries
+                                  0 and 1 of the beat, SRAM 2b+1 entries 2 and
+                                  3, each [47:0], with the exponent in [51:48]
+Basis                 2 x 256x64  SRAM p holds columns 2p and 2p+1 of row u at
+                                  address 8 group + u, I and Q of column 2p in
+                                  [31:0] and of column 2p+1 in [63:32]
+Summed results        1 x 128x64  address 32 slot + n, one entry of Z a word
+====================  ==========  =============================================
 
 Channel beats are written into the idle bank as they pass. The active bank is
 read only in the phase-C window, when the rows of the A/B group are loaded
@@ -462,11 +489,14 @@ read. The input FIFO holds four beats.
 6.4 Enable, drain and idle
 --------------------------
 
-When the tracker is disabled, no phase A or B is started. The groups between
-phase B and phase C get their C phases, and pending readouts are sent when
-the output FIFO allows. The tracker is idle when it is disabled, no command is
-under way and no group or readout is outstanding. Enabling it again resumes
-the active slot where it stopped.
+The tracker is disabled while the core sees ENABLE at 0 or holds no applied
+configuration, and during a fabric reset. When the tracker is disabled, no
+phase A or B is started. The groups between phase B and phase C get their C
+phases, and pending readouts are sent when the output FIFO allows. The
+tracker is idle when it is disabled, no command is under way and no group or
+readout is outstanding. IDLE does not wait for the output FIFO. Up to two
+bases already in it can still leave, unchanged by a configuration applied
+then. Enabling the tracker again resumes the active slot where it stopped.
 
 7 Orthonormalizer
 =================
@@ -499,26 +529,51 @@ section 3).
 ----------
 
 ``clk`` drives every node and the top's datapath. ``hclk`` drives only the
-AHB-Lite slave and its registers. The configuration crosses from ``hclk`` to
-``clk`` as held data under a request and acknowledge handshake. Status bits
-cross back through two-stage synchronizers. Every register has a synchronous
-reset or none. Only the reset synchronizer uses asynchronous flops.
+AHB-Lite slave and its registers. Every register has a synchronous reset or
+none. Only the reset synchronizer uses asynchronous flops.
+
+The configuration crosses from ``hclk`` to ``clk`` as held data under a
+four-phase request and acknowledge handshake, and status bits cross back
+through two-stage synchronizers. The request reaches the core through two
+``clk`` stages, and the acknowledge returns through two ``hclk`` stages. The
+timing figures derived from these stages, here and in the interface
+description, take the nominal clocks and allow one more cycle at each
+crossing for a first stage that resolves late.
+
+A write of 1 to LOAD sets LOAD_BUSY, a register of the fabric, and raises
+the request if the synchronized acknowledge is low. While the acknowledge of
+the previous load is still high, the load waits in the fabric with LOAD_BUSY
+at 1, and the request rises once that acknowledge has fallen. The core
+registers its acknowledge from the synchronized request and, at the ``clk``
+edge at which the acknowledge rises, captures the held configuration into
+its shadow. LOAD_BUSY and the request fall together at
+the ``hclk`` edge after the fabric sees the synchronized acknowledge high.
+The acknowledge then falls with the synchronized request, and the handshake
+is at rest once that fall has returned to the fabric. The acknowledge and
+the shadow are cleared only by the fabric reset, through its ``clk``
+synchronizer, so a core reset does not end a handshake that is open
+(interface, section 3.2).
 
 9.2 Resets
 ----------
 
 The two resets are described in the following table.
 
-==========  ==================================================  ==============
-Reset       Effect                                              Minimum length
-==========  ==================================================  ==============
-``rst_n``   clears the core (sequencer, nodes, orthonormalizer,  2 ``clk``
-            FIFOs, configuration shadow); ``chan_ready`` and     cycles
-            ``basis_valid`` fall at once
-``hresetn`` clears the AHB-Lite slave and its registers, which  2 ``hclk``
-            disables the tracker, and clears the configuration  cycles
-            shadow in the core through its synchronized level
-==========  ==================================================  ==============
+===========  ===================================================  ==============
+Reset        Effect                                               Minimum length
+===========  ===================================================  ==============
+``rst_n``    clears the core (sequencer, nodes, orthonormalizer,  2 ``clk``
+             FIFOs, restart offsets, applied configuration and    cycles
+             status registers), keeps a load whose handshake is
+             open and drops a captured load whose handshake has
+             ended. ``chan_ready`` and ``basis_valid`` fall
+             (interface, section 1.1).
+``hresetn``  clears the AHB-Lite slave and its registers,         5 ``hclk``
+             LOAD_BUSY and the load request among them, which     cycles
+             disables the tracker, and clears the acknowledge
+             and the configuration shadow in the core through
+             its synchronized level
+===========  ===================================================  ==============
 
 ``rst_n`` is asserted asynchronously and released through a two-stage
 synchronizer. Its output loads nine registers in the same cycle, one for the
@@ -527,13 +582,25 @@ again on entry. All nodes therefore leave reset in the same cycle, one cycle
 after the top's core logic, and the long wires to the nodes lie ahead of the
 copies, within a full cycle of the top. ``hresetn`` is released on an
 ``hclk`` edge and is the slave's synchronous reset, so an access in the first
-cycle after it ends is served. A reset of one domain alone leaves the other
-domain's registers as they were. The minimum lengths cover the two
-synchronizer stages of the other domain at the slower clock.
+cycle after it ends is served. Apart from what the table lists, a reset of
+one domain alone leaves the other domain's registers as they were.
 
-After ``rst_n`` alone, the core holds no configuration. It reports this in
-the status register, and until a configuration load completes, an AHB-Lite
-write that needs the core gets an ERROR response (interface, section 3).
+Each minimum length covers what its reset must clear. ``rst_n`` sets both
+stages of the reset synchronizer at once, and its two ``clk`` cycles
+(1.78 ns) cover the two stages that release it. It clears no part of the
+load handshake and nothing in ``hclk``, so it needs no time at the slower
+clock. ``hresetn`` clears the fabric's registers at its first edge. Its level
+reaches the core through two ``clk`` stages and one of resolution, and the
+core clears its acknowledge and shadow one ``clk`` cycle later, at most four
+``clk`` cycles (3.56 ns) after that edge and so within two ``hclk`` cycles.
+The fall of the acknowledge returns through two ``hclk`` stages and one of
+resolution. After five ``hclk`` cycles (10 ns) the handshake is therefore at
+rest, and a load written in the first cycle after the reset crosses at once.
+
+After ``rst_n`` alone, the core holds no configuration unless a load was
+under way (interface, section 3.2). CONFIGURED then reads 0, and until a
+configuration load completes, an AHB-Lite write that needs the core gets an
+ERROR response.
 
 9.3 Modes
 ---------
@@ -612,11 +679,12 @@ cross phase boundaries within a command, which is not built.
 13 RTL freeze
 =============
 
-The RTL is frozen at the commit that adds this section. Every later change
-to rtl/ needs a reason from a timing or sign-off report, a review finding or
-a failing test, and its commit names that reason. The late change of the
-basis write-back is made as an ECO on the frozen design's database, with its
-RTL as a patch applied to a copy.
+The RTL in rtl/ is frozen. A change to it repairs a failing test, a review
+finding or a fault shown by a timing or sign-off report, and names that
+reason in its commit. The frozen design and the late change are then built
+and signed off again from the changed RTL. The late change of the basis
+write-back is an ECO on the frozen design's database, with its RTL as a
+patch in eco/ applied to a copy.
 
 14 Late change: rounded basis write-back
 ========================================
@@ -678,9 +746,9 @@ x / 2^sh    Truncation (frozen)  New rule
 
 The rule applies to every use of the new basis. That is the word written to
 the basis store, and the rows that phase A takes from the write-back where
-c_group equals ab_group (section 5.4). A deficient column is still written as
-the unit vector of section 3.6, and a cold start still loads the unit matrix.
-Neither is rounded.
+c_group equals ab_group (section 5.4). The restart rule is kept. A deficient
+column is written as the unit vector of section 3.6, e_{(j+r) mod 8}, and a
+cold start loads the unit matrix. Neither is rounded.
 
 Everything else stays as specified for the frozen design. The number formats,
 the computation of Cacc_uj and sh, the beat formats and the node's ports are
