@@ -201,20 +201,35 @@ puts "eco: wire load set on [load_new_nets] new nets"
 # under the margin gets small delay cells at its own pin, as many as its
 # miss needs at FF, while its setup slack at SS covers them. An HB1xp67
 # adds about 12 ps at FF and 28 ps at SS, derates included.
+#
+# A path from an input port keeps 25 ps more. The estimated load of the new
+# nets overstated such a path by 18.5 ps: hold at scan_in[0] into the node
+# read +8.0 ps here and -10.5 ps after routing (run node-eco-7).
 set hold_master [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set hold_count  0
+set port_extra  25.0
+proc hold_margin {path} {
+  global port_extra
+  if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
+    return [expr {$::env(HOLD_SLACK_MARGIN) + $port_extra}]
+  }
+  return $::env(HOLD_SLACK_MARGIN)
+}
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max $::env(HOLD_SLACK_MARGIN)] {
-    lappend endpoints [get_full_name [get_property $path endpoint]] [get_property $path slack]
+                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) + $port_extra}]] {
+    set margin [hold_margin $path]
+    set slack [get_property $path slack]
+    if {$slack >= $margin} continue
+    lappend endpoints [get_full_name [get_property $path endpoint]] $slack $margin
   }
   if {[llength $endpoints] == 0} break
   set added 0
-  foreach {name slack} $endpoints {
+  foreach {name slack margin} $endpoints {
     set pin   [get_pins $name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    set need  [expr {$::env(HOLD_SLACK_MARGIN) - $slack}]
+    set need  [expr {$margin - $slack}]
     set count [expr {int(ceil($need / 12.0))}]
     if {$setup < 28.0 * $count + 5.0} {
       puts "eco: hold at $name left at [format %.1f $slack] ps, setup slack [format %.1f $setup] ps"
@@ -229,7 +244,7 @@ for {set round 0} {$round < 3} {incr round} {
       incr added
     }
   }
-  puts "eco: round $round, [expr {[llength $endpoints] / 2}] hold endpoints, $added delay cells"
+  puts "eco: round $round, [expr {[llength $endpoints] / 3}] hold endpoints, $added delay cells"
   if {$added == 0} break
 }
 puts "eco: wire load set on [load_new_nets] new nets"
@@ -277,7 +292,8 @@ foreach name $setup_endpoints {
       if {[worst_slack_at $pin max] >= 20.0} break
       set old [$inst getMaster]
       $inst swapMaster [[ord::get_db] findMaster "HB[expr {$size - 1}]xp67_$rest"]
-      if {[worst_slack_at $pin min] < $::env(HOLD_SLACK_MARGIN)} {
+      set hold_path [lindex [find_timing_paths -path_delay min -to $pin] 0]
+      if {[get_property $hold_path slack] < [hold_margin $hold_path]} {
         $inst swapMaster $old
         break
       }
