@@ -202,37 +202,41 @@ puts "eco: wire load set on [load_new_nets] new nets"
 # miss needs at FF, while its setup slack at SS covers them. An HB1xp67
 # adds about 12 ps at FF and 28 ps at SS, derates included.
 #
-# A path from an input port keeps 25 ps more. The estimated load of the new
-# nets overstated such a path by 18.5 ps: hold at scan_in[0] into the node
-# read +8.0 ps here and -10.5 ps after routing (run node-eco-7).
+# A path from a scan input gets up to 24 ps more where its setup slack
+# allows. Hold at scan_in[0] into the node read +8.0 ps on the estimates
+# here and -10.5 ps at FF after routing (run node-eco-7), the node's one
+# miss, as in an earlier layout of the node.
 set hold_master [lindex [get_lib_cells */HB1xp67_ASAP7_75t_R] 0]
 set hold_count  0
-set port_extra  25.0
+set scan_extra  24.0
 proc hold_margin {path} {
-  global port_extra
-  if {[get_ports -quiet [get_full_name [get_property $path startpoint]]] ne ""} {
-    return [expr {$::env(HOLD_SLACK_MARGIN) + $port_extra}]
+  global scan_extra
+  if {[string match scan_in* [get_full_name [get_property $path startpoint]]]} {
+    return [expr {$::env(HOLD_SLACK_MARGIN) + $scan_extra}]
   }
   return $::env(HOLD_SLACK_MARGIN)
 }
 for {set round 0} {$round < 3} {incr round} {
   set endpoints {}
   foreach path [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) + $port_extra}]] {
-    set margin [hold_margin $path]
+                  -slack_max [expr {$::env(HOLD_SLACK_MARGIN) + $scan_extra}]] {
     set slack [get_property $path slack]
-    if {$slack >= $margin} continue
-    lappend endpoints [get_full_name [get_property $path endpoint]] $slack $margin
+    set margin [hold_margin $path]
+    if {$slack < $margin} {
+      lappend endpoints [get_full_name [get_property $path endpoint]] $slack $margin
+    }
   }
   if {[llength $endpoints] == 0} break
   set added 0
   foreach {name slack margin} $endpoints {
     set pin   [get_pins $name]
     set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
-    set need  [expr {$margin - $slack}]
-    set count [expr {int(ceil($need / 12.0))}]
-    if {$setup < 28.0 * $count + 5.0} {
-      puts "eco: hold at $name left at [format %.1f $slack] ps, setup slack [format %.1f $setup] ps"
+    set least [expr {max(0, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 12.0)))}]
+    set count [expr {min(int(ceil(($margin - $slack) / 12.0)), int(floor(($setup - 5.0) / 28.0)))}]
+    if {$count < $least || $count <= 0} {
+      if {$least > 0} {
+        puts "eco: hold at $name left at [format %.1f $slack] ps, setup slack [format %.1f $setup] ps"
+      }
       continue
     }
     lassign [[[sta::sta_to_db_pin $pin] getInst] getLocation] x y
