@@ -79,7 +79,8 @@
       "+test=core_reset +seed=7",
       "+test=fabric_reset +seed=11",
       "+test=both_resets +seed=13",
-      "+test=registers"
+      "+test=registers",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,8 +12,8 @@ module svd_tb;
   localparam int SLOT_BEATS   = 2048;
   localparam int CHAN_DEPTH   = 32768;
   localparam int EXPECT_DEPTH = 8192;
-  localparam int CASE_SLOTS   = 3;
-  localparam int XFER_MAX     = 8;
+  localparam int CASE_SLOTS   = 4;
+  localparam int XFER_MAX     = 16;
   localparam int ERROR_LIMIT  = 20;
 
   localparam logic [11:0] ADDRESS_ID     = 12'h000;
@@ -59,6 +59,7 @@ module svd_tb;
   // Inputs change this long after their clock edge
   localparam realtime CLK_DRIVE  = 0.100ns;
   localparam realtime HCLK_DRIVE = 0.200ns;
+  localparam int FABRIC_RESET_EDGES = 5;
   localparam realtime HCLK_HALF  = 1.000ns;
 
   // ===========================================================================
@@ -285,11 +286,12 @@ module svd_tb;
   // Test cases
   // ===========================================================================
 
-  logic [127:0] chan_store   [CHAN_DEPTH];
-  logic [135:0] expect_store [EXPECT_DEPTH];
-  logic [127:0] chan_buffer  [CHAN_DEPTH];
-  logic [135:0] expect_buffer[EXPECT_DEPTH];
-  logic [7:0]   config_buffer[4];
+  logic [127:0] chan_store    [CHAN_DEPTH];
+  logic [135:0] expect_store  [EXPECT_DEPTH];
+  logic [127:0] received_store[EXPECT_DEPTH];
+  logic [127:0] chan_buffer   [CHAN_DEPTH];
+  logic [135:0] expect_buffer [EXPECT_DEPTH];
+  logic [7:0]   config_buffer [4];
 
   string case_name        [CASE_SLOTS];
   int    case_groups      [CASE_SLOTS];
@@ -438,11 +440,12 @@ module svd_tb;
     end
   end
 
-  // Starts the beats of a case; with offer_now the first beat is on offer at once
-  task automatic start_channel(input int index, input int gap_mode, input bit offer_now);
+  // Starts the beats of a case, or of its first slots only. With offer_now
+  // the first beat is on offer at once.
+  task automatic start_channel(input int index, input int gap_mode, input bit offer_now, input int slots = 0);
     chan_case     = index;
     chan_position = 0;
-    chan_count    = case_chan_beats(index);
+    chan_count    = slots > 0 ? slots * SLOT_BEATS : case_chan_beats(index);
     chan_taken    = 0;
     chan_gap_mode = gap_mode;
     chan_gap_left = 0;
@@ -541,6 +544,7 @@ module svd_tb;
                            basis_number % case_groups[check_case], expect_index % 8, group, first, data,
                            expected[135:128], expect_index % 8 == 0, expected[127:0]));
           end
+          received_store[case_expect_base[check_case] + expect_index] = data;
           expect_index++;
         end
       end
@@ -643,6 +647,115 @@ module svd_tb;
   endfunction
 
   // ===========================================================================
+  // Orthonormality
+  // ===========================================================================
+
+  // The Gram matrix of a basis, in units of 2^-30, may differ from the
+  // identity by 16 LSB of Q1.15 (2^-11) in each part of each entry. The
+  // truncated 16-bit write-back of eight rows accounts for up to
+  // 2 sqrt(8) sqrt(2) = 8 LSB, and the 2^-13 relative error of rsqrt, which
+  // scales every column, for up to 8 more.
+  localparam longint GRAM_LIMIT = 64'd16 << 15;
+
+  function automatic longint basis_part(input logic [127:0] beat, input int column, input int part);
+    return longint'($signed(beat[32 * column + 16 * part +: 16]));
+  endfunction
+
+  // Largest deviation of the Gram matrix of one received basis from the
+  // identity, in units of 2^-30
+  function automatic longint gram_deviation(input int first_beat);
+    logic [127:0] beat;
+    longint       deviation;
+    longint       real_sum;
+    longint       imag_sum;
+    longint       worst;
+
+    worst = 0;
+    for (int j = 0; j < 4; j++) begin
+      for (int k = j; k < 4; k++) begin
+
+        // conj(V_uj) x V_uk summed over the rows
+        real_sum = 0;
+        imag_sum = 0;
+        for (int row = 0; row < 8; row++) begin
+          beat = received_store[first_beat + row];
+          real_sum += basis_part(beat, j, 0) * basis_part(beat, k, 0) + basis_part(beat, j, 1) * basis_part(beat, k, 1);
+          imag_sum += basis_part(beat, j, 0) * basis_part(beat, k, 1) - basis_part(beat, j, 1) * basis_part(beat, k, 0);
+        end
+        if (j == k) begin
+          real_sum -= 64'd1 << 30;
+        end
+        deviation = real_sum < 0 ? -real_sum : real_sum;
+        worst     = deviation > worst ? deviation : worst;
+        deviation = imag_sum < 0 ? -imag_sum : imag_sum;
+        worst     = deviation > worst ? deviation : worst;
+      end
+    end
+    return worst;
+  endfunction
+
+  // Every basis of the last slot of a case, as received
+  task automatic check_last_slot_orthonormal(input int index);
+    int     first_basis;
+    longint deviation;
+    longint worst;
+
+    first_basis = (case_slots[index] - 1) * case_groups[index];
+    worst       = 0;
+    for (int group = 0; group < case_groups[index]; group++) begin
+      deviation = gram_deviation(case_expect_base[index] + (first_basis + group) * 8);
+      worst     = deviation > worst ? deviation : worst;
+      if (deviation > GRAM_LIMIT) begin
+        fail($sformatf("%s slot %0d group %0d: Gram matrix of the basis differs from the identity by %0.1f LSB",
+                       case_name[index], case_slots[index] - 1, group, real'(deviation) / 32768.0));
+      end
+    end
+    note($sformatf("%s: Gram matrices of the last slot within %0.1f LSB of the identity", case_name[index],
+                   real'(worst) / 32768.0));
+  endtask
+
+  // Groups of the restart channel read out after a cold start. Only group 0
+  // carries rows.
+  localparam int ZERO_GROUPS = 17;
+  localparam int ZERO_ITERS  = 2;
+
+  function automatic longint zero_groups_bound();
+    return SLOT_BEATS + 3 * ZERO_GROUPS * ZERO_ITERS * 384 + 4000;
+  endfunction
+
+  task automatic check_zero_groups();
+    logic [127:0] expected;
+    int           beat;
+    int           mismatches;
+
+    if (capture_data.size() != ZERO_GROUPS * 8) begin
+      fail($sformatf("zero groups: %0d basis beats, expected %0d", capture_data.size(), ZERO_GROUPS * 8));
+      return;
+    end
+    mismatches = 0;
+    for (int group = 0; group < ZERO_GROUPS; group++) begin
+      for (int u = 0; u < 8; u++) begin
+        beat = group * 8 + u;
+        if (capture_group[beat] != 5'(group) || capture_first[beat] != (u == 0)) begin
+          fail($sformatf("zero groups: beat %0d has group %0d first %0d, expected group %0d first %0d", beat,
+                         capture_group[beat], capture_first[beat], group, u == 0));
+          return;
+        end
+        if (group > 0) begin
+          for (int j = 0; j < 4; j++) begin
+            expected[32 * j +: 32] = u == (j + ZERO_ITERS) % 8 ? 32'h0000_7FFF : 32'd0;
+          end
+          if (capture_data[beat] !== expected && mismatches < 4) begin
+            mismatches++;
+            fail($sformatf("zero groups: group %0d row %0d is %h, expected %h", group, u, capture_data[beat],
+                           expected));
+          end
+        end
+      end
+    end
+  endtask
+
+  // ===========================================================================
   // AHB-Lite master
   // ===========================================================================
 
@@ -656,6 +769,8 @@ module svd_tb;
   bit          xfer_error   [XFER_MAX];
   bit          xfer_done    [XFER_MAX];
   longint      xfer_end_clk [XFER_MAX];
+  longint      xfer_end_hclk[XFER_MAX];
+  realtime     xfer_end_time[XFER_MAX];
   int          xfer_count;
 
   initial begin
@@ -669,8 +784,13 @@ module svd_tb;
     hwdata = '0;
   end
 
+  // Done flags are cleared here too, so that a process that waits for a
+  // transfer of the next list cannot see one of the last
   task automatic xfer_clear();
     xfer_count = 0;
+    for (int i = 0; i < XFER_MAX; i++) begin
+      xfer_done[i] = 1'b0;
+    end
   endtask
 
   task automatic xfer_add(input bit write, input logic [11:0] address, input logic [31:0] data,
@@ -863,6 +983,8 @@ module svd_tb;
               xfer_error[data_index]    = hresp;
               xfer_done[data_index]     = 1'b1;
               xfer_end_clk[data_index]  = clk_cycle;
+              xfer_end_hclk[data_index] = hclk_cycle;
+              xfer_end_time[data_index] = $realtime;
             end
             data_index = address_index < xfer_count ? address_index : -1;
             address_index++;
@@ -935,16 +1057,63 @@ module svd_tb;
     return {20'd0, 4'(iters), 2'b00, 6'(groups)};
   endfunction
 
-  // LOAD_BUSY falls within eight hclk cycles of the write to LOAD
+  // LOAD_BUSY falls at the third or fourth hclk edge after the end of the
+  // write to LOAD: the request passes two clk stages and the acknowledge
+  // register, the acknowledge two hclk stages. The fifth edge that the
+  // interface allows is for a synchronizer that resolves late, which a
+  // simulation never shows.
+  localparam int LOAD_BUSY_LEAST = 3;
+  localparam int LOAD_BUSY_MOST  = 4;
+
   function automatic int load_capture_hclk();
-    return 8;
+    return LOAD_BUSY_MOST + 1;
   endfunction
 
-  // A write to LOAD, whose LOAD_BUSY must fall within the capture bound
+  // Edge of the last list at which LOAD_BUSY fell, from its STATUS reads
+  // first to last, or -1 where it stayed high. A read gives LOAD_BUSY as it
+  // was in the cycle before the edge that ends the read.
+  function automatic longint busy_fall_edge(input int first, input int last);
+    for (int i = first; i <= last; i++) begin
+      if (!xfer_rdata[i][STATUS_LOAD_BUSY]) begin
+        return xfer_end_hclk[i] - 1;
+      end
+    end
+    return -1;
+  endfunction
+
+  // hclk cycles from the end of the LOAD write (transfer write_index of the
+  // last list) to the fall of its LOAD_BUSY, read by transfers first to last
+  task automatic check_busy_cycles(input int write_index, input int first, input int last, input int most,
+                                   input string what, output int cycles);
+    longint fall;
+    fall = busy_fall_edge(first, last);
+    if (fall < 0) begin
+      cycles = -1;
+      fail($sformatf("%s: LOAD_BUSY still reads 1 %0d hclk cycles after the LOAD write", what,
+                     xfer_end_hclk[last] - xfer_end_hclk[write_index]));
+      return;
+    end
+    cycles = int'(fall - xfer_end_hclk[write_index]);
+    if (cycles < LOAD_BUSY_LEAST || cycles > most) begin
+      fail($sformatf("%s: LOAD_BUSY fell %0d hclk cycles after the LOAD write, expected %0d to %0d", what, cycles,
+                     LOAD_BUSY_LEAST, most));
+    end
+  endtask
+
+  // A write to LOAD with STATUS reads back to back, which time its LOAD_BUSY
   task automatic write_load(input string what);
-    write_register(ADDRESS_LOAD, 32'd1, 1'b0, what);
-    repeat (load_capture_hclk()) @(posedge hclk);
-    expect_status(status_bit(STATUS_LOAD_BUSY), 32'd0, {what, ": LOAD_BUSY after the capture bound"});
+    int cycles;
+    xfer_clear();
+    xfer_add(1'b1, ADDRESS_LOAD, 32'd1);
+    for (int i = 0; i <= LOAD_BUSY_MOST + 1; i++) begin
+      xfer_add(1'b0, ADDRESS_STATUS, 32'd0);
+    end
+    ahb_run();
+    if (!xfer_done[0] || xfer_error[0]) begin
+      fail($sformatf("%s: LOAD write gave %s", what, xfer_done[0] ? response_name(xfer_error[0]) : "no response"));
+    end else begin
+      check_busy_cycles(0, 1, xfer_count - 1, LOAD_BUSY_MOST, what, cycles);
+    end
   endtask
 
   // CONFIG, LOAD and the wait for the configuration to apply
@@ -997,7 +1166,7 @@ module svd_tb;
     rst_n = 1'b1;
   endtask
 
-  // Moves off a clk edge, at least 120 ps from the last and the next
+  // Moves off a clk edge, by default at least 120 ps from the last and the next
   realtime clk_rise_time;
 
   always begin
@@ -1005,13 +1174,13 @@ module svd_tb;
     clk_rise_time = $realtime;
   end
 
-  task automatic avoid_clk_edge();
+  task automatic avoid_clk_edge(input realtime margin = 0.120ns);
     realtime since;
     since = $realtime - clk_rise_time;
-    if (since < 0.120ns) begin
-      #(0.120ns - since);
-    end else if (since > clk_period_ps * 1ps - 0.120ns) begin
-      #(clk_period_ps * 1ps - since + 0.120ns);
+    if (since < margin) begin
+      #(margin - since);
+    end else if (since > clk_period_ps * 1ps - margin) begin
+      #(clk_period_ps * 1ps - since + margin);
     end
   endtask
 
@@ -1026,7 +1195,7 @@ module svd_tb;
     #(random_range(150, clk_period_ps - 150) * 1ps);
   endtask
 
-  // hresetn alone for two hclk edges; returns just after the edge that
+  // hresetn alone for its minimum length; returns just after the edge that
   // ends it, with hresetn already high. It falls a little after the bus
   // drive time, so that its idle bus wins over a transfer driven then.
   task automatic pulse_fabric_reset();
@@ -1034,7 +1203,7 @@ module svd_tb;
     #(HCLK_DRIVE + 0.05ns);
     hresetn = 1'b0;
     ahb_idle();
-    repeat (2) @(posedge hclk);
+    repeat (FABRIC_RESET_EDGES) @(posedge hclk);
     #(HCLK_DRIVE);
     hresetn = 1'b1;
   endtask
@@ -1256,6 +1425,41 @@ module svd_tb;
     finish_case(case_cycle_bound(0), "descending after the hold");
   endtask
 
+  // Deficient columns restart from another unit vector: a static channel
+  // whose column 3 fails from e_3, then channels of rank four
+  task automatic test_restart();
+    load_case(0, "restart");
+    load_case(1, "rank4");
+    watchdog_cycles = case_cycle_bound(0) * 2 + case_cycle_bound(1) + 20000;
+    power_on_reset();
+    run_case(0, GAP_NONE, READY_ALWAYS, "restart");
+    finish_case(case_cycle_bound(0), "restart");
+    check_last_slot_orthonormal(0);
+    expect_status(status_bit(STATUS_DEFICIENT), status_bit(STATUS_DEFICIENT), "DEFICIENT after restart");
+
+    // Applying a configuration at idle sets every restart offset to 0. The
+    // active slot carries the channel of slot 0 and starts cold again, so
+    // its basis is that of slot 0.
+    set_enable(1'b0, 1'b0, "disable after restart");
+    wait_idle(20000, "idle after restart");
+    load_configuration(case_groups[0], case_iters[0], "restart loaded again");
+    check_stream(0, 0);
+    expect_total = case_groups[0] * 8;
+    set_enable(1'b1, 1'b0, "enable after the load");
+    wait_stream_done(case_cycle_bound(0), "restart slot again from a cold start");
+    expect_quiet(1000);
+
+    // rst_n discards the slot and the offsets
+    random_clk_phase();
+    pulse_core_reset();
+    wait_core_alive("core out of reset before rank4");
+    set_enable(1'b0, 1'b0, "clearing ENABLE before rank4");
+    run_case(1, GAP_NONE, READY_ALWAYS, "rank4");
+    finish_case(case_cycle_bound(1), "rank4");
+    check_last_slot_orthonormal(1);
+    expect_status(status_bit(STATUS_DEFICIENT), status_bit(STATUS_DEFICIENT), "DEFICIENT after rank4");
+  endtask
+
   // Zero, rank-deficient and nearly deficient groups, DEFICIENT and its clearing
   task automatic test_deficient();
     test_plain_case("deficient", GAP_SHORT);
@@ -1264,22 +1468,53 @@ module svd_tb;
     wait_idle(20000, "idle after the deficient case");
     load_configuration(case_groups[0], case_iters[0], "reload");
     expect_status(status_bit(STATUS_DEFICIENT), 32'd0, "DEFICIENT after a configuration is applied");
+
+    // Groups with a zero channel are deficient in every column of every
+    // factor, so after n factors from a cold start column j holds the unit
+    // vector of row (j + n) mod 8. In the first slot of the restart case
+    // only group 0 has rows, and it restarts once, so groups 1 to 16, each
+    // one address bit away from group 0, must show their own offsets.
+    load_case(1, "restart");
+    watchdog_cycles = clk_cycle + zero_groups_bound() + 20000;
+    random_clk_phase();
+    pulse_core_reset();
+    wait_core_alive("core out of reset before the zero groups");
+    load_configuration(ZERO_GROUPS, ZERO_ITERS, "zero groups");
+    clear_capture();
+    check_mode = CHECK_CAPTURE;
+    set_enable(1'b1, 1'b0, "enable the zero groups");
+    start_channel(1, GAP_NONE, 1'b0, 1);
+    begin
+      longint start;
+      start = clk_cycle;
+      while (capture_data.size() < ZERO_GROUPS * 8 && clk_cycle - start < zero_groups_bound()) begin
+        @(posedge clk);
+      end
+    end
+    expect_quiet(1000);
+    check_zero_groups();
   endtask
 
   // rst_n alone in mid-traffic, then a fresh case; rst_n over a load
   task automatic test_core_reset();
-    logic [31:0] status;
-    logic [31:0] ctrl;
-    int          release_edges [2];
+    int release_edges [2];
 
     load_case(0, "workload");
     load_case(1, "short");
-    watchdog_cycles = 200000;
+    load_case(2, "one_group_1");
+    load_case(3, "one_group_2");
+    watchdog_cycles = 400000;
     power_on_reset();
     run_case(0, GAP_SHORT, READY_STALLS, "workload before rst_n");
 
-    // A random moment while channel rows and bases move
+    // A random moment while channel rows and bases move, with a load
+    // captured and waiting for idle. Its handshake has ended, so rst_n drops it.
     wait_stream_beats(random_range(8, 160), case_cycle_bound(0), "bases before rst_n");
+    write_register(ADDRESS_CONFIG, config_word(1, 1), 1'b0, "CONFIG while running");
+    write_load("LOAD while running");
+    wait_status_lag();
+    expect_status(status_bit(STATUS_APPLY_PENDING) | status_bit(STATUS_LOAD_BUSY), status_bit(STATUS_APPLY_PENDING),
+                  "load waiting before rst_n");
     repeat (random_range(0, 400)) @(posedge clk);
     random_clk_phase();
     note($sformatf("rst_n falls after %0d channel beats and %0d basis beats", chan_taken, beats_received));
@@ -1312,65 +1547,12 @@ module svd_tb;
     set_enable(1'b1, 1'b0, "enable after reload");
     finish_case(case_cycle_bound(1), "fresh case after rst_n");
 
-    // rst_n at every clk phase of a load crossing, the tracker idle
+    // rst_n over a load from rest and over a load that waits in the fabric
     set_enable(1'b0, 1'b0, "disable");
     wait_idle(20000, "idle before the load sweep");
     check_mode = CHECK_FORBID;
     stop_channel();
-    for (int offset = 0; offset < 24; offset++) begin
-      bit      load_error;
-      bit      load_done;
-      realtime write_edge;
-      realtime reset_time;
-      realtime start_time;
-
-      write_register(ADDRESS_CONFIG, config_word(case_groups[1], case_iters[1]), 1'b0, "CONFIG in the sweep");
-      @(posedge hclk);
-      #(HCLK_DRIVE);
-      start_time = $realtime;
-      fork
-        begin
-          #((offset * clk_period_ps + 300) * 1ps);
-          avoid_clk_edge();
-          reset_time = $realtime;
-          pulse_core_reset();
-        end
-        begin
-          xfer_clear();
-          xfer_add(1'b1, ADDRESS_LOAD, 32'd1);
-          ahb_run(1'b1);
-          write_edge = $realtime - HCLK_DRIVE;
-        end
-      join
-      load_error = xfer_error[0];
-      load_done  = xfer_done[0];
-      wait_core_alive("core out of reset in the sweep");
-      wait_status(status_bit(STATUS_LOAD_BUSY), 32'd0, 40, "LOAD_BUSY falls after rst_n");
-      wait_status_lag();
-      wait_status(status_bit(STATUS_APPLY_PENDING), 32'd0, 40, "APPLY_PENDING after rst_n in the sweep");
-      read_register(ADDRESS_STATUS, status, "STATUS in the sweep");
-      note($sformatf("offset %0d: rst_n %0.3f ns after the LOAD address, LOAD done %0.3f ns after it with %s, CONFIGURED %0d",
-                     offset, reset_time - start_time, write_edge - start_time, response_name(load_error),
-                     status[STATUS_CONFIGURED]));
-      if (!load_done) begin
-        fail("LOAD write abandoned without a fabric reset");
-      end else if (load_error && status[STATUS_CONFIGURED]) begin
-        fail($sformatf("offset %0d: LOAD refused but CONFIGURED reads 1", offset));
-      end else if (!load_error && reset_time < write_edge && !status[STATUS_CONFIGURED]) begin
-        // rst_n fell before the write ended, so the load was under way and completes after the reset
-        fail($sformatf("offset %0d: load under way at rst_n did not complete after it (STATUS %s)", offset,
-                       status_text(status)));
-      end else if (!load_error && reset_time > write_edge + (8 * clk_period_ps + 100) * 1ps
-                   && status[STATUS_CONFIGURED]) begin
-        // Captured within eight clk cycles, so rst_n came later and clears it
-        fail($sformatf("offset %0d: configuration captured before rst_n survived it (STATUS %s)", offset,
-                       status_text(status)));
-      end
-      read_register(ADDRESS_CTRL, ctrl, "CTRL in the sweep");
-      if (ctrl != 32'd0) begin
-        fail($sformatf("offset %0d: CTRL reads %h after rst_n", offset, ctrl));
-      end
-    end
+    sweep_core_reset_over_load();
 
     // The last state still runs a case
     check_stream(1, 0);
@@ -1389,6 +1571,212 @@ module svd_tb;
     if (release_edges[1] != release_edges[0] - 2) begin
       fail($sformatf("chan_ready after edge %0d with test_mode and edge %0d without, expected two edges sooner",
                      release_edges[1], release_edges[0]));
+    end
+  endtask
+
+  // Outcome of rst_n over a load whose LOAD_BUSY fell at fall_time. The
+  // load is kept if LOAD_BUSY read 1 when rst_n fell, and dropped if rst_n
+  // fell after the acknowledge had returned low, at most three clk cycles
+  // after LOAD_BUSY. In between, either outcome is correct.
+  localparam int RESET_KEEPS   = 0;
+  localparam int RESET_EITHER  = 1;
+  localparam int RESET_DROPS   = 2;
+
+  function automatic int reset_outcome(input realtime reset_time, input realtime fall_time, input bit fell);
+    if (!fell || reset_time < fall_time) begin
+      return RESET_KEEPS;
+    end else if (reset_time <= fall_time + 3 * clk_period_ps * 1ps + 0.050ns) begin
+      return RESET_EITHER;
+    end
+    return RESET_DROPS;
+  endfunction
+
+  // STATUS once the crossing has settled after rst_n, against the outcome;
+  // returns whether the load was kept
+  task automatic settle_after_reset(input int outcome, input string what, output bit kept);
+    logic [31:0] status;
+    wait_core_alive({what, ": core out of reset"});
+    wait_status(status_bit(STATUS_LOAD_BUSY), 32'd0, 40, {what, ": LOAD_BUSY after rst_n"});
+    wait_status_lag();
+    wait_status(status_bit(STATUS_APPLY_PENDING), 32'd0, 40, {what, ": APPLY_PENDING after rst_n"});
+    read_register(ADDRESS_STATUS, status, {what, ": STATUS after rst_n"});
+    kept = status[STATUS_CONFIGURED];
+    if (outcome == RESET_KEEPS && !kept) begin
+      fail($sformatf("%s: load lost, rst_n fell while LOAD_BUSY read 1 (STATUS %s)", what, status_text(status)));
+    end else if (outcome == RESET_DROPS && kept) begin
+      fail($sformatf("%s: load kept, rst_n fell after its handshake had ended (STATUS %s)", what, status_text(status)));
+    end
+  endtask
+
+  // One group of a loaded slot. The sweep loads two configurations that
+  // differ only in ITERS, so the basis read out tells which one is applied.
+  task automatic expect_applied(input int index, input int other, input string what);
+    longint start;
+    clear_capture();
+    check_mode = CHECK_CAPTURE;
+    set_enable(1'b1, 1'b0, {what, ": enable"});
+    start_channel(index, GAP_NONE, 1'b0);
+    start = clk_cycle;
+    while (capture_data.size() < 8 && clk_cycle - start < case_cycle_bound(index)) begin
+      @(posedge clk);
+    end
+    set_enable(1'b0, 1'b0, {what, ": disable"});
+    wait_idle(2000, {what, ": idle"});
+    check_mode = CHECK_FORBID;
+    if (capture_data.size() != 8) begin
+      fail($sformatf("%s: %0d basis beats, expected 8", what, capture_data.size()));
+    end else if (!capture_matches(0, index, 0)) begin
+      if (capture_matches(0, other, 0)) begin
+        fail($sformatf("%s: the basis is that of ITERS %0d, not of the loaded ITERS %0d", what, case_iters[other],
+                       case_iters[index]));
+      end else begin
+        fail($sformatf("%s: the basis matches neither configuration", what));
+      end
+    end
+  endtask
+
+  // The core configured and idle. Each step writes CONFIG and LOAD, ITERS 1
+  // and 2 in turn, and pulses rst_n at H0 + offset, where H0 is the hclk edge
+  // that ends the LOAD write and the offset runs from 0 to 12 ns in steps of
+  // 0.5 ns. Then LOAD again, LOAD once more right after LOAD_BUSY falls, while
+  // the acknowledge of the one before may still be high, and rst_n at once.
+  task automatic sweep_core_reset_over_load();
+    int kept_late;
+    int dropped;
+    int waited;
+    int direct;
+
+    kept_late = 0;
+    dropped   = 0;
+    waited    = 0;
+    direct    = 0;
+    for (int step = 0; step <= 24; step++) begin
+      int      index;
+      int      other;
+      int      cycles;
+      int      outcome;
+      int      leading;
+      int      taken;
+      bit      kept;
+      bit      accepted;
+      realtime offset;
+      realtime load_end;
+      realtime reset_time;
+      string   what;
+
+      index  = 2 + step % 2;
+      other  = 3 - step % 2;
+      offset = step * 0.5ns;
+      what   = $sformatf("rst_n at H0 + %0.1f ns", step * 0.5);
+
+      // Load from rest, rst_n from H0 + offset, LOAD_BUSY read in every cycle
+      write_register(ADDRESS_CONFIG, config_word(1, case_iters[index]), 1'b0, {what, ": CONFIG"});
+      xfer_clear();
+      xfer_add(1'b1, ADDRESS_LOAD, 32'd1);
+      for (int i = 0; i < 7; i++) begin
+        xfer_add(1'b0, ADDRESS_STATUS, 32'd0);
+      end
+      fork
+        ahb_run(1'b1);
+        begin
+          wait (xfer_done[0]);
+          load_end = $realtime;
+          #(offset);
+          avoid_clk_edge(0.020ns);
+          reset_time = $realtime;
+          pulse_core_reset();
+        end
+      join
+      if (xfer_error[0]) begin
+        fail({what, ": LOAD write refused"});
+      end
+      check_busy_cycles(0, 1, 7, LOAD_BUSY_MOST, what, cycles);
+      outcome = reset_outcome(reset_time, load_end + cycles * 2 * HCLK_HALF, cycles >= 0);
+      settle_after_reset(outcome, what, kept);
+      note($sformatf("%s: rst_n %0.3f ns after H0, LOAD_BUSY fell %s, load %s", what, reset_time - load_end,
+                     cycles < 0 ? "after the reads" : $sformatf("%0d hclk cycles after H0", cycles),
+                     kept ? string'("kept") : string'("dropped")));
+      if (kept) begin
+        kept_late += outcome == RESET_EITHER;
+        expect_applied(index, other, what);
+      end else begin
+        dropped++;
+        write_register(ADDRESS_CTRL, 32'd1, 1'b1, {what, ": ENABLE with the load dropped"});
+      end
+
+      // LOAD of the same configuration, STATUS reads, then two LOAD writes.
+      // One to three leading reads move the writes against the fall of
+      // LOAD_BUSY, so that the one taken meets the acknowledge of the first
+      // load sometimes high and sometimes low.
+      leading = 1 + step % 3;
+      xfer_clear();
+      xfer_add(1'b1, ADDRESS_LOAD, 32'd1);
+      for (int i = 0; i < leading; i++) begin
+        xfer_add(1'b0, ADDRESS_STATUS, 32'd0);
+      end
+      xfer_add(1'b1, ADDRESS_LOAD, 32'd1);
+      xfer_add(1'b1, ADDRESS_LOAD, 32'd1);
+      for (int i = 0; i < 8; i++) begin
+        xfer_add(1'b0, ADDRESS_STATUS, 32'd0);
+      end
+      fork
+        ahb_run(1'b1);
+        begin
+          wait (xfer_done[leading + 2]);
+          avoid_clk_edge(0.020ns);
+          reset_time = $realtime;
+          pulse_core_reset();
+        end
+      join
+      what = $sformatf("LOAD after LOAD_BUSY fell, step %0d", step);
+      if (xfer_error[0]) begin
+        fail({what, ": first LOAD write refused"});
+      end
+
+      // A LOAD write is refused while LOAD_BUSY is 1 and taken once it is 0
+      taken    = -1;
+      accepted = 1'b0;
+      for (int i = leading + 1; i <= leading + 2; i++) begin
+        longint position;
+        position = xfer_end_hclk[i - 1] - xfer_end_hclk[0];
+        if (accepted || position < LOAD_BUSY_LEAST) begin
+          if (!xfer_error[i]) begin
+            fail($sformatf("%s: LOAD written %0d hclk cycles after the first was taken while LOAD_BUSY was 1", what,
+                           position));
+          end
+        end else if (position >= LOAD_BUSY_MOST && xfer_error[i]) begin
+          fail($sformatf("%s: LOAD written %0d hclk cycles after the first was refused", what, position));
+        end
+        if (!xfer_error[i] && !accepted) begin
+          accepted = 1'b1;
+          taken    = i;
+        end
+      end
+      if (taken < 0) begin
+        continue;
+      end
+
+      // The second load waits while the first's acknowledge is high, at most
+      // two cycles, then crosses as usual. rst_n just after it must keep it.
+      check_busy_cycles(taken, leading + 3, leading + 10, LOAD_BUSY_MOST + 2, what, cycles);
+      if (cycles > LOAD_BUSY_MOST) begin
+        waited++;
+      end else begin
+        direct++;
+      end
+      note($sformatf("%s: LOAD written %0d hclk cycles after the first and taken, LOAD_BUSY fell %0d after it", what,
+                     xfer_end_hclk[taken - 1] - xfer_end_hclk[0], cycles));
+      outcome = reset_outcome(reset_time, xfer_end_time[taken] + cycles * 2 * HCLK_HALF, cycles >= 0);
+      settle_after_reset(outcome, what, kept);
+    end
+
+    note($sformatf("load sweep: %0d loads kept after LOAD_BUSY fell, %0d dropped; %0d second loads waited, %0d did not",
+                   kept_late, dropped, waited, direct));
+    if (dropped == 0) begin
+      fail("the sweep reached no rst_n after the end of a handshake");
+    end
+    if (waited == 0 || direct == 0) begin
+      fail("the second loads did not both wait and cross at once");
     end
   endtask
 
@@ -1504,6 +1892,7 @@ module svd_tb;
           xfer_clear();
           xfer_add(1'b0, ADDRESS_CONFIG, 32'd0);
           xfer_add(1'b0, ADDRESS_CTRL, 32'd0);
+          xfer_add(1'b0, ADDRESS_STATUS, 32'd0);
           ahb_run(1'b1);
           if (!xfer_done[0] || xfer_error[0] || xfer_rdata[0] != CONFIG_RESET) begin
             fail($sformatf("delay %0d: CONFIG read in the first cycle after hresetn: done %0d error %0d data %h",
@@ -1511,6 +1900,11 @@ module svd_tb;
           end
           if (!xfer_done[1] || xfer_error[1] || xfer_rdata[1] != 32'd0) begin
             fail($sformatf("delay %0d: CTRL after hresetn reads %h", delay, xfer_rdata[1]));
+          end
+
+          // hresetn clears LOAD_BUSY at once, also while the acknowledge is high
+          if (!xfer_done[2] || xfer_error[2] || xfer_rdata[2][STATUS_LOAD_BUSY]) begin
+            fail($sformatf("delay %0d: STATUS in the third cycle after hresetn reads %h", delay, xfer_rdata[2]));
           end
         end
         begin
@@ -1570,7 +1964,7 @@ module svd_tb;
         pulse_core_reset();
       end
       begin
-        repeat (2) @(posedge hclk);
+        repeat (FABRIC_RESET_EDGES) @(posedge hclk);
         #(HCLK_DRIVE);
         hresetn = 1'b1;
       end
@@ -1866,7 +2260,7 @@ module svd_tb;
     void'(random_next());
     $display("test %s, seed %0d, clk period %0d ps", test_name, seed, int'(period_ns * 1000.0));
 
-    if (!(test_name inside {"workload", "round_trip", "stalls", "late_rows", "exponents", "deficient", "descending", "core_reset", "fabric_reset", "both_resets", "registers"})) begin
+    if (!(test_name inside {"workload", "round_trip", "stalls", "late_rows", "exponents", "deficient", "descending", "core_reset", "fabric_reset", "both_resets", "registers", "restart"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1958,6 +2352,14 @@ module svd_tb;
     wait (run_started);
     if (test_name == "registers") begin
       test_registers();
+      finish_run();
+    end
+  end
+
+  initial begin
+    wait (run_started);
+    if (test_name == "restart") begin
+      test_restart();
       finish_run();
     end
   end

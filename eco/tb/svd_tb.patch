@@ -15,15 +15,6 @@
  module svd_tb;
  
    // ===========================================================================
-@@ -12,7 +17,7 @@
-   localparam int SLOT_BEATS   = 2048;
-   localparam int CHAN_DEPTH   = 32768;
-   localparam int EXPECT_DEPTH = 8192;
--  localparam int CASE_SLOTS   = 3;
-+  localparam int CASE_SLOTS   = 4;
-   localparam int XFER_MAX     = 8;
-   localparam int ERROR_LIMIT  = 20;
- 
 @@ -56,6 +61,28 @@
    localparam int GAP_SHORT = 1;
    localparam int GAP_LATE  = 2;
@@ -53,15 +44,16 @@
    // Inputs change this long after their clock edge
    localparam realtime CLK_DRIVE  = 0.100ns;
    localparam realtime HCLK_DRIVE = 0.200ns;
-@@ -285,11 +312,14 @@
+@@ -285,12 +312,14 @@
    // Test cases
    // ===========================================================================
  
--  logic [127:0] chan_store   [CHAN_DEPTH];
--  logic [135:0] expect_store [EXPECT_DEPTH];
--  logic [127:0] chan_buffer  [CHAN_DEPTH];
--  logic [135:0] expect_buffer[EXPECT_DEPTH];
--  logic [7:0]   config_buffer[4];
+-  logic [127:0] chan_store    [CHAN_DEPTH];
+-  logic [135:0] expect_store  [EXPECT_DEPTH];
+-  logic [127:0] received_store[EXPECT_DEPTH];
+-  logic [127:0] chan_buffer   [CHAN_DEPTH];
+-  logic [135:0] expect_buffer [EXPECT_DEPTH];
+-  logic [7:0]   config_buffer [4];
 +  logic [127:0] chan_store      [CHAN_DEPTH];
 +  logic [135:0] expect_store    [EXPECT_DEPTH];
 +  logic [255:0] writeback_store [EXPECT_DEPTH];
@@ -73,7 +65,7 @@
  
    string case_name        [CASE_SLOTS];
    int    case_groups      [CASE_SLOTS];
-@@ -306,7 +336,7 @@
+@@ -307,7 +336,7 @@
      int    chan_beats;
      int    expect_beats;
  
@@ -82,7 +74,7 @@
      for (int i = 0; i < 4; i++) begin
        config_buffer[i] = 8'hFF;
      end
-@@ -354,6 +384,23 @@
+@@ -355,6 +384,23 @@
      for (int i = 0; i < expect_beats; i++) begin
        expect_store[expect_fill + i] = expect_buffer[i];
      end
@@ -106,11 +98,10 @@
      expect_fill += expect_beats;
  
      note($sformatf("case %s: GROUPS %0d, ITERS %0d, %0d slots", name, case_groups[index],
-@@ -541,6 +588,13 @@
-                            basis_number % case_groups[check_case], expect_index % 8, group, first, data,
+@@ -544,6 +590,12 @@
                             expected[135:128], expect_index % 8 == 0, expected[127:0]));
            end
-+          received_store[case_expect_base[check_case] + expect_index] = data;
+           received_store[case_expect_base[check_case] + expect_index] = data;
 +          if (WRITEBACK_CHECK) begin
 +            check_writeback(data, writeback_store[case_expect_base[check_case] + expect_index],
 +                            $sformatf("%s beat %0d (slot %0d, group %0d, row %0d)", case_name[check_case], expect_index,
@@ -120,8 +111,8 @@
            expect_index++;
          end
        end
-@@ -643,6 +697,177 @@
-   endfunction
+@@ -755,6 +807,177 @@
+   endtask
  
    // ===========================================================================
 +  // Rounded write-back
@@ -298,7 +289,7 @@
    // AHB-Lite master
    // ===========================================================================
  
-@@ -1253,9 +1478,62 @@
+@@ -1421,9 +1644,62 @@
      note($sformatf("basis_ready held low for %0d cycles, %0d basis beats before it", clk_cycle - hold_start,
                     expect_index));
      ready_mode = READY_ALWAYS;
@@ -358,19 +349,19 @@
 +    $display("FIGURE writeback_drift_lsb %0d", basis_drift(3, case_slots[3] - 1));
 +  endtask
 +
-   // Zero, rank-deficient and nearly deficient groups, DEFICIENT and its clearing
-   task automatic test_deficient();
-     test_plain_case("deficient", GAP_SHORT);
-@@ -1866,7 +2144,7 @@
+   // Deficient columns restart from another unit vector: a static channel
+   // whose column 3 fails from e_3, then channels of rank four
+   task automatic test_restart();
+@@ -2259,7 +2535,7 @@
      void'(random_next());
      $display("test %s, seed %0d, clk period %0d ps", test_name, seed, int'(period_ns * 1000.0));
  
--    if (!(test_name inside {"workload", "round_trip", "stalls", "late_rows", "exponents", "deficient", "descending", "core_reset", "fabric_reset", "both_resets", "registers"})) begin
-+    if (!(test_name inside {"workload", "round_trip", "stalls", "late_rows", "exponents", "deficient", "descending", "core_reset", "fabric_reset", "both_resets", "registers", "writeback"})) begin
+-    if (!(test_name inside {"workload", "round_trip", "stalls", "late_rows", "exponents", "deficient", "descending", "core_reset", "fabric_reset", "both_resets", "registers", "restart"})) begin
++    if (!(test_name inside {"workload", "round_trip", "stalls", "late_rows", "exponents", "deficient", "descending", "core_reset", "fabric_reset", "both_resets", "registers", "restart", "writeback"})) begin
        fail({"unknown test ", test_name});
        finish_run();
      end
-@@ -1961,5 +2239,13 @@
+@@ -2362,5 +2638,13 @@
        finish_run();
      end
    end
