@@ -230,8 +230,17 @@ for {set round 0} {$round < 3} {incr round} {
   set added 0
   foreach {name slack margin} $endpoints {
     set pin   [get_pins $name]
-    set setup [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
     set least [expr {max(0, int(ceil(($::env(HOLD_SLACK_MARGIN) - $slack) / 12.0)))}]
+    set setup_path [lindex [find_timing_paths -path_delay max -to $pin] 0]
+    if {$setup_path eq ""} {
+      # No setup path ends here in this mode (an SI pin fed from a scan
+      # input at the top, run top-eco-4), so nothing bounds the extra
+      # margin: the endpoint gets what the base margin needs and no more.
+      puts "eco: no setup path at $name, hold [format %.1f $slack] ps, $least delay cells"
+      set setup [expr {28.0 * $least + 5.0}]
+    } else {
+      set setup [get_property $setup_path slack]
+    }
     set count [expr {min(int(ceil(($margin - $slack) / 12.0)), int(floor(($setup - 5.0) / 28.0)))}]
     if {$count < $least || $count <= 0} {
       if {$least > 0} {
