@@ -132,8 +132,8 @@ IDLE           the tracker does no work, because it is disabled or holds no
                not wait for the output FIFO. Up to two bases already in it
                can still leave, unchanged by a configuration applied then.
 RUNNING        the core sees ENABLE high
-CONFIGURED     the core holds a configuration, applied or captured and
-               waiting to be applied
+CONFIGURED     the core is out of reset and holds a configuration, applied
+               or captured and waiting to be applied
 APPLY_PENDING  the core holds a loaded configuration that is not yet applied
 LOAD_BUSY      a load written to LOAD has not yet been acknowledged by the
                core (a register of the ``hclk`` side)
@@ -208,7 +208,11 @@ waits
                                           (2.67 ns) before ``rst_n`` fell.
                                           Between the two either can occur.
                                           CONFIGURED reads 1 after a kept load
-                                          and 0 otherwise.
+                                          and 0 otherwise. While ``rst_n`` is
+                                          low, the fields that the core drives
+                                          read 0, except APPLY_PENDING, which
+                                          reads 1 while a load that the reset
+                                          keeps waits to be applied.
 Both resets together                      every register takes its reset value
 ========================================  ====================================
 

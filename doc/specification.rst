@@ -564,10 +564,11 @@ Reset        Effect                                               Minimum length
 ===========  ===================================================  ==============
 ``rst_n``    clears the core (sequencer, nodes, orthonormalizer,  2 ``clk``
              FIFOs, restart offsets, applied configuration and    cycles
-             status registers), keeps a load whose handshake is
-             open and drops a captured load whose handshake has
-             ended. ``chan_ready`` and ``basis_valid`` fall
-             (interface, section 1.1).
+             the registers behind every status field but
+             APPLY_PENDING, interface, section 3.2), keeps a
+             load whose handshake is open and drops a captured
+             load whose handshake has ended. ``chan_ready`` and
+             ``basis_valid`` fall (interface, section 1.1).
 ``hresetn``  clears the AHB-Lite slave and its registers,         5 ``hclk``
              LOAD_BUSY and the load request among them, which     cycles
              disables the tracker, and clears the acknowledge
