@@ -105,3 +105,9 @@ signoff-clean-5,c69fa61,svd_node_eco,signoff,25.2,0.0,6.4,n/a,0,20273,n/a,late E
 signoff-clean-5,c69fa61,svd_top,signoff,20.9,0.0,12.4,0,0,219417,50295,layouts of signoff-clean-4 repeated; release run inside make SIGNOFF PASS with 30 checks; DRC 0 on 449 windows; IR 2.48%; 430.3 mW
 signoff-clean-5,c69fa61,svd_top_eco,signoff,20.9,0.0,13.0,0,0,219417,50351,top reassembled on the late node repeated (56 cells added and 119 nets rerouted); release run inside make SIGNOFF PASS with 31 checks; make signoff exited 0 after 6 h 17 min
 signoff-clean-5,c69fa61,both,checks,21.3,0.0,4.2,n/a,n/a,n/a,n/a,flat timing on the specification's targets passes at SS and FF in both modes frozen and after the ECO: insertion 539.9 ps; skew 97.0 ps SS and 71.3 FF; allocations printed: trunk 289.6 to 291.3 ps at the node pins; node span 74.8 ps (75.0 after ECO) over its 70; top's first sinks 20.6 ps early; trunk wires on M6 and M7; every own check and 36 negative cases pass
+node-route-6,d26a030,svd_node,6_final,16.2,0.0,-14.6,0,0,20273,n/a,the repaired node (restart offset in factor beat 0) from synthesis to GDS in 36 min on 8 threads; outline and pins of release 1.0.1; flow final report at SS for setup and over its corners for hold
+node-eco-7,d26a030,svd_node,signoff,n/a,n/a,-10.6,0,0,20273,n/a,ECO of node-route-6 as in release 1.0.1; sign-off timing checks alone (--only slack clocks electrical): hold -10.6 ps at FF from scan_in[0] to an SI pin of u_operands through a hold buffer whose new net the ECO had estimated
+node-eco-8,b17b468,svd_node,6_final,-62.7,n/a,n/a,n/a,n/a,20273,n/a,ECO with 25 ps more hold margin on every path from an input port: 208 endpoints left under it on the chain ports' registers and setup -62.7 ps on the estimates; stopped before routing
+node-eco-9,888a8b8,svd_node,6_final,20.6,0.0,5.1,0,0,20273,n/a,ECO with up to 24 ps more hold margin on paths from the scan inputs where setup allows: 253 delay cells in the first round; flow final report
+top-route-9,fff2f0f,svd_top,6_final,-58.1,n/a,-7.1,0,0,219417,n/a,the repaired top with the preset arcs and reset bounds of its flow SDC on node-eco-9's views: detailed routing 0 violations after 6 passes; flow report before the ECO: setup -58.1 ps at SS on u_ortho/u_register_file/g_root[3].root_data[15] from the reciprocal square root's partial_seed
+top-eco-4,fff2f0f,svd_top,6_final,-40.0,n/a,15.0,n/a,n/a,219417,n/a,ECO of top-route-9: stopped in its hold step on a null setup path at the SI pin of u_channel/input_data[45] fed from scan_in[17]; repaired in commit 545d419
