@@ -99,6 +99,111 @@ foreach name $endpoints {
   puts [format "vt_swap: %s at %.1f ps" $name [endpoint_slack $pin]]
 }
 puts "vt_swap: $swapped cells swapped to SLVT, $undone swaps undone for hold"
+vt_report "after the data paths"
+
+# =============================================================================
+# Clock-path swaps
+# =============================================================================
+# Where every data cell is SLVT already, an endpoint can still be met by its
+# clock: the clock cells that serve only the capturing register's branch
+# take their RVT twins, which arrive later, and those that serve only the
+# launching register's branch take their SLVT twins, which arrive earlier,
+# until the endpoint is 5 ps above zero. A branch ends upward at the first
+# net with more than one load, so no trunk, column or pass buffer changes. A
+# swap stays only where the endpoint gains, the total negative setup slack
+# does not grow, since the branch's other paths move with it, and the worst
+# hold slack stays above the floor. Run top-vt-3 met the reciprocal square
+# root's paths into the register file's root words and its own partial
+# sums, at -19.7 ps after the ECO, in this way.
+proc clock_input {inst} {
+  foreach term {CLK A} {
+    set pin [get_pins -quiet [get_full_name $inst]/$term]
+    if {$pin ne ""} {
+      return $pin
+    }
+  }
+  return ""
+}
+
+proc branch_cells {register} {
+  set cells {}
+  set pin [get_pins -quiet [get_full_name $register]/CLK]
+  while {$pin ne ""} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+    if {$driver eq ""} break
+    set cell [get_cells -of_objects $driver]
+    if {[[sta::sta_to_db_inst $cell] isBlock]} break
+    lappend cells $cell
+    set pin [clock_input $cell]
+    if {$pin eq ""} break
+    if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] > 1} break
+  }
+  return $cells
+}
+
+proc flavor_twin {master from to} {
+  if {![regexp "^(.*_ASAP7_75t_)${from}\$" $master -> stem]} {
+    return ""
+  }
+  return ${stem}${to}
+}
+
+proc total_setup {} {
+  return [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+}
+
+# The flow's timer read setup 0.5 ps above sign-off on the top of release
+# 1.0.1 (runs top-vt-2 and top-signoff-7), so an endpoint that its clock
+# can move is taken 5 ps above zero.
+set clock_margin 5.0
+set clock_endpoints {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $clock_margin] {
+  # A register's startpoint is its clock pin, a port's has no instance
+  set start [get_full_name [get_property $path startpoint]]
+  set slash [string last / $start]
+  lappend clock_endpoints [get_full_name [get_property $path endpoint]] \
+    [expr {$slash < 0 ? "" : [string range $start 0 [expr {$slash - 1}]]}]
+}
+set clock_swapped 0
+set clock_undone  0
+foreach {name launch} $clock_endpoints {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    puts "vt_swap: $name is a port, no clock to move"
+    continue
+  }
+  set moves {}
+  foreach cell [branch_cells [get_cells -of_objects $pin]] {
+    lappend moves $cell L R
+  }
+  if {$launch ne ""} {
+    foreach cell [branch_cells [get_cells $launch]] {
+      lappend moves $cell L SL
+    }
+  }
+  foreach {cell from to} $moves {
+    set before [endpoint_slack $pin]
+    if {$before >= $clock_margin} break
+    set inst [sta::sta_to_db_inst $cell]
+    set old  [$inst getMaster]
+    set new  [flavor_twin [$old getName] $from $to]
+    if {$new eq ""} continue
+    set master [$db findMaster $new]
+    if {$master eq "NULL"} continue
+    set total [total_setup]
+    $inst swapMaster $master
+    if {[endpoint_slack $pin] <= $before || [total_setup] < $total
+        || [sta::worst_slack_cmd min] * 1e12 < $hold_floor} {
+      $inst swapMaster $old
+      incr clock_undone
+      continue
+    }
+    puts "vt_swap: clock cell [get_full_name $cell] [$old getName] to $new"
+    incr clock_swapped
+  }
+  puts [format "vt_swap: %s at %.1f ps after its clock" $name [endpoint_slack $pin]]
+}
+puts "vt_swap: $clock_swapped clock cells swapped, $clock_undone swaps undone"
 vt_report "after"
 
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
