@@ -96,7 +96,8 @@
       "+test=fabric_reset +seed=11",
       "+test=both_resets +seed=13",
       "+test=registers",
-      "+test=writeback"
+      "+test=writeback",
+      "+test=restart"
     ]
   },
   "spec": "doc/specification.rst",
