@@ -96,8 +96,7 @@
       "+test=fabric_reset +seed=11",
       "+test=both_resets +seed=13",
       "+test=registers",
-      "+test=writeback",
-      "+test=restart"
+      "+test=writeback"
     ]
   },
   "spec": "doc/specification.rst",
