@@ -8,9 +8,9 @@
 # it places. A trunk net is the clock port's net or a net on the nondefault
 # rule clock_trunk. Each of its wire segments must lie on M6 or M7, but for
 # the access to its own pins and the detailed router's short jogs: a
-# segment on another layer must come within ten routing cells (GCELLGRID
-# steps) of a pin of the net, a port's shape or an instance pin's shapes
-# placed by the DEF, or be at most two routing cells long. Prints the wire length a
+# segment on another layer must lie wholly within ten routing cells
+# (GCELLGRID steps) of a pin of the net, a port's shape or an instance pin's
+# shapes placed by the DEF, or be at most two routing cells long. Prints the wire length a
 # layer and a verdict; exits non-zero on a stray segment, on fewer than 10
 # trunk nets, on an unrouted trunk net and on anything that does not read.
 
@@ -152,8 +152,9 @@ def place(box, size, origin, orient):
 
 
 def near(box, pins, margin):
-    return any(box[0] <= pin[2] + margin and box[2] >= pin[0] - margin and
-               box[1] <= pin[3] + margin and box[3] >= pin[1] - margin for pin in pins)
+    """Whether the segment lies wholly within margin of one of the pins."""
+    return any(box[0] >= pin[0] - margin and box[2] <= pin[2] + margin and
+               box[1] >= pin[1] - margin and box[3] <= pin[3] + margin for pin in pins)
 
 
 def main():
@@ -269,8 +270,8 @@ def main():
         fail(f"{len(unrouted)} trunk nets have no routed wire, first {unrouted[0]}")
     if strays:
         fail(f"{len(strays)} wire segments of trunk nets leave M6 and M7 for more than "
-             f"{JOG_CELLS * step / units:.2f} um and more than {ACCESS_CELLS * step / units:.2f} um "
-             f"from their pins, first: {strays[0]}")
+             f"{JOG_CELLS * step / units:.2f} um and not wholly within {ACCESS_CELLS * step / units:.2f} um "
+             f"of their pins, first: {strays[0]}")
     print(f"ok   trunk_wires: {len(nets)} trunk nets routed on M6 and M7 but for jogs of at most "
           f"{JOG_CELLS * step / units:.2f} um and the access to their own pins within "
           f"{ACCESS_CELLS * step / units:.2f} um")

@@ -3,8 +3,11 @@
 # -----------------------------------------------------------------------------
 # Reads the global routing guides of the loaded block. A trunk net is the
 # clock port's net or a net on the trunk's rule clock_trunk. Its guides on
-# other layers than M6 and M7 may only reach its own pins, within one
-# routing cell. Any other guide stops the flow.
+# other layers than M6 and M7 must lie wholly within ten routing cells of
+# one of its own pins, as the access to the clock port does. Any other
+# guide stops the flow. A guide that only touched a pin passed before, so a
+# 160.7 um guide copied onto M4 that ends at its net's pin went unseen
+# (make negative, case trunk-layers, on the layout of run top-vt-3).
 
 set block   [ord::get_db_block]
 set gcell   [$block getGCellTileSize]
@@ -23,8 +26,8 @@ proc pin_boxes {net} {
 
 proc near_pin {guide boxes margin} {
   foreach box $boxes {
-    if {[$guide xMin] <= [$box xMax] + $margin && [$guide xMax] >= [$box xMin] - $margin &&
-        [$guide yMin] <= [$box yMax] + $margin && [$guide yMax] >= [$box yMin] - $margin} {
+    if {[$guide xMin] >= [$box xMin] - $margin && [$guide xMax] <= [$box xMax] + $margin &&
+        [$guide yMin] >= [$box yMin] - $margin && [$guide yMax] <= [$box yMax] + $margin} {
       return 1
     }
   }
@@ -62,7 +65,7 @@ foreach net $trunk_nets {
       set layer_length($layer) 0.0
     }
     set layer_length($layer) [expr {$layer_length($layer) + $length}]
-    if {$layer in $allowed || [near_pin $box $boxes $gcell]} continue
+    if {$layer in $allowed || [near_pin $box $boxes [expr {10 * $gcell}]]} continue
     puts [format "trunk_layers: %s runs on %s from (%.2f, %.2f) to (%.2f, %.2f)" [$net getName] $layer \
       [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
       [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
