@@ -150,7 +150,10 @@ one of the two widths under 0.2 um that both the width table of the
 technology LEF and the DRC deck allow, with the wide-metal spacing of
 0.072 um. At that width a wire has about a fifth of the minimum width's
 resistance (2.4 against 11.9 ohm/um on M6). The last span from the buffer
-beside each node into the node's clock pin on M4 is an ordinary route.
+beside each node into the node's clock pin on M4 is an ordinary route. On
+the layout of release 1.0.2 the detailed router left five segments of the
+trunk off M6 and M7, on M4 and M5, beyond the reach of the own check of the
+routed trunk; the README lists them as an open item.
 
 The specification limits the insertion delay from the corner pin to every
 flop and SRAM clock pin to 595 ps and the skew across every sink of both
@@ -160,36 +163,37 @@ SS, late-derated:
 =========================================  ===================  =====================
 Allocation                                 Planned              Measured (SS)
 =========================================  ===================  =====================
-Trunk, corner pin to each node clock pin   at most 320 ps       289.6 to 291.3 ps
-Trunk spread over the eight nodes          at most 15 ps        1.7 ps (1.2 at FF)
-Node, clock pin to its latest sink         at most 265 ps       248.7 ps
-Node sinks' span                           at most 70 ps        74.8 ps
-Top registers against the nodes' window    inside               first 20.6 ps early
+Trunk, corner pin to each node clock pin   at most 320 ps       287.0 to 294.2 ps
+Trunk spread over the eight nodes          at most 15 ps        7.2 ps (6.1 at FF)
+Node, clock pin to its latest sink         at most 265 ps       244.3 ps
+Node sinks' span                           at most 70 ps        65.9 ps
+Top registers against the nodes' window    inside               first 1.6 ps early,
+                                                                last 14.7 ps late
 =========================================  ===================  =====================
 
 Together the planned figures give at most 585 ps of insertion and about
 85 ps of skew. They serve the two targets and are not targets of their
 own, so flat timing prints each beside its figure and counts only the
 targets as failures. The measured figures come from ``make flat-timing`` in
-run signoff-clean-5; each node's clock pin is read as the arrival at its
-root buffer's input less the node's own wire between the two (2.81 ps at SS and 3.16 ps at FF by
-Elmore on the node's parasitics).
+run checks-vt-3, on the layouts of release 1.0.2; each node's clock pin is
+read as the arrival at its root buffer's input less the node's own wire
+between the two (2.92 ps at SS and 3.27 ps at FF by Elmore on the node's
+parasitics).
 
-The budget was rebalanced in two places. Each node's sinks span 74.8 ps at
-SS (75.0 ps after the late change), over their 70 ps, since the SRAM clock
-pins arrive up to 16 ps before the first registers; the trunk used 1.7 ps
-of its 15 ps of spread, which covers the overrun. The top's column tree
-runs the multiply-accumulate's operand registers 30 ps ahead of its other
-registers as useful skew for the 18 x 9 partial products, so the top's
-first sinks arrive 20.6 ps (442.8 against 463.5 ps at SS) before the
-nodes' first; that early group is counted inside the 100 ps of skew across
-both levels. The result is 97.0 ps of skew at SS, a margin of 3.0 ps, and
-539.9 ps of insertion delay.
+The top's column tree runs the multiply-accumulate's operand registers
+30 ps ahead of its other registers as useful skew for the 18 x 9 partial
+products. The top's registers span 463.5 to 553.3 ps at SS against the
+nodes' 465.1 to 538.5 ps: the latest are registers of the reciprocal
+square root under one pass buffer of the strip's tree, and the register
+file's root words and the reciprocal square root's partial sums hang on
+clock cells that the threshold swap stage gave their RVT or SLVT twins as
+useful skew (``runs/top-vt-3.rst``). The skew across both levels counts
+them all: 89.7 ps at SS, a margin of 10.3 ps, with 553.3 ps of insertion
+delay.
 
-The thinnest flat margins, hold at FF (+4.2 ps) and skew at SS
-(3.0 ps), are seen by neither level's own sign-off: the top's own run
-times the nodes through their Liberty views and reads hold at FF some
-8 ps better than flat timing does. Flat timing, frozen and after the late
-change, in both modes at SS and FF, therefore reruns after any change to
-either level's netlist, routing or views, and no such change is signed off
-before that run is made. ``make signoff`` runs both.
+The thinnest flat margins, setup at SS (+3.1 ps) and hold at FF
+(+6.3 ps), are seen by neither level's own sign-off alone. Flat timing,
+frozen and after the late change, in both modes at SS and FF, therefore
+reruns after any change to either level's netlist, routing or views, and
+no such change is signed off before that run is made. ``make signoff``
+runs both.

@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Run node-eco-9: the repaired node and its hold at scan
-=====================================================
+======================================================
 
 1 Build
 =======

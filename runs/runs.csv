@@ -111,3 +111,18 @@ node-eco-8,b17b468,svd_node,6_final,-62.7,n/a,n/a,n/a,n/a,20273,n/a,ECO with 25 
 node-eco-9,888a8b8,svd_node,6_final,20.6,0.0,5.1,0,0,20273,n/a,ECO with up to 24 ps more hold margin on paths from the scan inputs where setup allows: 253 delay cells in the first round; flow final report
 top-route-9,fff2f0f,svd_top,6_final,-58.1,n/a,-7.1,0,0,219417,n/a,the repaired top with the preset arcs and reset bounds of its flow SDC on node-eco-9's views: detailed routing 0 violations after 6 passes; flow report before the ECO: setup -58.1 ps at SS on u_ortho/u_register_file/g_root[3].root_data[15] from the reciprocal square root's partial_seed
 top-eco-4,fff2f0f,svd_top,6_final,-40.0,n/a,15.0,n/a,n/a,219417,n/a,ECO of top-route-9: stopped in its hold step on a null setup path at the SI pin of u_channel/input_data[45] fed from scan_in[17]; repaired in commit 545d419
+node-eco-10,545d419,svd_node,6_final,20.6,0.0,5.1,0,0,20273,44333,node-eco-9 repeated after the ECO script's fix for endpoints with no setup path (no such endpoint in the node); views equal to node-eco-9's so the top's floorplan stage did not run again; flow final report
+node-late-7,545d419,svd_node,6_final,20.3,0.0,6.5,n/a,0,20273,44592,late change on node-eco-10: 997 cells added; 738 removed; none resized or moved; 1175 nets rerouted to 0 violations; utilization 53.0%; flow final report
+top-eco-5,545d419,svd_top,6_final,-19.7,-90.5,8.9,0,0,219417,75413,ECO of top-route-9: 2177 hold buffers and 3 delay cells; 7607 nets rerouted to 0 violations in 7 passes; nine setup endpoints of the reciprocal square root left below zero with every data cell SLVT
+top-vt-3,085fc0b,svd_top,6_final,3.1,0.0,8.8,n/a,0,219417,75413,threshold swaps on top-eco-5: no data cell to swap; 15 clock cells of the registers' own branches swapped (RVT on the capturing side; SLVT on the launching side); no wire changed
+top-late-2,085fc0b,svd_top,6_final,6.7,0.0,15.0,n/a,0,219417,75442,top-vt-3 reassembled on node-late-7 by the top's ECO script: 28 hold buffers; 73 nets rerouted to 0 violations
+node-signoff-9,545d419,svd_node,signoff,20.6,0.0,6.6,0,0,20273,36811,record run on node-eco-10: SIGNOFF PASS with 28 checks; die area goal met; hold +6.6 ps at FF on bcast_in_data[40]; power 52.46 mW; IR 0.38%; mutants 29 of 30 and 18 of 20; coverage 100% and 100%; same figures as an earlier record run on node-eco-9
+checks-vt-3,085fc0b,both,checks,3.1,0.0,6.3,n/a,n/a,n/a,n/a,own checks on top-vt-3 and node-eco-10: flat setup +3.1 ps SS and hold +6.3 ps FF; insertion 553.3 ps; skew 89.7 ps SS and 69.7 ps FF; reset to chan_ready and basis_valid met; trunk wires FAIL (1.92 um of clock_column_out and 1.20 um of clock_trunk_20_out on M4); latency; layout figures; scan shift; four-state reset; floorplan pass
+checks-late-1,085fc0b,both,checks,6.7,0.0,6.7,n/a,n/a,n/a,n/a,flat timing on top-late-2 and node-late-7: setup +6.7 ps SS; hold +6.7 ps FF; insertion 553.2 ps; skew 89.6 ps SS and 69.7 ps FF; trunk wires FAIL as in checks-vt-3
+node-late-signoff-5,545d419,svd_node_eco,signoff,20.3,0.0,6.7,0,0,20273,36981,record run on node-late-7: SIGNOFF PASS with 29 checks; frozen check 0 changes; drift 9 LSB; mutants 29 of 30 and 18 of 20 (survivors 6 100 106)
+node-late-signoff-6,19a0b2f,svd_node_eco,signoff,n/a,n/a,n/a,n/a,n/a,20273,n/a,record run with the restart test as a thirteenth bench run: design check failed (bench/runs: 13 runs at most 12); stopped; commit reverted in 42f040a
+node-late-signoff-7,42f040a,svd_node_eco,signoff,20.3,0.0,6.7,0,0,20273,36981,node-late-signoff-5 repeated with the twelve bench runs: SIGNOFF PASS with 29 checks; coverage 100% and 100%
+top-signoff-8,085fc0b,svd_top,signoff,3.1,0.0,11.7,4,0,219417,41299,record run on top-vt-3: SIGNOFF FAIL with 26 checks passing; clocks (136.6 ps at TT on lookup_normalized[6]; 3 pins over 60 ps); electrical (2 pins over 320 ps at SS; 430.3 ps); routing (4 spacing markers between clock_trunk_24_out and net17552 in the channel west of node 7); IR 2.49%; 431.4 mW; mutants 27 of 30 and 18 of 20
+top-place-13,085fc0b,svd_top,3_place,n/a,n/a,n/a,n/a,n/a,219417,n/a,trial (uncommitted) with hard placement blockages over the seven channels: global placement kept channel 6 to 7 empty; detailed placement stopped on the channels' row-end cells (DPL-0033)
+top-place-14,085fc0b,svd_top,3_place,-6.0,-35.9,n/a,n/a,n/a,219417,n/a,trial (uncommitted) with the false path from rst_n into register data pins set again after the scan swap: 3431 cells still in channel 6 to 7 at global placement (3434 in the build); placed worst path -6.0 ps on the estimates against -152.9 ps on a reset path in the build
+top-grt-2,66befe2,svd_top,5_1_grt,-81.1,n/a,n/a,n/a,n/a,219417,n/a,global routing rerun started by make negative after the trunk check changed; repair chased rst_n to the output clock gate's enable at -81.1 ps; stopped
