@@ -69,8 +69,9 @@ After the top's ECO, nine paths of the reciprocal square root missed setup
 by up to 19.7 ps with every data cell SLVT already; the threshold swap stage
 now also moves the clock of such a path's own register branch, and met them
 with 15 clock cells swapped and no wire changed. Each stage ran at the
-commit named in the run table, and stages are hashed by the content of
-their inputs. Commit 66befe2 has since changed one input of the top's
+commit named in the run table (`runs/runs.csv`: the node at d26a030 and
+545d419, the top at fff2f0f, 545d419 and 085fc0b), and stages are hashed
+by the content of their inputs. Commit 66befe2 has since changed one input of the top's
 global routing stage, its check of the trunk's global routes, so a build
 of the current commit lays the top out again from global routing; the
 node's stages stand. The ECO scripts of release 1.0.1 all run on the new layouts, so none
@@ -263,7 +264,9 @@ These items stay open in `signoff/pending`:
   node's 6, the clamp of Ym's Q part, survives as well: the case ym_limit
   reaches the limit before the change, but with the rounded write-back its
   basis no longer wraps, and no case of the benches after the change
-  reaches the clamp. A case for it is still to be written.
+  reaches the clamp. A case for it is still to be written. (Record runs
+  top-signoff-8: 27 of 30 and 18 of 20; node-signoff-9 and
+  node-late-signoff-7: 29 of 30 and 18 of 20.)
 - The clock trunk of release 1.0.2 leaves M6 and M7 in five segments
   beyond the own check's jogs of 1.14 um and pin access wholly within
   5.70 um: 1.92 and 7.41 um on M4 and 39.37 and 3.26 um on M5 of
@@ -280,8 +283,12 @@ These items stay open in `signoff/pending`:
   that channel (run top-signoff-8). Two pins of a scan net whose buffer
   stands in that channel are over the 320 ps slew limit at SS, worst
   430.3 ps at the SI pin of `u_ortho/u_cmac/partial_low[0][14]`.
+- The sign-off of the top after the late change (`svd_top_eco`) has not
+  run on release 1.0.2: run top-late-2 keeps the tree and trunk wires that
+  fail in run top-signoff-8, and the top is to be laid out again first.
 - `make signoff` with the release bars has not run from a fresh clone on
-  release 1.0.2.
+  release 1.0.2, and `make negative` has not run whole since commit
+  66befe2 (its two trunk cases were run by hand and fail as expected).
 
 Known weaknesses, none of them a miss of the specification:
 
