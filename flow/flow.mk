@@ -106,8 +106,8 @@ NODE_VIEW = $(WORK_HOME)/results/asap7/svd_node/$(FLOW_VARIANT)
 
 # Synthesis keeps the node a black box, so its views enter where the
 # netlist is first read into a database
-TOP_SYNTH_INPUTS = $(sort $(TOP_RTL)) $(TOP_FLOW)/flow.sdc $(PROJECT_ROOT)/constraints/svd_top.func.sdc
-TOP_FLOOR_INPUTS = $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl \
+TOP_SYNTH_INPUTS = $(sort $(TOP_RTL)) $(TOP_FLOW)/flow.sdc $(TOP_FLOW)/reset_paths.tcl $(PROJECT_ROOT)/constraints/svd_top.func.sdc
+TOP_FLOOR_INPUTS = $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/macros.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/post_floorplan.tcl \
                    $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_insert.tcl \
                    $(NODE_VIEW)/svd_node.lef $(NODE_VIEW)/svd_node_slow.lib $(NODE_VIEW)/svd_node_fast.lib $(NODE_VIEW)/svd_node_typical.lib
 TOP_PLACE_INPUTS = $(COMMON_FLOW)/scan.tcl $(COMMON_FLOW)/scan_stitch.tcl $(COMMON_FLOW)/supply_connect.tcl \

@@ -81,7 +81,7 @@ export MACRO_PLACE_HALO     = 1 1
 export MACRO_ROWS_HALO_X    = 1.0
 export MACRO_ROWS_HALO_Y    = 1.0
 export FOOTPRINT_TCL        = $(TOP_FLOW)/pins.tcl
-export POST_FLOORPLAN_TCL   = $(COMMON_FLOW)/scan_insert.tcl
+export POST_FLOORPLAN_TCL   = $(TOP_FLOW)/post_floorplan.tcl
 export SCAN_CHAINS          = clk {16 17 18} hclk {19}
 export PDN_TCL              = $(TOP_FLOW)/pdn.tcl
 

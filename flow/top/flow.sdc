@@ -29,12 +29,9 @@ set reset_port [get_ports rst_n]
 set_max_delay -ignore_clock_latency [expr {$core_period + 400}] -from $reset_port -to [get_ports chan_ready]
 set_max_delay -ignore_clock_latency [expr {$core_period + 360}] -from $reset_port -to [get_ports basis_valid]
 
-# The arcs also open paths from rst_n through the synchronizer's output into
-# the data pins of core_rst_n, the node reset copies and the registers behind
-# the two outputs' gates. Those registers take the asserted reset in whatever
-# cycle it arrives, so these paths are false, and repair must not buffer the
-# long reset wires to the nodes for them.
-set_false_path -from $reset_port -to [all_registers -data_pins]
+# The arcs also open paths from rst_n through the synchronizer's output,
+# which are false (reasons in reset_paths.tcl)
+source $::env(PROJECT_ROOT)/flow/top/reset_paths.tcl
 
 # Routed nets reached up to 1.4 times the slew of their global-route
 # estimate, and nothing repairs after routing. Repair therefore works to 224

@@ -35,3 +35,23 @@ foreach entry [lsort -integer -index 0 $nodes] {
   $inst setPlacementStatus FIRM
 }
 puts [format "macros.tcl: nodes at a pitch of %.3f um, channels of %.3f um" $pitch $channel]
+
+# =============================================================================
+# Channels between the nodes
+# =============================================================================
+# Global placement drew over 3,400 of the orthonormalizer's cells into the
+# channel west of node 7, where they took the root word's paths 100 ps of
+# wire away from the rest of their logic and left a register 69 um from its
+# clock leaf (run top-vt-3). A soft blockage over each channel keeps global
+# placement out. Detailed placement and repair ignore it, so the trunk's feed
+# buffers, the scan hops and the row-end cells stand in the channels as
+# before; a hard blockage stopped detailed placement on the row-end cells.
+set placed [lsort -integer -index 0 $nodes]
+for {set index 0} {$index < 7} {incr index} {
+  set west [[lindex $placed $index 1] getBBox]
+  set east [[lindex $placed [expr {$index + 1}] 1] getBBox]
+  set box  [list [ord::dbu_to_microns [$west xMax]] [ord::dbu_to_microns [$west yMin]] \
+                 [ord::dbu_to_microns [$east xMin]] [ord::dbu_to_microns [$west yMax]]]
+  create_blockage -region $box -soft
+}
+puts "macros.tcl: soft placement blockages over 7 channels"
