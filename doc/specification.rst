@@ -758,9 +758,10 @@ before, so the latency and throughput of section 10 hold. No other unit
 changes.
 
 Because no column wraps, the path of section 3.2 that drives Ym to its limit
-no longer occurs. Under the new rule the second slot of the case ym_limit
-saturates basis entries at both limits instead, and no case of the new rule
-reaches the limit of Ym.
+no longer occurs in that case. Under the new rule the second slot of the
+case ym_limit saturates basis entries at both limits instead. A column can
+still reach -1-1j when f_jk saturates, and the directed case ym_clamp of the
+late change builds one, against which node 0 clamps the Q part of Ym.
 
 14.3 Drift on a static channel
 ------------------------------

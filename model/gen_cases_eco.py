@@ -143,6 +143,77 @@ def case_drift():
 
 
 # -----------------------------------------------------------------------------
+# Limit of Ym
+# -----------------------------------------------------------------------------
+
+# Rows of group 0 in the two slots of ym_clamp as (antenna, row), every row at
+# exponent 8. Antenna 5 is orthogonal to antenna 4, so the first slot holds a
+# basis whose column 0 sums to 14 LSB and whose column 1 sums to about
+# -46665-46665j. In the second slot, antenna 0 holds -2048-2048j on every user
+# and turns each column of Z towards the all-ones vector, scaled by the sum of
+# the basis column. Column 0 is then weak, f01 clamps in I and Q, and column 1
+# is written as -1-1j in every row. The second pass accumulates Yacc = 2^30 j
+# from it in node 0's row 0, where sat18 clamps the Q part. Antenna 12 keeps
+# column 0 of that pass off the all-ones vector, so that the factor depends on
+# the clamped value.
+YM_CLAMP_EXPONENT = 8
+YM_CLAMP_ITERATIONS = 2
+YM_CLAMP_ROWS = (
+    (
+        (4, [(2047, 0), (-1023, 0), (-1023, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0)]),
+        (5, [(0, 0), (100, 0), (-100, 0), (-350, 350), (-150, 150), (-150, 150), (-150, 150), (-150, 150)]),
+    ),
+    (
+        (0, [(-2048, -2048)] * svd_model.USER_COUNT),
+        (12, [(0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (0, 0), (2047, 0)]),
+    ),
+)
+
+
+def node_zero_beyond_limit(groups, iterations, slots):
+    """Parts of node 0's Ym whose rounded value lies beyond 18 bits, before sat18."""
+    basis = [svd_model.cold_basis() for _ in range(groups)]
+    restart = [0] * groups
+    beyond = []
+    for slot, beats in enumerate(slots):
+        channel = svd_model.SlotChannel(beats)
+        for iteration in range(iterations):
+            for group in range(groups):
+                rows, _ = channel.node_rows(group, 0)
+                for row in range(svd_model.ROWS_PER_NODE):
+                    for column in range(svd_model.COLUMN_COUNT):
+                        accumulator = (0, 0)
+                        for user in range(svd_model.USER_COUNT):
+                            product = svd_model.cmul(rows[row][user], basis[group][user][column])
+                            accumulator = svd_model.cadd(accumulator, product)
+                        for part, value in enumerate(svd_model.crnd(accumulator, 13)):
+                            if svd_model.sat(value, 18) != value:
+                                beyond.append((slot, iteration, group, row, column, "IQ"[part], value))
+                result = svd_model.group_iteration(channel, group, basis[group], None, svd_model.HALF_EVEN,
+                                                   restart[group])
+                basis[group] = result["basis"]
+                restart[group] = result["factor"].restart
+    return beyond
+
+
+def case_ym_clamp():
+    slots = []
+    for table in YM_CLAMP_ROWS:
+        slot_rows = [gen_cases.zero_rows() for _ in range(svd_model.GROUP_COUNT)]
+        for antenna, row in table:
+            slot_rows[0][antenna] = (YM_CLAMP_EXPONENT, row)
+        slots.append(gen_cases.slot_beats(slot_rows))
+    gen_cases.write_case("ym_clamp", 1, YM_CLAMP_ITERATIONS, slots)
+
+    # The case is kept only while node 0 clamps a Q part above the limit
+    beyond = node_zero_beyond_limit(1, YM_CLAMP_ITERATIONS, slots)
+    print("    ym_clamp Ym of node 0 beyond 18 bits: %s" % (", ".join(
+        "slot %d pass %d group %d row %d column %d %s %d" % entry for entry in beyond) or "none"))
+    if not any(part == "Q" and value > 0 for _, _, _, _, _, part, value in beyond):
+        raise RuntimeError("ym_clamp does not reach the clamp of the Q part of Ym in node 0")
+
+
+# -----------------------------------------------------------------------------
 # Cases
 # -----------------------------------------------------------------------------
 
@@ -163,6 +234,7 @@ CASES = {
     "saturation": lambda: write_directed_case("saturation", 1102),
     "most_negative": lambda: write_directed_case("most_negative", 1103),
     "drift": case_drift,
+    "ym_clamp": case_ym_clamp,
 }
 
 

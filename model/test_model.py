@@ -21,7 +21,7 @@ ORTHONORMALITY_LIMIT_LSB = 12.0
 SUBSPACE_LIMIT = 1e-3
 CONVERGENCE_ITERATIONS = 15
 
-ECO_TRACKER_CASES = TRACKER_CASES + ("ties", "saturation", "most_negative", "drift")
+ECO_TRACKER_CASES = TRACKER_CASES + ("ties", "saturation", "most_negative", "drift", "ym_clamp")
 
 # Cases of the restart rule, with the restart offset that each factor carries,
 # per group in pass order, where it is not 0 throughout
@@ -39,10 +39,12 @@ CASE_REACHES = {
     "ym_limit": ["ym_saturated"],
 }
 
-# Under the rounded write-back, ym_limit no longer wraps a column to -1-1j
+# Under the rounded write-back, ym_limit no longer wraps a column to -1-1j,
+# and ym_clamp reaches the limit of Ym instead
 ECO_CASE_REACHES = {
     "deficient": ["f_real_low"],
     "full_scale": ["z_saturated"],
+    "ym_clamp": ["ym_saturated"],
 }
 for name, goals in gen_cases_eco.DIRECTED_GOALS.items():
     ECO_CASE_REACHES[name] = list(goals)

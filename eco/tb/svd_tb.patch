@@ -15,6 +15,15 @@
  module svd_tb;
  
    // ===========================================================================
+@@ -12,7 +17,7 @@
+   localparam int SLOT_BEATS   = 2048;
+   localparam int CHAN_DEPTH   = 32768;
+   localparam int EXPECT_DEPTH = 8192;
+-  localparam int CASE_SLOTS   = 4;
++  localparam int CASE_SLOTS   = 5;
+   localparam int XFER_MAX     = 16;
+   localparam int ERROR_LIMIT  = 20;
+ 
 @@ -56,6 +61,28 @@
    localparam int GAP_SHORT = 1;
    localparam int GAP_LATE  = 2;
@@ -44,7 +53,7 @@
    // Inputs change this long after their clock edge
    localparam realtime CLK_DRIVE  = 0.100ns;
    localparam realtime HCLK_DRIVE = 0.200ns;
-@@ -285,12 +312,14 @@
+@@ -286,12 +313,14 @@
    // Test cases
    // ===========================================================================
  
@@ -65,7 +74,7 @@
  
    string case_name        [CASE_SLOTS];
    int    case_groups      [CASE_SLOTS];
-@@ -307,7 +336,7 @@
+@@ -308,7 +337,7 @@
      int    chan_beats;
      int    expect_beats;
  
@@ -74,7 +83,7 @@
      for (int i = 0; i < 4; i++) begin
        config_buffer[i] = 8'hFF;
      end
-@@ -355,6 +384,23 @@
+@@ -356,6 +385,23 @@
      for (int i = 0; i < expect_beats; i++) begin
        expect_store[expect_fill + i] = expect_buffer[i];
      end
@@ -98,7 +107,7 @@
      expect_fill += expect_beats;
  
      note($sformatf("case %s: GROUPS %0d, ITERS %0d, %0d slots", name, case_groups[index],
-@@ -544,6 +590,12 @@
+@@ -545,6 +591,12 @@
                             expected[135:128], expect_index % 8 == 0, expected[127:0]));
            end
            received_store[case_expect_base[check_case] + expect_index] = data;
@@ -111,7 +120,7 @@
            expect_index++;
          end
        end
-@@ -755,6 +807,177 @@
+@@ -756,6 +808,177 @@
    endtask
  
    // ===========================================================================
@@ -289,7 +298,7 @@
    // AHB-Lite master
    // ===========================================================================
  
-@@ -1421,9 +1644,62 @@
+@@ -1422,9 +1645,63 @@
      note($sformatf("basis_ready held low for %0d cycles, %0d basis beats before it", clk_cycle - hold_start,
                     expect_index));
      ready_mode = READY_ALWAYS;
@@ -299,14 +308,14 @@
      finish_case(case_cycle_bound(0), "descending after the hold");
    endtask
  
-+  // Directed cases of the rounded write-back, each from a core reset, and
-+  // the drift of a static channel over eight slots
++  // Directed cases of the rounded write-back, each from a core reset, the
++  // drift of a static channel over eight slots, and the limit of Ym
 +  task automatic test_writeback();
 +    longint bound;
 +    string  drifts;
 +
 +    // STATUS DEFICIENT at the end of each case
-+    bit deficient [4] = '{1'b0, 1'b1, 1'b1, 1'b0};
++    bit deficient [5] = '{1'b0, 1'b1, 1'b1, 1'b0, 1'b1};
 +
 +    if (!WRITEBACK_CHECK) begin
 +      fail("test writeback needs the write-back values of the rounded rule (WRITEBACK_FOLDER)");
@@ -316,14 +325,15 @@
 +    load_case(1, "saturation");
 +    load_case(2, "most_negative");
 +    load_case(3, "drift");
++    load_case(4, "ym_clamp");
 +    bound = 0;
-+    for (int index = 0; index < 4; index++) begin
++    for (int index = 0; index < 5; index++) begin
 +      bound += case_cycle_bound(index);
 +    end
 +    watchdog_cycles = bound + 20000;
 +    power_on_reset();
 +
-+    for (int index = 0; index < 4; index++) begin
++    for (int index = 0; index < 5; index++) begin
 +      if (index > 0) begin
 +        random_clk_phase();
 +        pulse_core_reset();
@@ -352,7 +362,7 @@
    // Deficient columns restart from another unit vector: a static channel
    // whose column 3 fails from e_3, then channels of rank four
    task automatic test_restart();
-@@ -2259,7 +2535,7 @@
+@@ -2260,7 +2537,7 @@
      void'(random_next());
      $display("test %s, seed %0d, clk period %0d ps", test_name, seed, int'(period_ns * 1000.0));
  
@@ -361,7 +371,7 @@
        fail({"unknown test ", test_name});
        finish_run();
      end
-@@ -2362,5 +2638,13 @@
+@@ -2363,5 +2640,13 @@
        finish_run();
      end
    end
