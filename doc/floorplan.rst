@@ -108,7 +108,22 @@ strip east of node 7, beside the basis output pins on the east edge. At a
 placement density of 0.35 they spread over the strip's whole height of
 325 um, and the reciprocal square root's paths missed setup by 131 ps after
 the tree. The placement density is 0.50, which leaves them about two thirds
-of the strip. The outline goal of
+of the strip.
+
+Soft placement blockages cover the seven channels and the south, north and
+west margins. Without them global placement put 3,434 of the
+orthonormalizer's cells into the channel west of node 7 (run top-vt-3),
+where they caused the root word's setup misses, a register clock pin
+69 um from its leaf and a scan net over the slew limit. With the channels
+alone closed it moved 157 cells of the AHB-Lite registers into the south
+margin under node 7, where the node leaves the wires no way out but along
+the margin, and global routing stopped (run top-grt-3). Detailed placement
+and repair ignore a soft blockage, so the trunk's buffers, the node reset
+copies and their inverters, the scan hops and the row-end cells are placed
+there by script or by repair. In run top-place-16 no top cell stands in a
+channel, and the placed worst path reads -3.9 ps on the estimates.
+
+The outline goal of
 the specification's limits is 220,000 um2 of die, at a width to height of
 1.9 to 2.1. The sizes are given in the following table.
 

@@ -37,21 +37,33 @@ foreach entry [lsort -integer -index 0 $nodes] {
 puts [format "macros.tcl: nodes at a pitch of %.3f um, channels of %.3f um" $pitch $channel]
 
 # =============================================================================
-# Channels between the nodes
+# Channels and margins around the nodes
 # =============================================================================
 # Global placement drew over 3,400 of the orthonormalizer's cells into the
 # channel west of node 7, where they took the root word's paths 100 ps of
 # wire away from the rest of their logic and left a register 69 um from its
-# clock leaf (run top-vt-3). A soft blockage over each channel keeps global
-# placement out. Detailed placement and repair ignore it, so the trunk's feed
-# buffers, the scan hops and the row-end cells stand in the channels as
-# before; a hard blockage stopped detailed placement on the row-end cells.
+# clock leaf (run top-vt-3). With only the channels closed, it put 157 cells
+# of the AHB-Lite registers into the south margin under node 7, where the
+# node leaves the wires no way out but along the margin, and global routing
+# stopped on that edge (run top-grt-3). Soft blockages over the channels and
+# the margins keep global placement in the strip east of node 7. Detailed
+# placement and repair ignore them, so the trunk's buffers, the node reset
+# copies, the scan hops and the row-end cells stand there as before; a hard
+# blockage stopped detailed placement on the row-end cells.
 set placed [lsort -integer -index 0 $nodes]
+set core   [$block getCoreArea]
+set first  [[lindex $placed 0 1] getBBox]
+set last   [[lindex $placed 7 1] getBBox]
+set boxes  {}
 for {set index 0} {$index < 7} {incr index} {
   set west [[lindex $placed $index 1] getBBox]
   set east [[lindex $placed [expr {$index + 1}] 1] getBBox]
-  set box  [list [ord::dbu_to_microns [$west xMax]] [ord::dbu_to_microns [$west yMin]] \
-                 [ord::dbu_to_microns [$east xMin]] [ord::dbu_to_microns [$west yMax]]]
-  create_blockage -region $box -soft
+  lappend boxes [list [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
 }
-puts "macros.tcl: soft placement blockages over 7 channels"
+lappend boxes [list [$core xMin] [$core yMin] [$last xMax] [$first yMin]]
+lappend boxes [list [$core xMin] [$first yMax] [$last xMax] [$core yMax]]
+lappend boxes [list [$core xMin] [$first yMin] [$first xMin] [$first yMax]]
+foreach box $boxes {
+  create_blockage -region [lmap value $box {ord::dbu_to_microns $value}] -soft
+}
+puts "macros.tcl: soft placement blockages over 7 channels and 3 margins"

@@ -23,8 +23,10 @@ proc put {inst x y} {
 # Placement buffers off the reset nets
 # =============================================================================
 # Timing-driven placement buffers the reset nets where their cells first
-# lay, and those buffers would stay as detours once the cells move.
-proc buffers_below {net} {
+# lay, and those buffers would stay as detours once the cells move. Below a
+# node reset copy the search passes its inverter, since the buffers between
+# the inverter and the node pin are detours too (run top-place-16).
+proc buffers_below {net {through_inverters 0}} {
   set found {}
   set nets [list $net]
   while {[llength $nets] > 0} {
@@ -32,8 +34,13 @@ proc buffers_below {net} {
     set nets [lrange $nets 1 end]
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} continue
+      set inst   [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$through_inverters && [string match INV* $master]} {
+        lappend nets [[$inst findITerm Y] getNet]
+        continue
+      }
+      if {![string match BUF* $master]} continue
       lappend found [$inst getName]
       lappend nets [[$inst findITerm Y] getNet]
     }
@@ -51,7 +58,7 @@ for {set node 0} {$node < 8} {incr node} {
   if {$copy eq "NULL"} {
     error "reset_places: reset copy of node $node not found"
   }
-  lappend reset_buffers {*}[buffers_below [[$copy findITerm QN] getNet]]
+  lappend reset_buffers {*}[buffers_below [[$copy findITerm QN] getNet] 1]
 }
 if {[llength $reset_buffers] > 0} {
   estimate_parasitics -placement
