@@ -120,7 +120,7 @@ margin under node 7, where the node leaves the wires no way out but along
 the margin, and global routing stopped (run top-grt-3). Detailed placement
 and repair ignore a soft blockage, so the trunk's buffers, the node reset
 copies and their inverters, the scan hops and the row-end cells are placed
-there by script or by repair. In run top-place-16 no top cell stands in a
+there by script or by repair. In run top-place-17 no top cell stands in a
 channel, and the placed worst path reads -3.9 ps on the estimates.
 
 The outline goal of
