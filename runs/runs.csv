@@ -126,3 +126,9 @@ top-signoff-8,085fc0b,svd_top,signoff,3.1,0.0,11.7,4,0,219417,41299,record run o
 top-place-13,085fc0b,svd_top,3_place,n/a,n/a,n/a,n/a,n/a,219417,n/a,trial (uncommitted) with hard placement blockages over the seven channels: global placement kept channel 6 to 7 empty; detailed placement stopped on the channels' row-end cells (DPL-0033)
 top-place-14,085fc0b,svd_top,3_place,-6.0,-35.9,n/a,n/a,n/a,219417,n/a,trial (uncommitted) with the false path from rst_n into register data pins set again after the scan swap: 3431 cells still in channel 6 to 7 at global placement (3434 in the build); placed worst path -6.0 ps on the estimates against -152.9 ps on a reset path in the build
 top-grt-2,66befe2,svd_top,5_1_grt,-81.1,n/a,n/a,n/a,n/a,219417,n/a,global routing rerun started by make negative after the trunk check changed; repair chased rst_n to the output clock gate's enable at -81.1 ps; stopped
+node-late-signoff-8,f6b677c,svd_node_eco,signoff,20.3,0.0,6.7,0,0,20273,36981,record run on node-late-7 with the directed case ym_clamp in the writeback run: SIGNOFF PASS with 29 checks; mutants 30 of 30 and 18 of 20; coverage 100% and 100%; 37.2 s of bench simulation with the top's routing beside it
+top-place-15,f2deed7,svd_top,3_place,-47.3,-133.4,n/a,n/a,n/a,219417,n/a,soft blockages over the seven channels and the reset false paths set again after the scan swap: no top cell in a channel; 27221 data pins and 55 clock gate enables excepted; three product_imag bits of the multiply-accumulate worst
+top-grt-3,f2deed7,svd_top,5_1_grt,n/a,n/a,n/a,n/a,n/a,219417,n/a,on top-place-15: -20.1 ps after the tree; global routing stopped (GRT-0228) on an edge of the south margin under node 7; where placement had put 157 AHB-Lite register cells and the hclk tree's root
+top-place-16,12ac445,svd_top,3_place,-193.2,-452.3,n/a,n/a,n/a,219417,n/a,margins closed as well (uncommitted then): the inverters behind the reset copies of nodes 2 and 3 stayed in the strip and repair strung 10 buffers to each; stopped
+top-place-17,12ac445,svd_top,3_place,-3.9,-19.5,n/a,n/a,n/a,219417,n/a,reset inverters placed with their copies: no top cell in a channel or margin but the scripted ones
+top-grt-4,12ac445,svd_top,5_1_grt,-2.7,-2.7,n/a,0,n/a,219417,n/a,on top-place-17: +4.1 ps after the tree; global routes with no overflow; trunk guides on M6 and M7 but for pin access; node clock pins 276.1 to 278.4 ps (spread 2.3 ps); top registers 431.1 to 505.9 ps

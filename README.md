@@ -24,7 +24,7 @@ summed-result buffer at the south end and the logic between them.
 
 **Release 1.0.2 is not signed off.** Its node passes sign-off in record
 runs, frozen and after the late change (runs node-signoff-9 and
-node-late-signoff-7). Its top fails the sign-off's clock slew check at TT on
+node-late-signoff-8). Its top fails the sign-off's clock slew check at TT on
 three register clock pins of the reciprocal square root (136.6 ps against
 60 ps), its electrical check on two pins over the 320 ps slew limit at
 SS on one scan net (430.3 ps), and its routing check on four spacing
@@ -80,7 +80,7 @@ is left outside the build.
 | Configuration | Record run on the layouts above |
 |---|---|
 | `signoff/svd_node.toml` | SIGNOFF PASS, 28 checks (run node-signoff-9) |
-| `signoff/svd_node_eco.toml` | SIGNOFF PASS, 29 checks (run node-late-signoff-7) |
+| `signoff/svd_node_eco.toml` | SIGNOFF PASS, 29 checks (run node-late-signoff-8) |
 | `signoff/svd_top.toml` | SIGNOFF FAIL, 26 checks passed; routing, clocks and electrical failed (run top-signoff-8) |
 | `signoff/svd_top_eco.toml` | not run on release 1.0.2: the late change leaves the top's tree and trunk as they fail in `svd_top` |
 
@@ -102,30 +102,30 @@ touch the SRAMs rest on their typical-only views and are estimates.
 Each figure names the run that gave it. Runs are listed in `runs/runs.csv`
 and described in `runs/*.rst`. The figures are of release 1.0.2: those of
 sign-off from the record runs node-signoff-9 (`svd_node`),
-node-late-signoff-7 (`svd_node_eco`) and top-signoff-8 (`svd_top`, which
+node-late-signoff-8 (`svd_node_eco`) and top-signoff-8 (`svd_top`, which
 failed), whose figures are the rows of `runs/signoff.csv` (the rows of
 `svd_top_eco` are still those of release 1.0.1), and the rest from the own checks on the same layouts,
 run checks-vt-3 (frozen) and run checks-late-1 (after the late change).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Testbench runs on RTL | all pass | 12 runs each, every bench item passes: 16 of 16 (top), 15 of 15 (node in place), 15 of 15 (node after the ECO); the top after the ECO not run | runs top-signoff-8, node-signoff-9, node-late-signoff-7 |
+| Testbench runs on RTL | all pass | 12 runs each, every bench item passes: 16 of 16 (top), 15 of 15 (node in place), 15 of 15 (node after the ECO); the top after the ECO not run | runs top-signoff-8, node-signoff-9, node-late-signoff-8 |
 | Mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 | run top-signoff-8 |
-| Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (the same after the ECO) | runs node-signoff-9, node-late-signoff-7 |
+| Mutants caught, node | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 (30 of 30, 18 of 20 after the ECO) | runs node-signoff-9, node-late-signoff-8 |
 | Line and branch coverage, top | 90%, 90% | 99.68%, 99.66% | run top-signoff-8 |
-| Line and branch coverage, node | 90%, 90% | 100%, 100% (the same after the ECO) | runs node-signoff-9, node-late-signoff-7 |
+| Line and branch coverage, node | 90%, 90% | 100%, 100% (the same after the ECO) | runs node-signoff-9, node-late-signoff-8 |
 | Lane cycles per group-iteration | at most 384 | 384 (one lane) | bench `test=workload`, record runs |
 | Round trip, one group in flight | at most 600 (one lane) | 568 cycles | bench `test=round_trip`, record runs |
-| Write-back drift after the ECO | truncation bias gone | 9 LSB, against 90 LSB with truncation | `FIGURE writeback_drift_lsb`, run node-late-signoff-7 |
-| Node setup WNS at SS, routed, extracted | 0 | +20.6 ps (+20.3 ps after the ECO) | runs node-signoff-9, node-late-signoff-7 |
-| Node hold WNS, routed, extracted | 0 | +6.6 ps at FF, +13.7 ps at TT, +25.4 ps at SS (+6.7 ps at FF after the ECO) | runs node-signoff-9, node-late-signoff-7 |
-| Node slew, clock slew at TT | 0.32 ns, 60 ps | no pin over; 41.8 ps | runs node-signoff-9, node-late-signoff-7 |
-| Node port skew | 44.45 ps | 17.2 ps (16.5 ps after the ECO) | runs node-signoff-9, node-late-signoff-7 |
-| Node routing, DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass; IR drop 0.38% against 0.5% | runs node-signoff-9, node-late-signoff-7 |
-| Node power at the workload, TT | estimate | 52.5 mW, of which 38.1 mW is SRAM power: the SRAM views' own figures plus the 2.0 mW per SRAM and 1.0 mW for the register file that sign-off adds; logic and clock tree 14.3 mW | runs node-signoff-9, node-late-signoff-7 |
-| Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | runs node-signoff-9, node-late-signoff-7 |
+| Write-back drift after the ECO | truncation bias gone | 9 LSB, against 90 LSB with truncation | `FIGURE writeback_drift_lsb`, run node-late-signoff-8 |
+| Node setup WNS at SS, routed, extracted | 0 | +20.6 ps (+20.3 ps after the ECO) | runs node-signoff-9, node-late-signoff-8 |
+| Node hold WNS, routed, extracted | 0 | +6.6 ps at FF, +13.7 ps at TT, +25.4 ps at SS (+6.7 ps at FF after the ECO) | runs node-signoff-9, node-late-signoff-8 |
+| Node slew, clock slew at TT | 0.32 ns, 60 ps | no pin over; 41.8 ps | runs node-signoff-9, node-late-signoff-8 |
+| Node port skew | 44.45 ps | 17.2 ps (16.5 ps after the ECO) | runs node-signoff-9, node-late-signoff-8 |
+| Node routing, DRC, LVS, IR drop, equivalence, gate-level simulation | pass | all pass; IR drop 0.38% against 0.5% | runs node-signoff-9, node-late-signoff-8 |
+| Node power at the workload, TT | estimate | 52.5 mW, of which 38.1 mW is SRAM power: the SRAM views' own figures plus the 2.0 mW per SRAM and 1.0 mW for the register file that sign-off adds; logic and clock tree 14.3 mW | runs node-signoff-9, node-late-signoff-8 |
+| Node die area | at most 20,300 um2 | 20,273 um2 (65.178 x 311.040 um) | runs node-signoff-9, node-late-signoff-8 |
 | Node utilization | 53% within half a point | 53.01% (frozen) | `make layout-figures`, run checks-vt-3 |
-| Late ECO on the frozen node | outline and pins kept | 997 cells added, 738 removed, none resized or moved; outline, pins, ports and clock tree unchanged | `frozen` check, run node-late-signoff-7 |
+| Late ECO on the frozen node | outline and pins kept | 997 cells added, 738 removed, none resized or moved; outline, pins, ports and clock tree unchanged | `frozen` check, run node-late-signoff-8 |
 | Top setup WNS at SS, routed, extracted | 0 | +3.1 ps; after the ECO not signed off (+6.7 ps in the flow's report of run top-late-2) | run top-signoff-8 |
 | Top hold WNS, routed, extracted | 0 | +11.7 ps at FF, +21.7 ps at TT, +34.0 ps at SS | run top-signoff-8 |
 | Top clocks: port skew, clock slew at TT | 44.45 ps, 60 ps | 15.9 ps; **not met**: 136.6 ps at `u_ortho/u_rsqrt/lookup_normalized[6]`, 3 pins over | run top-signoff-8 |
@@ -133,7 +133,7 @@ run checks-vt-3 (frozen) and run checks-late-1 (after the late change).
 | Top static IR drop at the bumps | 2.5% | 2.49% (VSS; VDD 2.34%) | run top-signoff-8 |
 | Top power at the workload, TT | estimate | 431.4 mW, each node at its signed-off figure, which sign-off adds as the blocks' figure (419.7 mW), and 11.7 mW of the top's own logic and clock tree | run top-signoff-8 |
 | Top die area | at most 220,000 um2 | 219,417 um2 (671 x 327 um, 2.05) | run top-signoff-8, `make check-floorplan-top` |
-| Node cells | planned 25,000 | 36,811 after flow synthesis, 36,981 after the ECO | runs node-signoff-9, node-late-signoff-7 |
+| Node cells | planned 25,000 | 36,811 after flow synthesis, 36,981 after the ECO | runs node-signoff-9, node-late-signoff-8 |
 | Top cells (own logic) | at most 51,000 | 41,299 after flow synthesis | run top-signoff-8 |
 | Insertion delay from the corner pin to every flop and SRAM clock pin | at most 595 ps | 553.3 ps at SS, 381.5 ps at FF (553.2 and 381.5 ps after the ECO) | `make flat-timing`, `make flat-timing-late` |
 | Skew across every sink of the core clock in both levels | at most 100 ps | 89.7 ps at SS (463.5 to 553.3 ps over 56,430 sinks), 69.7 ps at FF (89.6 and 69.7 ps after the ECO); the fabric clock's sinks enter from their own pin and are left out | `make flat-timing`, `make flat-timing-late` |
@@ -261,12 +261,13 @@ These items stay open in `signoff/pending`:
   and the node's 2 (a sum bit above the largest write-back shift), 100 (a
   valid stage whose stale value lasts one cycle inside reset) and 106
   (channel reads that reload unchanged rows). After the late change the
-  node's 6, the clamp of Ym's Q part, survives as well: the case ym_limit
-  reaches the limit before the change, but with the rounded write-back its
-  basis no longer wraps, and no case of the benches after the change
-  reaches the clamp. A case for it is still to be written. (Record runs
-  top-signoff-8: 27 of 30 and 18 of 20; node-signoff-9 and
-  node-late-signoff-7: 29 of 30 and 18 of 20.)
+  node's 6, the clamp of Ym's Q part, survived until the directed case
+  ym_clamp of the late-change bench reached the clamp (its basis column
+  saturates to -1-1j, since with the rounded write-back it no longer
+  wraps). Record runs: top-signoff-8 27 of 30 and 18 of 20, node-signoff-9
+  29 of 30 and 18 of 20, node-late-signoff-8 30 of 30 and 18 of 20. The
+  top's bench after the late change reads the case too; svd_top_eco has
+  not run with it.
 - The clock trunk of release 1.0.2 leaves M6 and M7 in five segments
   beyond the own check's jogs of 1.14 um and pin access wholly within
   5.70 um: 1.92 and 7.41 um on M4 and 39.37 and 3.26 um on M5 of
