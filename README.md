@@ -39,6 +39,14 @@ clocks it, and signal wires beside the trunk's climb in that channel
 was not found. Release 1.0.1 (commit c69fa61) stays signed off for
 its own RTL.
 
+The top is being laid out again. Soft placement blockages now keep its
+logic out of the channels and margins, and the flow sets the reset
+exceptions again after the scan swap (`runs/top-place-17.rst`). The new
+layout is routed with no violation (run top-route-10, setup -6.2 ps and
+hold -17.8 ps in the flow's report before its ECO), and its trunk passes
+the own wire check by hand. Its ECO, both top sign-offs and flat timing
+have not yet run, so the figures below are still those of run top-vt-3.
+
 Release 1.0.2 repairs three faults of release 1.0.1, which change the RTL of
 both levels and the top's flow constraints:
 
