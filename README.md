@@ -282,8 +282,9 @@ These items stay open in `signoff/pending`:
   `clock_column_out` in the strip, and 1.20 um on M4 of
   `clock_trunk_20_out` in the south margin (`scripts/trunk_wires.py` on
   the layout of run top-vt-3). `make flat-timing` and
-  `make flat-timing-late` fail on it. None of the nets has been routed
-  again.
+  `make flat-timing-late` fail on it. The top's new layout passes the
+  check on its routed DEF, run by hand (run top-route-10, commit
+  12ac445), but flat timing has not run on it, since its ECO is not made.
 - The top's clock slew at TT is over 60 ps on three register clock pins,
   worst 136.6 ps at `u_ortho/u_rsqrt/lookup_normalized[6]`, which the
   placement put in the channel west of node 7, 69 um from the leaf buffer
@@ -291,7 +292,16 @@ These items stay open in `signoff/pending`:
   M6 and M7 between the trunk net `clock_trunk_24_out` and a signal net in
   that channel (run top-signoff-8). Two pins of a scan net whose buffer
   stands in that channel are over the 320 ps slew limit at SS, worst
-  430.3 ps at the SI pin of `u_ortho/u_cmac/partial_low[0][14]`.
+  430.3 ps at the SI pin of `u_ortho/u_cmac/partial_low[0][14]`. The
+  new placement keeps the top's logic out of the channels (run
+  top-place-17) and is routed (run top-route-10), but is not yet signed
+  off.
+- The top's ECO on the new layout (run top-eco-6, commit d8b9f2e) stopped
+  in detailed routing at 159 violations with DRT-1231 on the SE pin of
+  `u_ortho/u_echo/z_data[39]`. The ECO script wrote the cell out for the
+  stage's second run, but `make top-vt` ended the stage without starting
+  it, so `make` does not yet rebuild the top past routing. The cause is
+  not found.
 - The sign-off of the top after the late change (`svd_top_eco`) has not
   run on release 1.0.2: run top-late-2 keeps the tree and trunk wires that
   fail in run top-signoff-8, and the top is to be laid out again first.
@@ -307,7 +317,8 @@ Known weaknesses, none of them a miss of the specification:
   worst at +3.1 ps at SS in flat timing. The top's placement of release
   1.0.2 put 3,738 of the orthonormalizer's cells into the channel west of
   node 7 and about 100 ps of wire between the reciprocal square root and
-  the root words; a new placement was not tried (`runs/top-vt-3.rst`).
+  the root words (`runs/top-vt-3.rst`). The new placement reads -6.2 ps
+  before its ECO (run top-route-10); its final figures are not yet made.
 - The top's registers arrive from 1.6 ps before the nodes' first sinks to
   14.7 ps after their last at SS, outside the floorplan's allocation of
   the nodes' window (2.9 and 14.0 ps after the late change); the skew across both
