@@ -133,3 +133,4 @@ top-place-16,12ac445,svd_top,3_place,-193.2,-452.3,n/a,n/a,n/a,219417,n/a,margin
 top-place-17,12ac445,svd_top,3_place,-3.9,-19.5,n/a,n/a,n/a,219417,n/a,reset inverters placed with their copies: no top cell in a channel or margin but the scripted ones
 top-grt-4,12ac445,svd_top,5_1_grt,-2.7,-2.7,n/a,0,n/a,219417,n/a,on top-place-17: +4.1 ps after the tree; global routes with no overflow; trunk guides on M6 and M7 but for pin access; node clock pins 276.1 to 278.4 ps (spread 2.3 ps); top registers 431.1 to 505.9 ps
 top-route-10,12ac445,svd_top,6_final,-6.2,-6.2,-17.8,0,0,219417,72467,detailed routing of top-grt-4: 0 violations after 5 passes; flow final report before the ECO: setup -6.2 ps at SS on u_ortho/u_cmac/partial_low[1][25]; 115 hold endpoints below zero; scripts/trunk_wires.py on its DEF by hand: pass (M2 to M5 2.8; 9.2; 15.7; 12.3 um of pin access and jogs)
+top-eco-6,12ac445,svd_top,5_eco,n/a,n/a,n/a,n/a,159,219417,n/a,ECO of top-route-10 started by make top-vt: hold to +15.0 ps and setup -16.6 ps on estimates; 6757 nets to reroute; detailed routing 2960 then 159 violations and stopped with DRT-1231 on the SE pin of u_ortho/u_echo/z_data[39]; the stage's second run did not start; no figure recorded

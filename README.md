@@ -296,7 +296,7 @@ These items stay open in `signoff/pending`:
   new placement keeps the top's logic out of the channels (run
   top-place-17) and is routed (run top-route-10), but is not yet signed
   off.
-- The top's ECO on the new layout (run top-eco-6, commit d8b9f2e) stopped
+- The top's ECO on the new layout (run top-eco-6, commit 12ac445) stopped
   in detailed routing at 159 violations with DRT-1231 on the SE pin of
   `u_ortho/u_echo/z_data[39]`. The ECO script wrote the cell out for the
   stage's second run, but `make top-vt` ended the stage without starting
