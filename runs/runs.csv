@@ -19,7 +19,7 @@ top-place-5,2cd845a,svd_top,3_place,-1633.4,-1047459,14.7,n/a,n/a,282752,n/a,res
 top-cts-2,2cd845a,svd_top,4_cts,-1074.7,n/a,n/a,n/a,n/a,282752,n/a,stopped in repair; own paths of the spread placement; registers balanced to about 800 ps
 top-place-7,a76ddee,svd_top,3_place,-751.8,-25614,16.9,n/a,n/a,282752,n/a,reset cells moved by script; worst from the reset synchronizer's long output net before repair
 top-cts-3,a76ddee,svd_top,4_cts,-954.0,n/a,n/a,n/a,n/a,282752,n/a,stopped in repair; node 0 reset pin at the end of a buffered scan hop
-node-signoff-1,24327ad,svd_node,signoff,-7.4,-24.8,-1.2,0,3,20963,36835,full sign-off of node-route-1: FAIL on structure (test_mode now allowed), slew (75 pins) and record; DRC LVS IR power equivalence gatesim pass; 53.6 mW
+node-signoff-1,24327ad,svd_node,signoff,-7.4,-24.8,-1.2,0,3,20963,36835,"full sign-off of node-route-1: FAIL on structure (test_mode now allowed), slew (75 pins) and record; DRC LVS IR power equivalence gatesim pass; 53.6 mW"
 node-signoff-2,c8459c8,svd_node,signoff,-7.4,-24.8,-1.2,0,3,20963,36835,same database with --record; SIGNOFF OPEN: 24 checks pass; routing slack and electrical open
 top-place-8,7db9f67,svd_top,3_place,-752.9,-25714,16.9,n/a,n/a,282752,n/a,scan hop buffer beside each reset copy; worst still the reset synchronizer's output net before repair
 node-eco-1,4912e75,svd_node,6_final,-2.1,-2.1,3.8,0,3,20963,n/a,ECO on the routed node of node-route-1: 1 slew buffer; 1 VT swap; 136 hold buffers; 283 nets rerouted in 1 h 59 min on 4 threads; flow's final report
@@ -37,21 +37,21 @@ top-route-3,2354a99,svd_top,5_1_grt,-46.4,-401.5,8.0,0,n/a,282752,n/a,trial: glo
 top-signoff-1,08ce0d4,svd_top,signoff,-203.6,-4157.0,0.8,0,0,282752,39980,full sign-off of top-route-2: SIGNOFF FAIL; 21 pass; structure and crossings fixed in the configuration (3af4f61); IR 7.8%/9.5% at the bumps; power 441.1 mW
 node-route-2,326e393,svd_node,6_final,-23.3,-78.5,-23.0,0,0,10298,n/a,node rebuilt from synthesis: SRAMs 0.096 um apart; own tree of four cells with six taps and 0.12 um root and tap nets; 0 markers after 7 passes in 32 min; hold as the ECO reads it
 node-eco-3,7349316,svd_node,6_final,-11.9,-40.8,7.2,0,0,10343,n/a,ECO of node-route-2: 68 tie cells; 292 HB1xp67 at hold endpoints left by repair; setup repaired to 20 ps on estimates; -18.6 ps with a 0 ps margin (commit 5e651af)
-top-cts-8,f902e77,svd_top,4_cts,-97.9,n/a,8.0,n/a,n/a,n/a,n/a,top on the views of node-eco-3 with the denser grid, slew repair, shared padding chain and 20 ps margin; target 523 ps; operand gate 80 ps late; -83.1 ps at detailed placement; not routed
+top-cts-8,f902e77,svd_top,4_cts,-97.9,n/a,8.0,n/a,n/a,n/a,n/a,"top on the views of node-eco-3 with the denser grid, slew repair, shared padding chain and 20 ps margin; target 523 ps; operand gate 80 ps late; -83.1 ps at detailed placement; not routed"
 node-signoff-4,e1d8881,svd_node,signoff,-11.9,-27.6,1.7,0,n/a,5748,n/a,full sign-off of node-eco-3: SIGNOFF FAIL; 21 pass; open and 9 markers on NDR tap nets; clock slew 86.7 ps at TT; power 52.5 mW
 node-cts-6,39f2cb9,svd_node,4_cts,n/a,n/a,n/a,n/a,n/a,n/a,n/a,trial on estimates: 12 taps behind 3 branches; sinks 223.8 to 272.2 ps (spread 48.4 against 60.7); gate clock-pin slew 62.2 ps against 117.9; not routed
-node-route-3,39f2cb9,svd_node,6_final,-13.9,-94.0,-12.4,0,0,10256,n/a,twelve taps behind three branches, 0.12 um rule on the root net only; taps within 18.6 ps (44.3 before); 269 register clock pins over 60 ps at SS; flow final report; no ECO yet
+node-route-3,39f2cb9,svd_node,6_final,-13.9,-94.0,-12.4,0,0,10256,n/a,"twelve taps behind three branches, 0.12 um rule on the root net only; taps within 18.6 ps (44.3 before); 269 register clock pins over 60 ps at SS; flow final report; no ECO yet"
 node-route-4,b9809db,svd_node,6_final,-5.6,-5.6,n/a,0,0,n/a,n/a,leaves of 24 registers on BUFx12f; 0 markers after routing and after the ECO; -22.8 ps before the ECO; flow final report
-node-signoff-5,5f5f89b,svd_node,signoff,-6.6,-6.6,6.2,0,0,5722,n/a,full sign-off of node-route-4 with --record: SIGNOFF FAIL on one input's setup (-6.6 ps at SS); routing, LVS, parasitics and clocks (38.2 ps at TT) pass; power 52.7 mW
+node-signoff-5,5f5f89b,svd_node,signoff,-6.6,-6.6,6.2,0,0,5722,n/a,"full sign-off of node-route-4 with --record: SIGNOFF FAIL on one input's setup (-6.6 ps at SS); routing, LVS, parasitics and clocks (38.2 ps at TT) pass; power 52.7 mW"
 node-eco-4,97df9b1,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO of node-route-4 with 3 delay cells made smaller on setup endpoints; 242 HB1xp67; 981 nets rerouted; 0 markers; flow final report
 node-signoff-6,28fc4a2,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,full sign-off of node-eco-4 with --record: SIGNOFF PASS; 27 checks pass; clock slew 38.2 ps at TT; power 52.7 mW
-top-route-4,5f5f89b,svd_top,5_1_grt,3.2,n/a,8.0,0,14839,n/a,n/a,trunk and column tree on the views of node-route-4; registers 459.6 to 560.0 ps on estimates; 132 hold buffers at global routing; detailed routing stopped after its first pass (14,839 markers)
+top-route-4,5f5f89b,svd_top,5_1_grt,3.2,n/a,8.0,0,14839,n/a,n/a,"trunk and column tree on the views of node-route-4; registers 459.6 to 560.0 ps on estimates; 132 hold buffers at global routing; detailed routing stopped after its first pass (14,839 markers)"
 top-route-5,762aac0,svd_top,5_1_grt,3.2,n/a,8.0,0,n/a,n/a,n/a,top on the views of node-eco-4 (signed off); figures equal to top-route-4 up to global routing; detailed routing stopped at its start
 signoff-clean-1,23283df,both,make signoff,n/a,n/a,n/a,n/a,n/a,n/a,n/a,make signoff in a fresh clone: the node's databases equal those of the signed-off build through its final layout; the ECO stopped with a segmentation fault in its delay-cell step; the rest not made
-node-eco-5,341f935,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,ECO stage with its setup endpoints named first, on the routed node of node-route-4: the same database and views as node-eco-4 and the same GDS but for its dates
+node-eco-5,341f935,svd_node,6_final,19.0,0.0,n/a,0,0,n/a,n/a,"ECO stage with its setup endpoints named first, on the routed node of node-route-4: the same database and views as node-eco-4 and the same GDS but for its dates"
 top-route-6,23283df,svd_top,5_2_route,3.2,n/a,8.0,0,24,n/a,n/a,make top-route on the signed-off node's views; global routing as in top-route-5; detailed routing stalled at 24 Rect Only markers on the clock trunk's wide wires after nine passes and was stopped
 top-route-7,d555284,svd_top,6_final,22.8,0.0,n/a,0,3,175554,n/a,detailed routing of top-route-6's global routing with the trunk's wide rule off M1 to M3 (commit 872b536): 3 Rect Only markers on clock_trunk_36 after the cap of 12 passes; trunk nets renamed before extraction; flow final report at SS
-top-signoff-2,d555284,svd_top,signoff,-102.8,-131.0,-28.9,n/a,n/a,n/a,n/a,--only timing,levels on top-route-7: setup misses on 5 scan inputs (SS func); hold on one scan hop of the reset copies (FF); clocks (port skew 39.5 ps; slew 59.9 ps at TT); electrical and levels pass; flat timing at SS: insertion 648.8 ps; skew 132.2 ps
+top-signoff-2,d555284,svd_top,signoff,-102.8,-131.0,-28.9,n/a,n/a,n/a,n/a,"--only timing,levels on top-route-7: setup misses on 5 scan inputs (SS func); hold on one scan hop of the reset copies (FF); clocks (port skew 39.5 ps; slew 59.9 ps at TT); electrical and levels pass; flat timing at SS: insertion 648.8 ps; skew 132.2 ps"
 signoff-clean-2,341f935,svd_node,signoff,18.0,0.0,6.2,0,0,5722,n/a,make signoff in a fresh clone: the node rebuilt bit for bit and SIGNOFF PASS with 28 checks; the top's stages stopped unfinished
 top-signoff-3,16ddd37,svd_top,signoff,-102.8,n/a,-28.9,n/a,n/a,n/a,n/a,full sign-off of top-route-7 stopped in DRC (37 of 578 windows) to free memory for the top's ECO; 23 checks pass; LVS passes; IR drop 1.75% (VDD) and 2.21% (VSS); slack open as in top-signoff-2
 top-eco-1,1abcb69,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,n/a,n/a,top ECO killed by the kernel for memory in its detailed routing (26 GB) while top-signoff-3 held 17 GB
