@@ -137,12 +137,22 @@ $(eval $(call stage,top,final,route,,$(TOP_FLOW)/final_rc.tcl $(WORK_HOME)/resul
 # margin of 15 ps. The top's routing markers are not passed on: they name the
 # trunk's nets as they were before the final stage renamed them, and they lie
 # on its wide wires, which the ECO leaves as routed.
-TOP_ECO_DIR = $(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)
+#
+# In place of markers, the ECO reads the list of nets on pins with a bar on
+# the lowest routing layer that pin_bar_nets.tcl writes, and routes those
+# nets again (see there why).
+# A run that still stops on a pin without an access point names its cell for
+# the next one; the stage makes three runs at most.
+TOP_ECO_DIR  = $(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)
+TOP_BAR_NETS = $(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)_eco/pin_bar_nets.txt
 TOP_ECO_ARGS = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-               ECO_SOURCE_DIR=$(TOP_ECO_DIR) ECO_DRC_REPORT= HOLD_SLACK_MARGIN=15
-TOP_ECO_RUN  = $(TOP_ECO_ARGS) ECO_FIRST_RUN=1 || $(call ORFS,top) $(TOP_ECO_ARGS) && \
+               ECO_SOURCE_DIR=$(TOP_ECO_DIR) ECO_DRC_REPORT=$(TOP_BAR_NETS) HOLD_SLACK_MARGIN=15
+TOP_ECO_RUN  = FLOW_VARIANT=$(FLOW_VARIANT)_eco run RUN_SCRIPT=$(TOP_FLOW)/pin_bar_nets.tcl \
+               RUN_LOG_NAME_STEM=5_eco_pin_bar_nets ECO_SOURCE_DIR=$(TOP_ECO_DIR) && \
+               { $(call ORFS,top) $(TOP_ECO_ARGS) ECO_FIRST_RUN=1 || $(call ORFS,top) $(TOP_ECO_ARGS) || \
+                 $(call ORFS,top) $(TOP_ECO_ARGS); } && \
                $(call ORFS,top) FLOW_VARIANT=$(FLOW_VARIANT)_eco do-6_report do-gds
-$(eval $(call stage,top,eco,final,,$(COMMON_FLOW)/eco.tcl,$(TOP_ECO_RUN)))
+$(eval $(call stage,top,eco,final,,$(COMMON_FLOW)/eco.tcl $(TOP_FLOW)/pin_bar_nets.tcl,$(TOP_ECO_RUN)))
 
 # Threshold swaps on the setup misses that the ECO leaves, with no wire
 # changed, and the merged GDS written again. The ECO repairs hold with no
