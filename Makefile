@@ -60,7 +60,7 @@ bench-node:
 # -----------------------------------------------------------------------------
 include flow/flow.mk
 include eco/eco.mk eco/bench.mk
-include eco/late.mk
+include eco/late.mk eco/top_late.mk
 
 NODE_RESULTS    = build/flow/results/asap7/svd_node/base
 TOP_RESULTS     = build/flow/results/asap7/svd_top/base

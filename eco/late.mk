@@ -57,27 +57,3 @@ $(eval $(call stage,node,late-abstract,late,,$(COMMON_FLOW)/write_view.tcl,$(LAT
 # The patched abstract keeps the frozen outline, pins and obstructions
 node-late-abstract-check: node-abstract node-late-abstract
 	$(PYTHON) scripts/check_abstract.py $(NODE_VIEW)/svd_node.lef $(LATE_RESULTS)/svd_node.lef
-
-# =============================================================================
-# Top reassembled on the patched node
-# =============================================================================
-# The patched node keeps the frozen abstract, so the top's layout stands.
-# The top's ECO script times the frozen top's final layout against the
-# patched node's views and repairs any boundary path that they move, and the
-# GDS is merged again with the patched node's.
-TOP_LATE_NODE   = NODE_VIEWS=$(LATE_RESULTS) NODE_GDS=$(LATE_RESULTS)/6_final.gds
-TOP_LATE_INPUTS = $(COMMON_FLOW)/eco.tcl $(STAMPS)/node-late-abstract.hash
-TOP_LATE_ARGS   = FLOW_VARIANT=$(LATE_VARIANT) $(TOP_LATE_NODE) run RUN_SCRIPT=$(COMMON_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_eco \
-                  ECO_SOURCE_DIR=$(WORK_HOME)/results/asap7/svd_top/$(FLOW_VARIANT)_vt ECO_DRC_REPORT= HOLD_SLACK_MARGIN=15
-TOP_LATE_RUN    = $(TOP_LATE_ARGS) ECO_FIRST_RUN=1 || $(call ORFS,top) $(TOP_LATE_ARGS) && \
-                  $(call ORFS,top) FLOW_VARIANT=$(LATE_VARIANT) $(TOP_LATE_NODE) do-6_report do-gds
-
-top-late: node-late-abstract
-$(eval $(call stage,top,late,vt,,$(TOP_LATE_INPUTS),$(TOP_LATE_RUN)))
-
-# Views of the reassembled top, one corner a session
-TOP_LATE_VIEW_RUN     = FLOW_VARIANT=$(LATE_VARIANT) $(TOP_LATE_NODE) run RUN_SCRIPT=$(COMMON_FLOW)/write_view.tcl ABSTRACT_SOURCE=6_final
-TOP_LATE_ABSTRACT_RUN = $(TOP_LATE_VIEW_RUN) CORNERS=slow RUN_LOG_NAME_STEM=write_view_slow && \
-                        $(call ORFS,top) $(TOP_LATE_VIEW_RUN) CORNERS=fast RUN_LOG_NAME_STEM=write_view_fast
-
-$(eval $(call stage,top,late-abstract,late,,$(COMMON_FLOW)/write_view.tcl,$(TOP_LATE_ABSTRACT_RUN)))
