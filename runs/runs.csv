@@ -133,4 +133,9 @@ top-place-16,12ac445,svd_top,3_place,-193.2,-452.3,n/a,n/a,n/a,219417,n/a,margin
 top-place-17,12ac445,svd_top,3_place,-3.9,-19.5,n/a,n/a,n/a,219417,n/a,reset inverters placed with their copies: no top cell in a channel or margin but the scripted ones
 top-grt-4,12ac445,svd_top,5_1_grt,-2.7,-2.7,n/a,0,n/a,219417,n/a,on top-place-17: +4.1 ps after the tree; global routes with no overflow; trunk guides on M6 and M7 but for pin access; node clock pins 276.1 to 278.4 ps (spread 2.3 ps); top registers 431.1 to 505.9 ps
 top-route-10,12ac445,svd_top,6_final,-6.2,-6.2,-17.8,0,0,219417,72467,detailed routing of top-grt-4: 0 violations after 5 passes; flow final report before the ECO: setup -6.2 ps at SS on u_ortho/u_cmac/partial_low[1][25]; 115 hold endpoints below zero; scripts/trunk_wires.py on its DEF by hand: pass (M2 to M5 2.8; 9.2; 15.7; 12.3 um of pin access and jogs)
-top-eco-6,12ac445,svd_top,5_eco,n/a,n/a,n/a,n/a,159,219417,n/a,ECO of top-route-10 started by make top-vt: hold to +15.0 ps and setup -16.6 ps on estimates; 6757 nets to reroute; detailed routing 2960 then 159 violations and stopped with DRT-1231 on the SE pin of u_ortho/u_echo/z_data[39]; the stage's second run did not start; no figure recorded
+top-eco-6,12ac445,svd_top,5_eco,n/a,n/a,n/a,n/a,159,219417,n/a,ECO of top-route-10 started by make top-vt: hold to +15.0 ps and setup -16.6 ps on estimates; 6757 nets to reroute; the first run stopped in detailed routing with DRT-1231 on the SE pin of u_basis_fifo/g_entry[14].word[20] and named its cell; the second run rerouted that cell's nets too and stopped at 159 violations with DRT-1231 on the SE pin of u_ortho/u_echo/z_data[39]; no figure recorded
+top-eco-7,701cfdc,svd_top,5_eco,n/a,n/a,n/a,n/a,6719,219417,n/a,as top-eco-6 with the 305 scan enable nets routed again (a list not committed; replaced by pin_bar_nets.tcl): 7048 nets to reroute; the first run passed the 0th pass at 6719 violations and stopped in the 1st with DRT-1231 on the SI pin of u_channel/g_entry[1].word[4]; stopped by hand in the second run; no figure recorded
+top-eco-8,b345d11,svd_top,6_final,11.5,0.0,10.4,0,0,219417,75749,ECO of top-route-10 with the 14301 nets on pins with an M2 bar routed again (pin_bar_nets.tcl): 3264 hold buffers and 2 delay cells; 18084 nets rerouted to 0 violations in 5 passes in its first run; flow final report with no slew or capacitance violation
+top-vt-4,b345d11,svd_top,6_final,11.5,0.0,10.4,n/a,0,219417,75749,threshold swaps on top-eco-8: no setup endpoint below zero; no cell swapped; no wire changed
+top-late-3,b345d11,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,219417,n/a,the top reassembled on node-late-7 from top-vt-4 with eco.tcl as it is: both runs of the stage stopped in the setup repair with RSZ-0074 on net1240 (from u_ortho/u_cmac/operand_y[1][0]) before any change; no figure recorded
+top-late-4,b345d11,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,219417,n/a,as top-late-3 with the setup repair by sizing and swaps alone (eco/top_late_eco.tcl then; uncommitted): RSZ-0074 on net1240 again; the node's late ECO ran again on the split of eco/late.mk and gave the same database (6_final.odb sha1 b11ecc2); no figure recorded

@@ -33,21 +33,21 @@ svd_node_eco,wire_length_um,255795
 svd_top,bench_iteration_cycles,384
 svd_top,bench_lanes,1
 svd_top,bench_round_trip_cycles,568
-svd_top,cell_area_um2,7571.19
+svd_top,cell_area_um2,7535.15
 svd_top,core_area_um2,217230
 svd_top,die_area_um2,219417
 svd_top,excepted_endpoints,106
 svd_top,exceptions,17
-svd_top,hold_slack_ns,0.011734
+svd_top,hold_slack_ns,0.013699
 svd_top,lane_cycles_per_iteration,384
 svd_top,max_delays_ns,12.778
 svd_top,period_ns,0.889
-svd_top,power_mw,431.422
+svd_top,power_mw,431.111
 svd_top,round_trip_against_400_cycles,368
-svd_top,setup_slack_ns,0.003072
+svd_top,setup_slack_ns,0.011479
 svd_top,synth_cells,41299
 svd_top,timed_endpoints,37827
-svd_top,wire_length_um,334062
+svd_top,wire_length_um,300336
 svd_top_eco,bench_iteration_cycles,384
 svd_top_eco,bench_lanes,1
 svd_top_eco,bench_round_trip_cycles,568

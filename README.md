@@ -210,22 +210,25 @@ missing and calls it.
 `make node-place`, `make top-place` and the later stages (`-cts`, `-route`,
 `-final`, and `top-grt` between the top's tree and its detailed routing)
 build each level. `make node-eco` and `make top-eco` patch each
-routed level in a run of its own (`flow/common/eco.tcl`). `make top-vt`
-then gives the cells on the top's remaining setup misses their SLVT twins,
-which have the same footprint, so no wire changes, and where the data
-cells are SLVT already, slows the capturing register's own clock branch
-with RVT twins or speeds the launching register's with SLVT twins
-(`flow/common/vt_swap.tcl`). `make node-abstract` and `make top-abstract`
-write each level's LEF and its Liberty views from the final layout, one
+routed level in a run of its own (`flow/common/eco.tcl`); the top's ECO
+also routes again every net on a pin with a bar on M2
+(`flow/top/pin_bar_nets.tcl`). `make top-vt` then gives the cells on
+the top's remaining setup misses their SLVT twins, which have the same
+footprint, so no wire changes, and where the data cells are SLVT already,
+slows the capturing register's own clock branch with RVT twins or speeds
+the launching register's with SLVT twins (`flow/common/vt_swap.tcl`).
+`make node-abstract` and `make top-abstract` write each level's LEF and its Liberty views from the final layout, one
 corner a session. `make node-late` applies the late change to the frozen
 node's final layout (`eco/late.mk`, `eco/late.tcl`): it synthesizes the
 patched RTL, copies the fan-in cones of the changed registers from that
 netlist into the database (`eco/late_cones.py`), places them in the
 write-back region with every other cell locked and routes the changed
 nets. `make node-late-abstract` writes that node's views. `make top-late`
-reassembles the top on the patched node: the top's ECO script times the
-frozen top's final layout against the patched node's views, repairs what
-falls under its margins and merges the patched node's GDS, and
+reassembles the top on the patched node (`eco/top_late.mk`): the top's ECO
+script times the frozen top's final layout against the patched node's
+views, repairs what falls under its margins with setup repaired by sizing
+and swaps alone (`eco/top_late_eco.tcl`) and merges the patched node's
+GDS, and
 `make top-late-abstract` writes its views. `make views` collects the
 hand-off views of both levels, frozen in `build/views/frozen` and after the
 ECO in `build/views/eco` (GDS, LEF, Liberty, netlist, SPEF, and a
@@ -296,12 +299,11 @@ These items stay open in `signoff/pending`:
   new placement keeps the top's logic out of the channels (run
   top-place-17) and is routed (run top-route-10), but is not yet signed
   off.
-- The top's ECO on the new layout (run top-eco-6, commit 12ac445) stopped
-  in detailed routing at 159 violations with DRT-1231 on the SE pin of
-  `u_ortho/u_echo/z_data[39]`. The ECO script wrote the cell out for the
-  stage's second run, but `make top-vt` ended the stage without starting
-  it, so `make` does not yet rebuild the top past routing. The cause is
-  not found.
+- The top's ECO on the new layout stopped in detailed routing with
+  DRT-1231 on pins of scan flops whose nets it kept (runs top-eco-6 and
+  top-eco-7). It now routes again every net on a pin with a bar on M2 and
+  ran through (run top-eco-8, `runs/top-eco-8.rst`); `make` has not yet
+  rebuilt the top from a fresh clone with this stage.
 - The sign-off of the top after the late change (`svd_top_eco`) has not
   run on release 1.0.2: run top-late-2 keeps the tree and trunk wires that
   fail in run top-signoff-8, and the top is to be laid out again first.
