@@ -139,3 +139,7 @@ top-eco-8,b345d11,svd_top,6_final,11.5,0.0,10.4,0,0,219417,75749,ECO of top-rout
 top-vt-4,b345d11,svd_top,6_final,11.5,0.0,10.4,n/a,0,219417,75749,threshold swaps on top-eco-8: no setup endpoint below zero; no cell swapped; no wire changed
 top-late-3,b345d11,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,219417,n/a,the top reassembled on node-late-7 from top-vt-4 with eco.tcl as it is: both runs of the stage stopped in the setup repair with RSZ-0074 on net1240 (from u_ortho/u_cmac/operand_y[1][0]) before any change; no figure recorded
 top-late-4,b345d11,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,219417,n/a,as top-late-3 with the setup repair by sizing and swaps alone (eco/top_late_eco.tcl then; uncommitted): RSZ-0074 on net1240 again; the node's late ECO ran again on the split of eco/late.mk and gave the same database (6_final.odb sha1 b11ecc2); no figure recorded
+checks-vt-4,b345d11,both,checks,11.5,0.0,0.9,n/a,n/a,n/a,n/a,"own checks on top-vt-4 and node-eco-10 (make flat-timing, the light checks, make negative NEGATIVE_SLOW=1): flat setup +11.5 ps SS, +247.1 ps FF; hold +25.4 ps SS, +0.9 ps FF (func), +3.7 ps FF (shift); insertion 545.0 ps SS, 380.1 ps FF; skew 77.0 ps SS (468.0 to 545.0 ps over 56430 sinks), 63.7 ps FF; reset to chan_ready and basis_valid 668.5 and 692.0 ps SS, 467.0 and 494.5 ps FF; trunk wires pass (M6 1589.8 um, M7 1557.7 um; M2 to M5 5.6, 9.2, 15.7, 12.3 um); node clock pins 289.7 to 291.1 ps; latency 17 and 18; node utilization 53.01%; channels 10.038 um; SLVT 19.5% node, 19.8% top; every negative case failed as expected"
+top-signoff-9,b345d11,svd_top,signoff,11.5,0.0,n/a,n/a,n/a,219417,n/a,record run on top-vt-4 with the pending rows of the old layout: every group passed but electrical; clocks and routing; which failed only on those rows (nothing fails under them); stopped
+top-signoff-10,b345d11,svd_top,signoff,11.5,0.0,13.7,n/a,n/a,219417,41299,record run on top-vt-4 after those rows went: it wrote the svd_top rows of runs/signoff.csv (setup +11.5 ps SS; hold +13.7 ps FF; 431.1 mW); it ended when the session ended and its verdict was not read
+top-late-5,3fea77b,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,219417,n/a,top-vt-4 reassembled on node-late-7 under eco/top_late_eco.tcl: setup repair skipped (no endpoint below zero); 1 hold buffer; 228 nets to reroute; the first run was killed for memory beside a sign-off run and make negative; the second was in detailed routing when the session ended; no figure recorded
