@@ -143,3 +143,8 @@ checks-vt-4,b345d11,both,checks,11.5,0.0,0.9,n/a,n/a,n/a,n/a,"own checks on top-
 top-signoff-9,b345d11,svd_top,signoff,11.5,0.0,n/a,n/a,n/a,219417,n/a,record run on top-vt-4 with the pending rows of the old layout: every group passed but electrical; clocks and routing; which failed only on those rows (nothing fails under them); stopped
 top-signoff-10,b345d11,svd_top,signoff,11.5,0.0,13.7,n/a,n/a,219417,41299,record run on top-vt-4 after those rows went: it wrote the svd_top rows of runs/signoff.csv (setup +11.5 ps SS; hold +13.7 ps FF; 431.1 mW); it ended when the session ended and its verdict was not read
 top-late-5,3fea77b,svd_top,5_eco,n/a,n/a,n/a,n/a,n/a,219417,n/a,top-vt-4 reassembled on node-late-7 under eco/top_late_eco.tcl: setup repair skipped (no endpoint below zero); 1 hold buffer; 228 nets to reroute; the first run was killed for memory beside a sign-off run and make negative; the second was in detailed routing when the session ended; no figure recorded
+signoff-clean-6,dd0701f,svd_node,signoff,20.6,0.0,6.6,n/a,0,20273,36811,"build of dd0701f from an empty build folder, the targets of make signoff in five make commands; release run: SIGNOFF PASS with 29 checks; IR 0.38%; 52.46 mW; mutants 29 of 30 and 18 of 20"
+signoff-clean-6,dd0701f,svd_node_eco,signoff,20.3,0.0,6.7,n/a,0,20273,36981,"release run on the late node of the same build: SIGNOFF PASS with 30 checks; 997 cells added; 738 removed; drift 9 LSB; bench 31.1 s; mutants 30 of 30 and 18 of 20"
+signoff-clean-6,dd0701f,svd_top,signoff,11.5,0.0,13.7,0,0,219417,41299,"release run on the top of the same build (ECO 18084 nets rerouted to 0 violations; no cell swapped): SIGNOFF PASS with 30 checks; clock slew 56.2 ps at TT; port skew 24.1 ps; IR 2.49%; 431.1 mW; DRC 0 on 449 windows; mutants 27 of 30 and 18 of 20"
+signoff-clean-6,dd0701f,svd_top_eco,signoff,11.6,0.0,14.4,0,0,219417,41299,"record run on the top reassembled on the late node (1 hold buffer; 228 nets rerouted): SIGNOFF PASS with 30 checks; 114 cells added; 241 nets rerouted; IR 2.49%; 431.3 mW"
+signoff-clean-6,dd0701f,both,checks,11.5,0.0,0.9,n/a,n/a,n/a,n/a,"flat timing frozen and after the late change: setup +11.5 and +11.6 ps SS; hold +0.9 and +3.0 ps FF; reset 668.5 and 692.0 ps SS; insertion 545.0 ps; skew 77.0 and 76.8 ps SS; trunk wires pass; every own check passed; make negative: all 39 cases failed as expected"

@@ -52,18 +52,18 @@ svd_top_eco,bench_iteration_cycles,384
 svd_top_eco,bench_lanes,1
 svd_top_eco,bench_round_trip_cycles,568
 svd_top_eco,bench_writeback_drift_lsb,9
-svd_top_eco,cell_area_um2,7281.82
+svd_top_eco,cell_area_um2,7546.78
 svd_top_eco,core_area_um2,217230
 svd_top_eco,die_area_um2,219417
 svd_top_eco,excepted_endpoints,106
 svd_top_eco,exceptions,17
-svd_top_eco,hold_slack_ns,0.012994
+svd_top_eco,hold_slack_ns,0.014369
 svd_top_eco,lane_cycles_per_iteration,384
 svd_top_eco,max_delays_ns,12.778
 svd_top_eco,period_ns,0.889
-svd_top_eco,power_mw,430.297
+svd_top_eco,power_mw,431.325
 svd_top_eco,round_trip_against_400_cycles,368
-svd_top_eco,setup_slack_ns,0.020938
-svd_top_eco,synth_cells,39980
-svd_top_eco,timed_endpoints,37427
-svd_top_eco,wire_length_um,287346
+svd_top_eco,setup_slack_ns,0.011592
+svd_top_eco,synth_cells,41299
+svd_top_eco,timed_endpoints,37827
+svd_top_eco,wire_length_um,300474
