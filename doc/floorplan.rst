@@ -36,9 +36,9 @@ and 75.7 um at the south end, so the lanes keep a middle band of about
 
 A margin of 1.08 um (4 rows, 20 sites) on every side holds the pins and the
 row end caps. The rebuilt node is held to 53% within half a point by the
-layout figures of the final layout. The late change adds its cells inside
-the frozen outline, and that node's utilization is reported as it comes:
-53.02% against 52.95% frozen (run node-late-5).
+layout figures of the final layout: 53.01% in run signoff-clean-6
+(``make layout-figures``). The late change adds its cells inside the
+frozen outline, and that node's utilization is not held to the target.
 
 2 Node placement
 ================
@@ -63,8 +63,8 @@ The basis write-back is placed in an exclusive region between the basis
 SRAMs, at the south core edge. The region spans the channel between the
 SRAMs and is as many rows tall as its cells need at a fill of 70%, so that
 about 30% of it stays free for the later change of the rounding. The
-frozen node fills its 208.5 um2 to 66.2% with tap cells, and the late
-change to 73.6% (run node-late-5).
+late change adds 997 cells and removes 738, and moves or resizes no frozen
+cell (``frozen`` check of ``svd_node_eco``, run signoff-clean-6).
 
 2.3 Pins
 --------
@@ -123,9 +123,10 @@ copies and their inverters, the scan hops and the row-end cells are placed
 there by script or by repair. In run top-place-17 no top cell stands in a
 channel, and the placed worst path reads -3.9 ps on the estimates.
 
-The outline goal of
-the specification's limits is 220,000 um2 of die, at a width to height of
-1.9 to 2.1. The sizes are given in the following table.
+The outline goal of the specification's limits is 220,000 um2 of die, at
+a width to height of 1.9 to 2.1. The sizes are given in the following
+table; the strip's fill is that of ``make check-floorplan-top`` in run
+signoff-clean-6.
 
 =========================================  =============
 Quantity                                   Value
@@ -136,7 +137,7 @@ Die height (node, margins 10.08 and 5.88)  327.000 um
 Die area                                   219,417 um2
 Width to height                            2.05
 Strip east of node 7 (to the core edge)    68.15 x 324.84 um
-Top cells over the strip                   33% (placement density 0.50)
+Top cells over the strip                   30% (placement density 0.50)
 =========================================  =============
 
 The pins of the two chains of each node stand on the south edge directly
@@ -165,10 +166,11 @@ one of the two widths under 0.2 um that both the width table of the
 technology LEF and the DRC deck allow, with the wide-metal spacing of
 0.072 um. At that width a wire has about a fifth of the minimum width's
 resistance (2.4 against 11.9 ohm/um on M6). The last span from the buffer
-beside each node into the node's clock pin on M4 is an ordinary route. On
-the layout of release 1.0.2 the detailed router left five segments of the
-trunk off M6 and M7, on M4 and M5, beyond the reach of the own check of the
-routed trunk; the README lists them as an open item.
+beside each node into the node's clock pin on M4 is an ordinary route.
+Flat timing checks the routed trunk: in run signoff-clean-6 its 28 nets
+have 1,589.8 um of wire on M6 and 1,557.7 um on M7, and 5.6, 9.2, 15.7
+and 12.3 um on M2 to M5, each a jog of at most 1.14 um or pin access
+within 5.70 um, frozen and after the late change.
 
 The specification limits the insertion delay from the corner pin to every
 flop and SRAM clock pin to 595 ps and the skew across every sink of both
@@ -178,37 +180,38 @@ SS, late-derated:
 =========================================  ===================  =====================
 Allocation                                 Planned              Measured (SS)
 =========================================  ===================  =====================
-Trunk, corner pin to each node clock pin   at most 320 ps       287.0 to 294.2 ps
-Trunk spread over the eight nodes          at most 15 ps        7.2 ps (6.1 at FF)
-Node, clock pin to its latest sink         at most 265 ps       244.3 ps
+Trunk, corner pin to each node clock pin   at most 320 ps       289.7 to 291.1 ps
+Trunk spread over the eight nodes          at most 15 ps        1.4 ps (1.0 at FF)
+Node, clock pin to its latest sink         at most 265 ps       244.2 ps
 Node sinks' span                           at most 70 ps        65.9 ps
-Top registers against the nodes' window    inside               first 1.6 ps early,
-                                                                last 14.7 ps late
+Top registers against the nodes' window    inside               first 0.1 ps late,
+                                                                last 9.7 ps late
 =========================================  ===================  =====================
 
 Together the planned figures give at most 585 ps of insertion and about
 85 ps of skew. They serve the two targets and are not targets of their
 own, so flat timing prints each beside its figure and counts only the
 targets as failures. The measured figures come from ``make flat-timing`` in
-run checks-vt-3, on the layouts of release 1.0.2; each node's clock pin is
-read as the arrival at its root buffer's input less the node's own wire
-between the two (2.92 ps at SS and 3.27 ps at FF by Elmore on the node's
-parasitics).
+run signoff-clean-6, on the frozen layouts of release 1.0.2; each node's
+clock pin is read as the arrival at its root buffer's input less the
+Elmore delay of the node's own wire between the two on the node's
+parasitics. After the late change the node's latest sink lies 244.8 ps
+after its pin and its sinks span 65.2 ps, and the top's last registers
+arrive 9.1 ps after the nodes' last (``make flat-timing-late``, same
+run).
 
 The top's column tree runs the multiply-accumulate's operand registers
 30 ps ahead of its other registers as useful skew for the 18 x 9 partial
-products. The top's registers span 463.5 to 553.3 ps at SS against the
-nodes' 465.1 to 538.5 ps: the latest are registers of the reciprocal
-square root under one pass buffer of the strip's tree, and the register
-file's root words and the reciprocal square root's partial sums hang on
-clock cells that the threshold swap stage gave their RVT or SLVT twins as
-useful skew (``runs/top-vt-3.rst``). The skew across both levels counts
-them all: 89.7 ps at SS, a margin of 10.3 ps, with 553.3 ps of insertion
-delay.
+products. The top's registers span 468.1 to 545.0 ps at SS against the
+nodes' 468.0 to 535.3 ps, so their last arrive outside the nodes' window;
+the threshold swap stage gave no clock cell another threshold. The skew
+across both levels counts every sink: 77.0 ps at SS, a margin of 23.0 ps,
+with 545.0 ps of insertion delay.
 
-The thinnest flat margins, setup at SS (+3.1 ps) and hold at FF
-(+6.3 ps), are seen by neither level's own sign-off alone. Flat timing,
-frozen and after the late change, in both modes at SS and FF, therefore
-reruns after any change to either level's netlist, routing or views, and
-no such change is signed off before that run is made. ``make signoff``
-runs both.
+The thinnest flat margins, hold at FF in the functional mode (+0.9 ps
+frozen, +3.0 ps after the late change) and setup at SS (+11.5 ps frozen,
++11.6 ps after the late change), are seen by neither level's own sign-off
+alone (run signoff-clean-6). Flat timing, frozen and after the late
+change, in both modes at SS and FF, therefore reruns after any change to
+either level's netlist, routing or views, and no such change is signed off
+before that run is made. ``make signoff`` runs both.
